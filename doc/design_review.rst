@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through
+it. A second set of cases came from reading the plan against the requirements later. Each finding below holds
+for the plan, carries its fix into the design specification, and names the test or run that covers it. The
+bench runs are those of ``tb/giraffine_dms_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The kit's SRAM model ORs a write into the stored word, so row 4 written over row 0 holds both, and
+       the first frame reads unknown data.
+     - serious
+     - Own simulation models with a true overwrite, the old word on a read during a write and an unknown
+       word after a cycle without chip enable. Overwrite in silicon is an assumption.
+     - every bench run streams more than four rows and more than one frame through both models; gate-level
+       runs use the same models
+   * - R2
+     - Event-driven handshakes lose updates: after ``rst_pix_n`` alone the height written before the reset
+       never reaches the pixel side, and a status change inside a busy round trip is never sent.
+     - serious
+     - Both handshakes run all the time, and a commit bit makes a change of several registers atomic.
+     - ``pix_reset`` (frame after a reset between frames and mid-frame), status reads after bursts of errors
+       in ``line_errors`` and ``frame_errors``
+   * - R3
+     - A sender's reset changes the holding register while the other side copies it, so the copy mixes old
+       and new bits.
+     - serious
+     - Holding registers have no reset and load only on the edge that raises the request; a reset drops only
+       its own level; each reset lasts until the other side has seen its level fall.
+     - reset sweep runs (each reset at its minimum length, started in each cycle of a transfer, from a random
+       start state); crossings entries with the holding registers qualified
+   * - R4
+     - A pixel reset in one instance cuts the stripe bus for its east neighbours.
+     - serious
+     - The lane 1 to 3 pass-through has no reset and no clock gate.
+     - every run checks ``sbo`` against ``sbi`` two cycles earlier on every cycle, through each pixel reset
+   * - R5
+     - Registers behind a clock gate never see a synchronous reset, so counters keep stale values and the
+       four-state check shows unknown markers after reset.
+     - serious
+     - ``dms_icg`` opens while its domain's internal reset is asserted.
+     - ``pix_reset`` with no beats during the reset; the four-state reset check
+   * - R6
+     - The outline was sized from post-repair cell area, so 63% would not hold and the columns would not fit.
+     - serious
+     - Utilization is defined on the synthesized netlist with scan flops plus macros, and the channel width
+       is what remains of the width.
+     - floorplan check script on every placed run
+   * - R7
+     - A 252 um RGB column leaves no room for the north band and the east pins.
+     - serious
+     - One RGB macro moves to the north end of column 3, facing east; no column is taller than 210 um.
+     - floorplan check script and the LEF pin-offset check
+   * - R8
+     - The abutment was budgeted for setup only; at FF the neighbour's clock-to-output misses hold by 20 ps.
+     - serious
+     - West minimum input delay of -40 ps, so the flow pads the west input paths; a script checks an abutted
+       pair on the Liberty models with 60 ps of skew.
+     - sign-off timing with the -40 ps budget; the abutment check on the released models (open)
+   * - R9
+     - Port registers of ``clk_pix`` lie in three groups far apart and break the 30 ps port skew limit.
+     - serious
+     - The three groups hang on matched branches of the tree; the skew script checks them at SS and FF.
+     - skew script and sign-off's clocks check on every routed run (open)
+   * - R10
+     - Every SRAM input needs 50 ps of hold, more than a flop's clock-to-output at FF.
+     - minor
+     - Hold repair at FF with room for buffers in the channels beside the pins.
+     - sign-off hold at FF (open)
+   * - R11
+     - One lane was described only in two-lane terms.
+     - minor
+     - Each lane takes the Bayer phase, the flush runs at one beat every 2/LANES cycles, a too-early beat is a
+       counted overrun.
+     - lint and elaboration of ``LANES = 1``; the bench runs at the chosen ``LANES = 2``
+   * - R12
+     - Heights outside the mirror's range, or zero, read unwritten rows or never end a frame.
+     - minor
+     - Legal heights 3 to 16,383, an illegal one keeps the previous height and counts, the last row is found
+       by the block's own row count.
+     - ``height_limits``
+   * - R13
+     - A goal of 2.0 pixels a cycle locks out the one-lane build.
+     - minor
+     - The goal is one pixel per lane per cycle, from ``FIGURE lanes`` and ``FIGURE pixels_per_cycle``.
+     - ``workload``
+   * - S1
+     - A commit made while ``rst_pix_n`` is low is overtaken by the holding register's older value, which the
+       pixel side copies after the reset, so the first frame runs on a stale height and never ends.
+     - serious
+     - After its reset the pixel side acknowledges the first request without copying it; the next request
+       carries the current committed set within 60 ``clk_cfg`` cycles.
+     - reset run with a commit during ``rst_pix_n``
+   * - S2
+     - A frame with fewer rows than its height never ends, and the meaning of the next ``sof`` was open.
+     - serious
+     - A ``sof`` inside a frame always starts a new frame with a new snapshot and is counted; the receiver
+       takes ``rgb_sof`` without ``rgb_eof`` as the end of the old frame.
+     - ``frame_errors``, ``height_limits``
+   * - S3
+     - The control port did not say when a request is complete, so a master that holds ``cfg_req`` and
+       changes the address loses the second access.
+     - serious
+     - The port is four-phase: one request is one access, and a new request waits for ``cfg_ack`` low.
+     - every run's control-port driver follows the four-phase rule; the reset runs issue a request in the
+       first cycle after ``rst_cfg_n``

@@ -1,0 +1,294 @@
+Giraffine-DMS interface specification
+=====================================
+
+This is what an integrator and a testbench see of one instance: its ports, the stripe bus, the RGB stream, the
+control port with its registers, and the behaviour of each reset. The algorithm and the framing rules are in
+the design specification.
+
+Ports
+-----
+
+Every output is driven by a register except ``scan_out``, which comes from the last scan flop of its chain.
+All inputs other than the clocks are sampled on the rising edge of the clock in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Clock
+     - Function
+   * - ``clk_pix``
+     - in
+     - 1
+     - north
+     - 
+     - pixel clock, 678 ps
+   * - ``rst_pix_n``
+     - in
+     - 1
+     - north
+     - ``clk_pix``
+     - pixel-domain reset, active low, synchronous
+   * - ``clk_cfg``
+     - in
+     - 1
+     - north
+     - 
+     - configuration clock, 4.0 ns, asynchronous to ``clk_pix``
+   * - ``rst_cfg_n``
+     - in
+     - 1
+     - north
+     - ``clk_cfg``
+     - configuration-domain reset, active low, synchronous
+   * - ``sbi_valid``, ``sbi_sof``, ``sbi_eol``
+     - in
+     - 4 each
+     - west
+     - ``clk_pix``
+     - stripe bus markers, one bit per lane
+   * - ``sbi_pix``
+     - in
+     - 96
+     - west
+     - ``clk_pix``
+     - stripe bus pixels, two per lane
+   * - ``sbo_valid``, ``sbo_sof``, ``sbo_eol``
+     - out
+     - 4 each
+     - east
+     - ``clk_pix``
+     - stripe bus to the east neighbour
+   * - ``sbo_pix``
+     - out
+     - 96
+     - east
+     - ``clk_pix``
+     - stripe bus pixels to the east neighbour
+   * - ``rgb_valid``, ``rgb_sof``, ``rgb_eol``, ``rgb_eof``
+     - out
+     - 1 each
+     - south
+     - ``clk_pix``
+     - RGB stream markers
+   * - ``rgb_pix``
+     - out
+     - 72
+     - south
+     - ``clk_pix``
+     - two RGB pixels
+   * - ``cfg_req``, ``cfg_write``
+     - in
+     - 1 each
+     - north
+     - ``clk_cfg``
+     - control request and direction (1 = write)
+   * - ``cfg_addr``
+     - in
+     - 8
+     - north
+     - ``clk_cfg``
+     - register word address
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - north
+     - ``clk_cfg``
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - north
+     - ``clk_cfg``
+     - acknowledge
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - north
+     - ``clk_cfg``
+     - read data, valid while ``cfg_ack`` is high
+   * - ``scan_en``
+     - in
+     - 1
+     - north
+     - both
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - north
+     - chain's clock
+     - scan chain ends; chain 0 is the ``clk_cfg`` chain
+
+Stripe bus
+----------
+
+The stripe bus has four lanes. Lane ``k`` carries pixel ``j`` (``j = 0`` the even column) in
+``sbi_pix[24k + 12j +: 12]``, with ``sbi_valid[k]``, ``sbi_sof[k]`` and ``sbi_eol[k]``. ``sof`` marks the
+first beat of a frame and ``eol`` the last beat of a line. An instance processes lane 0 and forwards lanes 1 to
+3 to the east as lanes 0 to 2, exactly two ``clk_pix`` cycles later, through one register at each edge. Lane
+3 of ``sbo`` is driven to zero. The pass-through has no reset and no clock gate.
+
+A line of the stripe is 512 beats (1,024 pixels). Beats may have gaps. With two lanes a beat may come in every
+cycle. The west inputs carry a minimum input delay of -40 ps because the west neighbour's clock can be up to
+60 ps late, which the layout covers by padding the west input paths for hold.
+
+RGB stream
+----------
+
+``rgb_valid`` marks a beat of two RGB pixels. Pixel ``j`` is ``rgb_pix[36j +: 36]``, with red in bits 35:24,
+green in 23:12 and blue in 11:0. A row is 504 beats (columns 8 to 1,015 of the stripe). ``rgb_sof`` marks the
+first beat of a frame, ``rgb_eol`` the last beat of each row, and ``rgb_eof`` the last beat of the frame
+together with ``rgb_eol``. The stream has no backpressure. The design specification gives the framing and
+what the block sends after each input error.
+
+Control port
+------------
+
+The control port is a four-phase request and acknowledge port on ``clk_cfg``:
+
+1. The master raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` valid, and holds all four
+   until it sees ``cfg_ack`` high.
+2. The block performs the access in the first cycle in which it samples ``cfg_req`` high with ``cfg_ack``
+   low, and raises ``cfg_ack`` at the next edge. For a read, ``cfg_rdata`` is valid while ``cfg_ack`` is
+   high, and 0 otherwise.
+3. The master drops ``cfg_req`` after it sees ``cfg_ack`` high. The block drops ``cfg_ack`` at the edge after
+   it samples ``cfg_req`` low.
+4. The master raises the next request only after it has seen ``cfg_ack`` low.
+
+A master that keeps ``cfg_req`` high after ``cfg_ack`` and changes the address gets no second access: one
+request is one access. While the configuration reset is asserted ``cfg_ack`` stays low and no access is
+performed. A request that is held high across the end of the reset is performed in the first cycle after it.
+
+Registers
+---------
+
+Addresses are word addresses. Unused bits read as 0. An unmapped address reads 0 and ignores writes, and is
+acknowledged like any other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Function
+   * - 0x00
+     - ``ID``
+     - RO
+     - 31:0
+     - 0x0D150001
+     - block identifier and revision
+   * - 0x01
+     - ``HEIGHT``
+     - RW
+     - 13:0
+     - 16
+     - staged frame height in rows
+   * - 0x02
+     - ``COMMIT``
+     - WO
+     - 0
+     - 0
+     - writing 1 copies the staged registers to the committed set; reads 0
+   * - 0x03
+     - ``COMMITTED``
+     - RO
+     - 13:0
+     - 16
+     - committed frame height
+   * - 0x04
+     - ``STATUS``
+     - RO
+     - 13:0, 16, 17
+     - 16, 0, 0
+     - active height of the current or last frame, busy (frame or flush), flushing
+   * - 0x05
+     - ``FRAMES``
+     - RO
+     - 15:0, 31:16
+     - 0
+     - frames started, restarts (``sof`` inside a frame)
+   * - 0x06
+     - ``DROPS``
+     - RO
+     - 15:0, 31:16
+     - 0
+     - beats dropped while idle without ``sof``, beats dropped during the flush
+   * - 0x07
+     - ``LINES``
+     - RO
+     - 15:0, 31:16
+     - 0
+     - ``eol`` before the 512th beat, 512th beat without ``eol``
+   * - 0x08
+     - ``ERRORS``
+     - RO
+     - 15:0, 31:16
+     - 0
+     - heights below 3 at ``sof``, overruns (one lane only)
+
+The counters are 16 bits, saturate at 65,535 and are cleared only by the pixel reset. Registers 0x04 to 0x08
+read a copy that the status handshake refreshes about every 30 ns, so a read returns a value at most two
+round trips old.
+
+Concurrent requests
+-------------------
+
+Wherever two requests can meet on one register or resource, the outcome is fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``COMMIT`` while the previous commit is still crossing
+     - Both are applied in order. The pending set ends with the last committed value within 40 ``clk_cfg``
+       cycles of the last commit.
+   * - ``HEIGHT`` written after ``COMMIT`` but before the frame starts
+     - The frame uses the committed value. The new staged value needs its own commit.
+   * - Commit and ``sof`` close together
+     - The frame uses the pending set at its ``sof``. A commit made at least 40 ``clk_cfg`` cycles before the
+       ``sof`` is always in it, an earlier-crossing one may be.
+   * - Commit while ``rst_pix_n`` is low
+     - The first request after the reset is acknowledged without copying. The commit reaches the pending set
+       within 60 ``clk_cfg`` cycles of the end of the reset.
+   * - Status read while a counter changes
+     - The read returns the last completed status transfer.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Minimum low time
+     - Effect
+   * - ``rst_pix_n``
+     - 32 ``clk_pix`` and 6 ``clk_cfg`` cycles
+     - The lane-0 path stops and empties: framing returns to idle, counters clear, the pending and active
+       heights return to 16, and no beat is accepted until the reset ends. The RGB stream stops at once,
+       possibly inside a row. The stripe-bus pass-through keeps running. The committed height crosses again
+       within 60 ``clk_cfg`` cycles.
+   * - ``rst_cfg_n``
+     - 4 ``clk_cfg`` and 8 ``clk_pix`` cycles
+     - The staged, committed and status copy registers return to their reset values, and the control port
+       acknowledges nothing until the reset ends. The pixel side keeps its pending and active heights, so
+       frames go on. The status copy is refreshed within one round trip.
+
+Both resets may be asserted together in any order. A beat with ``sof`` in the first ``clk_pix`` cycle after
+``rst_pix_n`` rises is accepted, and a request in the first ``clk_cfg`` cycle after ``rst_cfg_n`` rises is
+performed.
+
+Scan
+----
+
+In shift mode ``scan_en`` is 1 and both clocks run at 5 ns. Chain 0 holds the ``clk_cfg`` registers and
+chains 1 to 15 the ``clk_pix`` registers. The SRAM chip enables are held low while ``scan_en`` is 1. The chain
+order is written by the layout flow next to the netlist.

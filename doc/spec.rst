@@ -1,0 +1,386 @@
+Giraffine-DMS design specification
+==================================
+
+Giraffine-DMS is the Bayer demosaicing stage of the camera ISP, hardened as one ASAP7 macro that the chip
+places four times in a row, one instance per vertical stripe of 1,024 columns. An instance takes 12-bit RGGB
+pixels of its stripe from the west, interpolates full 12-bit RGB for the 1,008 output columns and sends them
+south. It runs at 1.475 GHz (678 ps) at SS, 0.63 V, 100 C and processes two pixels per cycle, so four
+instances give 11.8 Gpx/s.
+
+This document fixes the algorithm bit for bit, the framing of the stream, the line buffers, clocks, resets and
+modes, and the floorplan. Ports and registers are in the interface specification, and the targets are the
+specification's (its Targets section).
+
+Data flow
+---------
+
+Lane 0 of the stripe bus feeds three stages in a row. Each stage has its own line buffer and a window register
+in front of one datapath per processing lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Window
+     - Line buffer (SRAM)
+     - Output pixel
+   * - 1, green
+     - ``dms_green``
+     - 5 x 5 raw
+     - four raw rows, 4 x 256x64
+     - green and raw, 24 bits
+   * - 2, red and blue
+     - ``dms_rb``
+     - 5 x 5 green and raw
+     - four green-and-raw rows, 4 x 256x128
+     - R, G, B, 36 bits
+   * - 3, refinement
+     - ``dms_refine``
+     - 3 x 3 RGB
+     - two RGB rows, 6 x 256x64
+     - R, G, B, 36 bits
+
+The stages run on a common pair stream: a valid bit, a start-of-line flag and two pixels (the even column in
+the low bits). Each line buffer turns the pair stream into a column stream holding the same two columns of its
+stored rows plus the newest row, which comes straight from the stream so that packing words for the SRAM
+stays off the latency path. The window shifts by one pair on each valid column and the lane datapaths compute
+the centre pair, one pair behind the newest. The lane outputs are joined into a pair again for the next stage.
+
+``LANES`` is 2. With two lanes, lane 0 computes the even column and lane 1 the odd one in the same cycle. With
+``LANES = 1`` lane 0 computes the even pixel of a pair and then the odd one, so the source must leave a cycle
+between beats. Every lane datapath takes the Bayer phase of its pixel as an input.
+
+Bayer phase and edges
+~~~~~~~~~~~~~~~~~~~~~
+
+Rows count from 0 at the first row of a frame and columns from 0 at the west edge of the stripe. The colour
+filter is RGGB: red at even row and even column, green at even row and odd column (Gr) and at odd row and even
+column (Gb), blue at odd row and odd column.
+
+Each stage mirrors its own input rows at the top and bottom of the frame with the Bayer phase kept: a row
+``a < 0`` reads row ``-a`` and a row ``a > H - 1`` reads row ``2(H - 1) - a``. Columns are not mirrored. Output
+column ``c`` needs stage-3 input columns ``c - 1`` to ``c + 1``, stage-2 input columns ``c - 3`` to ``c + 3``
+and raw columns ``c - 5`` to ``c + 5``. The stripe overlaps its neighbours by eight columns on each side, so the
+output columns 8 to 1,015 never need a column outside the stripe. Columns 0 to 7 and 1,016 to 1,023 are computed
+from whatever the windows hold and dropped. The combined vertical radius is five rows.
+
+Algorithm
+---------
+
+All arithmetic is on integers. ``floor`` rounds towards minus infinity (an arithmetic right shift), which with
+an added half gives round half up. ``clamp`` limits a result to 0..4095.
+
+Reciprocal
+~~~~~~~~~~
+
+Every weighting step normalizes through ``recip(y)`` for ``y >= 1`` (unit ``dms_recip``):
+
+* ``p = floor(log2 y)``, the position of the leading one,
+* ``m = floor(y * 64 / 2^p) - 64``, the six bits after the leading one with zeros below bit 0,
+* ``T = floor((2^17 + 64 + m) / (2 (64 + m)))``, which is 65,536 / (64 + m) rounded half up (516 to 1,024).
+
+``recip`` returns ``(T, p)``, and ``1/y`` is close to ``T * 2^-(p + 10)``. The table has 64 entries of 11 bits.
+
+Stage 1, green
+~~~~~~~~~~~~~~
+
+The window ``W(i, j)`` holds raw pixels, ``i`` and ``j`` from -2 to 2, and ``X = W(0, 0)``. At a green site
+the output green is ``X``. At a red or blue site green is interpolated from the colour differences along the
+row and the column, each weighted by the other direction's gradient:
+
+.. code-block:: text
+
+   gH  = |W(0,-1) - W(0,1)| + |2X - W(0,-2) - W(0,2)|
+   gV  = |W(-1,0) - W(1,0)| + |2X - W(-2,0) - W(2,0)|
+   dH4 = 2 (W(0,-1) + W(0,1)) - 2X - W(0,-2) - W(0,2)
+   dV4 = 2 (W(-1,0) + W(1,0)) - 2X - W(-2,0) - W(2,0)
+   S   = gH + gV + 2
+   (T, p) = recip(S)
+   a   = min(1024, floor((gV + 1) T + 2^(p-1)) / 2^p)
+   g   = clamp(X + floor((1024 dV4 + a (dH4 - dV4) + 2048) / 4096))
+
+``dH4`` and ``dV4`` are four times the Hamilton-Adams colour difference, ``a`` is the horizontal weight in
+units of 1/1024, and ``S >= 2``, so ``p >= 1``. The ranges that size the datapath are ``gH, gV <= 12,285``,
+``|dH4|, |dV4| <= 16,380`` and ``S <= 24,572``. The stage outputs the pair (green, raw).
+
+Stage 2, red and blue
+~~~~~~~~~~~~~~~~~~~~~
+
+The window ``V(i, j)`` holds (g, x) pairs, and ``d(i, j) = x(i, j) - g(i, j)``. Green passes through. The
+sampled colour passes through at its own site, and every missing colour is estimated over four directions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Site
+     - R
+     - B
+   * - R
+     - x(0,0)
+     - diagonal estimate
+   * - Gr (even row)
+     - horizontal estimate
+     - vertical estimate
+   * - Gb (odd row)
+     - vertical estimate
+     - horizontal estimate
+   * - B
+     - diagonal estimate
+     - x(0,0)
+
+An estimate takes four directions ``u`` with unit steps. The gradient of each direction is measured on green,
+which is complete after stage 1, and each direction contributes a colour difference ``e_u`` scaled by two:
+
+.. code-block:: text
+
+   gamma_u = |g(0,0) - g(u)| + |g(u) - g(2u)|
+
+   diagonal:    u = (-1,-1), (-1,1), (1,-1), (1,1)    e_u = 2 d(u)
+   horizontal:  e(0,-1) = 2 d(0,-1)                   e(0,1) = 2 d(0,1)
+                e(-1,0) = d(-2,-1) + d(-2,1)          e(1,0) = d(2,-1) + d(2,1)
+   vertical:    e(-1,0) = 2 d(-1,0)                   e(1,0) = 2 d(1,0)
+                e(0,-1) = d(-1,-2) + d(1,-2)          e(0,1) = d(-1,2) + d(1,2)
+
+   (T_u, p_u) = recip(1 + gamma_u)
+   w_u   = floor(64 T_u / 2^p_u)
+   N     = sum of w_u e_u
+   Wsum  = sum of w_u
+   (T, p) = recip(Wsum)
+   C     = clamp(g(0,0) + floor((N T + 2^(p+10)) / 2^(p+11)))
+
+Each weight is about 65,536 / (1 + gamma) and lies in 8..65,536, so ``Wsum`` lies in 32..262,144 (19 bits),
+``|e_u| <= 8,190`` and ``N`` fits 32 bits signed.
+
+Stage 3, refinement
+~~~~~~~~~~~~~~~~~~~
+
+One pass of alternating projections replaces the high band of red and blue by green's and then restores the
+sampled values. With the 3 x 3 kernel ``k = [1 2 1; 2 4 2; 1 2 1]`` and ``L_C`` the kernel sum of channel
+``C`` over the window:
+
+.. code-block:: text
+
+   G_out = G(0,0)
+   R_out = R(0,0) at a red site,  else clamp(floor((L_R + 16 G(0,0) - L_G + 8) / 16))
+   B_out = B(0,0) at a blue site, else clamp(floor((L_B + 16 G(0,0) - L_G + 8) / 16))
+
+The reference model
+~~~~~~~~~~~~~~~~~~~
+
+``model/dms_model.py`` implements these formulas, the row mirroring and the framing below, and is the
+reference for every bench result. The RTL matches it bit for bit on columns 8 to 1,015.
+
+Framing
+-------
+
+The block frames the stream itself. Only lane 0 is processed, and a beat is a cycle with ``sbi_valid[0]``
+high. Every row is exactly 512 beats by the block's own count. A frame has ``H`` rows, ``H`` taken from the
+pending configuration when the frame's start-of-frame beat is accepted (legal heights are 3 to 16,383).
+
+The block is in one of three states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Entered
+     - What the block does with a beat
+   * - Idle
+     - after reset, after a flush
+     - a beat with ``sof`` starts a frame; any other beat is dropped and counted
+   * - Frame
+     - at an accepted ``sof``
+     - the beat is a pixel pair of the current row; after the 512th beat of row ``H - 1`` the flush begins
+   * - Flush
+     - after the last beat of a frame
+     - the beat is dropped and counted
+
+The flush feeds five line slots of 512 internal beats (rows ``H`` to ``H + 4``, which every stage reads as
+mirrored rows), one beat every ``2 / LANES`` cycles. It lasts ``F = 5 * 512 * 2 / LANES`` cycles (2,560 with
+two lanes). If the frame's last beat is at the port in cycle ``t0``, beats at the port in cycles ``t0 + 1`` to
+``t0 + F`` are dropped, and from ``t0 + F + 1`` on the block is idle. The source must leave at least
+``F + 64`` cycles between the last beat of a frame and the next ``sof``.
+
+Input errors never stop the pipeline. Each is handled and counted as follows (the counters are in the
+interface specification):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Error
+     - Handling
+     - Counter
+   * - ``eol`` on a beat that is not the 512th of its row
+     - ignored, the row goes on to 512 beats
+     - ``eol_early``
+   * - 512th beat of a row without ``eol``
+     - the row ends anyway
+     - ``eol_missing``
+   * - ``sof`` after the first beat of a frame
+     - the beat starts a new frame with a new snapshot, and the old frame's rows still in the pipeline leave
+       as far as they got, without ``rgb_eof``
+     - ``restarts`` (and ``frames``)
+   * - beat while idle without ``sof``
+     - dropped
+     - ``idle_drops``
+   * - beat during the flush
+     - dropped, a ``sof`` too
+     - ``flush_drops``
+   * - pending height below 3 at ``sof``
+     - the previous active height is kept
+     - ``height_errors``
+   * - beat in the cycle after an accepted beat, one lane only
+     - dropped whole
+     - ``overruns``
+
+A frame that stops early, so that its last row never arrives, ends when the next ``sof`` restarts the block.
+The receiver must treat an ``rgb_sof`` that follows no ``rgb_eof`` as the end of the old frame.
+
+Output stream
+~~~~~~~~~~~~~
+
+For each frame the block sends rows 0 to ``H - 1``, each as 504 beats of two pixels (columns 8 to 1,015),
+with ``rgb_sof`` on the first beat of row 0, ``rgb_eol`` on the last beat of each row and ``rgb_eof`` together
+with ``rgb_eol`` on the last beat of row ``H - 1``. There is no backpressure. Output row ``r`` leaves while row
+slot ``r + 5`` enters, where a slot is an input row or a flush line, so gaps in the input appear in the output.
+
+Latency
+~~~~~~~
+
+A pixel's RGB must leave within five line periods plus 64 cycles of its arrival. Five lines are the combined
+vertical radius. The horizontal part is budgeted per unit and measured by the bench (``FIGURE
+extra_latency_cycles``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cycles, two lanes
+   * - west register and frame control
+     - 2
+   * - three line buffers (read, register, alignment)
+     - 3 x 4
+   * - three windows (one pair of look-ahead and the mirror register)
+     - 3 x 2
+   * - stage 1, stage 2, stage 3
+     - 12 + 14 + 6
+   * - three lane joins and the output register
+     - 4
+   * - margin
+     - 8
+
+Line buffers
+------------
+
+A row of 1,024 pixels is 256 words of four pixels. Word ``w`` holds pairs ``2w`` and ``2w + 1``. When the even
+pair of word ``w`` enters a line buffer, word ``w`` is read from every stored row. When the odd pair enters,
+the assembled word is written into the macros of the oldest row, whose word ``w`` has been read by then. The
+oldest-row pointer moves on at every start of line. A macro therefore sees a read and a write on alternate
+beats and never both in one cycle, which gives exactly two pixels per cycle. Read data goes into a register
+with no logic in front of it. The chip enable is low in idle cycles and during scan shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Macros
+     - Word
+   * - raw rows
+     - 4 x ``fakeram_256x64``
+     - four 12-bit raw pixels (48 of 64 bits)
+   * - green and raw
+     - 4 x ``fakeram_256x128``
+     - four 24-bit (green, raw) pairs (96 of 128 bits)
+   * - RGB rows
+     - 6 x ``fakeram_256x64``, one per channel and row
+     - four 12-bit values of one channel
+
+Spare bits are written as zero. The kit's macro views are abstract, and its simulation model ORs a write into
+the stored word. The project keeps its own simulation model of each macro (``tb/models``) with a true
+overwrite, the old word on a read during a write, and an unknown word after a cycle without chip enable. We
+assume that the silicon overwrites, as any SRAM does. Timing that rests on the macros' typical-only views is an
+estimate.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Domain
+   * - ``clk_pix``
+     - 678 ps
+     - 5 ns
+     - stripe bus, pipeline, SRAMs, output
+   * - ``clk_cfg``
+     - 4.0 ns, asynchronous to ``clk_pix``
+     - 5 ns
+     - control port and register file
+
+The SDC modes are ``func`` and ``shift``. Setup uncertainty is 20 ps and hold uncertainty 8 ps in both.
+
+Each domain has an active-low reset that is synchronous to its clock at the port (``rst_pix_n``,
+``rst_cfg_n``). Inside, each passes two register stages before it fans out. Only control registers are reset
+(valid bits, counters, states, handshakes); datapath registers are not, because every result that leaves is
+qualified by a valid bit. Clock gates open while their domain's internal reset is asserted, so that gated
+registers see the reset edge.
+
+The stripe-bus pass-through for lanes 1 to 3 (west register, lane shift, east register) has no reset and no
+clock gate, so a reset of one instance never cuts the bus for its neighbours. ``rst_pix_n`` stops only the
+lane-0 path.
+
+Configuration crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration crosses to ``clk_pix`` by a four-phase handshake that runs all the time. Whenever the
+synchronized acknowledge is low, the configuration side loads its committed registers into a holding register
+and raises the request level. The pixel side copies the holding register into its pending set when it sees the
+request, and raises the acknowledge. The configuration side drops the request only then, and the pixel side
+drops the acknowledge when it sees the request fall. The pending set becomes the active set at an accepted
+``sof``. Status crosses back by a second handshake of the same kind, driven by the pixel side, so a read never
+waits for the pixel clock.
+
+Neither holding register has a reset, and each loads only on the edge that raises its request, so a reset on
+the sending side cannot change data that the other side is copying. A reset only drops its own side's request
+or acknowledge. After a pixel reset the pixel side acknowledges the first request without copying it, because
+that request may have been raised before a commit made during the reset. The next request then carries the
+current committed set.
+
+A commit reaches the pending set within 40 ``clk_cfg`` cycles, and within 60 ``clk_cfg`` cycles of the end of
+a pixel reset. A frame whose ``sof`` comes earlier runs on the previous pending set, which after a pixel reset
+is the reset value (height 16).
+
+Reset lengths
+~~~~~~~~~~~~~
+
+Each reset must last until the other side has seen its request or acknowledge fall, and until its own
+pipeline has cleared its valid bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Reason
+   * - ``rst_pix_n``
+     - 32 ``clk_pix`` cycles and 6 ``clk_cfg`` cycles
+     - two internal stages, then the acknowledge and status request must pass the two-stage synchronizers
+       on ``clk_cfg`` (3 cycles) with one cycle of margin
+   * - ``rst_cfg_n``
+     - 4 ``clk_cfg`` cycles and 8 ``clk_pix`` cycles
+     - two internal stages, then the request and status acknowledge must pass the synchronizers on
+       ``clk_pix``
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Full scan uses the kit's scan flops (``SDFH``), swapped in after the floorplan and stitched by location after
+the first global placement. Chains never mix clocks: ``clk_cfg`` has one chain and ``clk_pix`` the others,
+balanced, at most 1,000 flops each. No chain ends on a synchronizer's first stage. The scan ports are declared
+in the RTL, with ``scan_out`` tied low until the chains are stitched. Clock gates are the kit's ``ICGx1`` cell
+behind ``dms_icg``, with the test enable on ``scan_en``. The windows are gated by their column valid and each
+lane datapath by the valid bits in flight.
