@@ -46,7 +46,8 @@ module dms_recip #(
   genvar entry;
   generate
     for (entry = 0; entry < 64; entry = entry + 1) begin : g_table
-      assign table_entry[entry] = (131072 + 64 + entry) / (128 + 2 * entry);
+      localparam integer ENTRY_VALUE = (131072 + 64 + entry) / (128 + 2 * entry);
+      assign table_entry[entry] = ENTRY_VALUE[10:0];
     end
   endgenerate
 
