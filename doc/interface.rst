@@ -133,8 +133,8 @@ first beat of a frame and ``eol`` the last beat of a line. An instance processes
 3 of ``sbo`` is driven to zero. The pass-through has no reset and no clock gate.
 
 A line of the stripe is 512 beats (1,024 pixels). Beats may have gaps. With two lanes a beat may come in every
-cycle. The west inputs carry a minimum input delay of -40 ps because the west neighbour's clock can be up to
-60 ps late, which the layout covers by padding the west input paths for hold.
+cycle. The west inputs carry a minimum input delay of -40 ps because the west neighbour's clock can lead ours by
+up to 60 ps, which the layout covers by padding the west input paths for hold.
 
 RGB stream
 ----------
@@ -152,11 +152,11 @@ The control port is a four-phase request and acknowledge port on ``clk_cfg``:
 
 1. The master raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` valid, and holds all four
    until it sees ``cfg_ack`` high.
-2. The block performs the access in the first cycle in which it samples ``cfg_req`` high with ``cfg_ack``
-   low, and raises ``cfg_ack`` at the next edge. For a read, ``cfg_rdata`` is valid while ``cfg_ack`` is
-   high, and 0 otherwise.
-3. The master drops ``cfg_req`` after it sees ``cfg_ack`` high. The block drops ``cfg_ack`` at the edge after
-   it samples ``cfg_req`` low.
+2. At the first rising edge that samples ``cfg_req`` high while ``cfg_ack`` is low, the block performs the
+   access and sets ``cfg_ack``. For a read, ``cfg_rdata`` is valid while ``cfg_ack`` is high, and 0
+   otherwise.
+3. The master drops ``cfg_req`` after it sees ``cfg_ack`` high. The block clears ``cfg_ack`` at the first
+   edge that samples ``cfg_req`` low.
 4. The master raises the next request only after it has seen ``cfg_ack`` low.
 
 A master that keeps ``cfg_req`` high after ``cfg_ack`` and changes the address gets no second access: one
@@ -279,8 +279,10 @@ Resets
    * - ``rst_cfg_n``
      - 4 ``clk_cfg`` and 8 ``clk_pix`` cycles
      - The staged, committed and status copy registers return to their reset values, and the control port
-       acknowledges nothing until the reset ends. The pixel side keeps its pending and active heights, so
-       frames go on. The status copy is refreshed within one round trip.
+       acknowledges nothing until the reset ends. The pixel side keeps the active height, so the running frame
+       goes on. The crossing then carries the reset committed height (16) to the pending set within one round
+       trip, so the next frame runs at height 16 unless software commits again. The status copy is refreshed
+       within one round trip.
 
 Both resets may be asserted together in any order. A beat with ``sof`` in the first ``clk_pix`` cycle after
 ``rst_pix_n`` rises is accepted, and a request in the first ``clk_cfg`` cycle after ``rst_cfg_n`` rises is
