@@ -1,0 +1,23 @@
+# Tool calls for the flow, included by the top-level Makefile
+
+THREADS := 4
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+SYNTH := gatesyn
+PNR := laypnr -threads $(THREADS) -no_splash -exit
+SIM := poppy sim --threads $(THREADS)
+
+# The equivalence checker takes its thread count from the job file (threads: $(THREADS)).
+EQUIV := eqcheck
+
+# Synthesis
+SYNTH_DIR := build/giraffine_dms
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_SOURCES := $(sort $(wildcard rtl/*.v))
+SYNTH_SDC := constraints/giraffine_dms.func.sdc
+
+$(SYNTH_DIR)/synth.v: $(SYNTH_SCRIPT) $(SYNTH_SOURCES) $(SYNTH_SDC) tools/tools.mk
+	@mkdir -p $(SYNTH_DIR)/logs
+	$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(THREADS) > $(SYNTH_DIR)/logs/synth.log 2>&1 \
+	  || { rm -f $@; tail -20 $(SYNTH_DIR)/logs/synth.log; exit 1; }
