@@ -1,0 +1,14 @@
+# Picture of a stage from its DEF, without the supply nets
+
+source [file dirname [info script]]/settings.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+save_image -resolution 0.2 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $::env(PICTURE_PNG)

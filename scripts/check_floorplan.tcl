@@ -1,0 +1,479 @@
+# Floorplan and scan targets, held on a placed or routed layout
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+# Targets of the specification and the architecture
+set utilization_pct 63.0
+set utilization_tolerance_pct 0.5
+set aspect_ratio 2.0
+set top_signal_layer M7
+set supply_layers {M8 M9}
+set column_count 4
+set max_chain_length 1000
+
+set passed 0
+set failed 0
+proc check {ok item text} {
+  if {$ok} {
+    incr ::passed
+    puts "PASS $item: $text"
+  } else {
+    incr ::failed
+    puts "FAIL $item: $text"
+  }
+}
+
+set database $::env(CHECK_DATABASE)
+if {[file extension $database] eq ".def"} {
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  read_def $database
+} else {
+  read_db $database
+}
+set db [ord::get_db]
+set tech [$db getTech]
+set block [ord::get_db_block]
+proc um {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+proc area_of {master} {
+  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+
+# Outline
+check [expr {abs($core_height / $core_width - $aspect_ratio) < 0.01}] outline \
+  [format "core %.3f x %.3f um" $core_width $core_height]
+check [expr {abs(double([$die dy]) / [$die dx] - $aspect_ratio) < 0.01}] outline \
+  [format "die %.3f x %.3f um" [um [$die dx]] [um [$die dy]]]
+
+# Utilization: cells of the synthesized netlist, each flop as its scan twin,
+# and the macros, over the core
+set masters [dict create]
+set netlist_file [open $netlist]
+while {[gets $netlist_file line] >= 0} {
+  if {[regexp {^\s+([A-Za-z]\w*)\s+(\\\S+|[A-Za-z_]\S*)\s*\($} $line -> master_name]} {
+    dict incr masters $master_name
+  }
+}
+close $netlist_file
+set synthesized_area 0.0
+dict for {master_name count} $masters {
+  foreach {flop twin} $scan_twins {
+    regsub "^${flop}_" $master_name "${twin}_" master_name
+  }
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    check 0 utilization "no LEF for $master_name of the netlist"
+    continue
+  }
+  set synthesized_area [expr {$synthesized_area + $count * [area_of $master]}]
+}
+set utilization [expr {100.0 * $synthesized_area / ($core_width * $core_height)}]
+check [expr {abs($utilization - $utilization_pct) <= $utilization_tolerance_pct}] utilization \
+  [format "%.2f%% of synthesized cells with scan flops and macros (target %.1f%%)" \
+    $utilization $utilization_pct]
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set placed_area [expr {$placed_area + [area_of [$inst getMaster]]}]
+}
+puts [format "INFO utilization: %.2f%% of all cells now placed, taps and buffers included" \
+  [expr {100.0 * $placed_area / ($core_width * $core_height)}]]
+
+# Macro columns, west to east
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set columns {}
+foreach inst [lsort -command {apply {{a b} {
+    expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros] {
+  set box [$inst getBBox]
+  if {[llength $columns] > 0 && [$box xMin] < [lindex $columns end 1]} {
+    set column [lindex $columns end]
+    lset columns end [list [expr {min([lindex $column 0], [$box xMin])}] \
+      [expr {max([lindex $column 1], [$box xMax])}] [concat [lindex $column 2] [list $inst]]]
+  } else {
+    lappend columns [list [$box xMin] [$box xMax] [list $inst]]
+  }
+}
+check [expr {[llength $columns] == $column_count}] columns "[llength $columns] macro columns"
+
+# Channels take what the columns leave of the width, in equal shares
+set widths {}
+for {set i 1} {$i < [llength $columns]} {incr i} {
+  lappend widths [um [expr {[lindex $columns $i 0] - [lindex $columns [expr {$i - 1}] 1]}]]
+}
+set narrowest [tcl::mathfunc::min {*}$widths]
+set widest [tcl::mathfunc::max {*}$widths]
+check [expr {$narrowest >= $channel_min_width && $widest - $narrowest <= [um $site_width] + 1e-6}] channels \
+  [format "%s um (at least %.2f, equal within a site)" [join [lmap width $widths {format %.3f $width}] ", "] \
+    $channel_min_width]
+check [expr {[lindex $columns 0 0] == [$core xMin] && \
+  [$core xMax] - [lindex $columns end 1] < $site_width}] columns \
+  "outer columns at the west and east edges of the core"
+
+# Columns hold the buffers that the data flow gives them, with their pins
+# facing the channel of the stage that reads them
+for {set i 0} {$i < [llength $columns]} {incr i} {
+  set expected {}
+  foreach group [lindex $macro_columns $i] {
+    lassign $group buffer master count side
+    for {set k 0} {$k < $count} {incr k} {
+      lappend expected [list $buffer $master $side]
+    }
+  }
+  set stack [lsort -command {apply {{a b} {
+      expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [lindex $columns $i 2]]
+  set ok [expr {[llength $stack] == [llength $expected]}]
+  set bottom [$core yMin]
+  foreach inst $stack entry $expected {
+    if {$inst eq "" || $entry eq ""} {
+      continue
+    }
+    lassign $entry buffer master side
+    set box [$inst getBBox]
+    set pin_x 0.0
+    set pin_count 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+        set pin_x [expr {$pin_x + [[$iterm getBBox] xMin]}]
+        incr pin_count
+      }
+    }
+    set pin_side [expr {$pin_x / $pin_count > ([$box xMin] + [$box xMax]) / 2.0 ? "east" : "west"}]
+    if {![regexp "^${buffer}\[./\]" [$inst getName]] || [[$inst getMaster] getName] ne $master} {
+      set ok 0
+      puts "  [$inst getName] does not belong in column [expr {$i + 1}]"
+    }
+    if {$pin_side ne $side} {
+      set ok 0
+      puts "  [$inst getName] ([$inst getOrient]) has its pins on the $pin_side, not the $side"
+    }
+    if {[$box yMin] != $bottom} {
+      set ok 0
+      puts "  [$inst getName] is not stacked on the one below"
+    }
+    set bottom [expr {[$box yMax] + [ord::microns_to_dbu $macro_stack_gap]}]
+  }
+  set summary [lmap entry $expected {format "%s %s" [lindex $entry 0] [lindex $entry 2]}]
+  check $ok "column [expr {$i + 1}]" "[llength $stack] macros: [join $summary {, }]"
+}
+
+# Keep-out: no standard cell within the halo of a macro
+set halo [ord::microns_to_dbu $macro_halo]
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep_out [$macro getBBox]
+    if {[$box xMax] > [$keep_out xMin] - $halo && [$box xMin] < [$keep_out xMax] + $halo && \
+        [$box yMax] > [$keep_out yMin] - $halo && [$box yMin] < [$keep_out yMax] + $halo} {
+      incr intruders
+      if {$intruders <= 5} {
+        puts "  [$inst getName] lies within the halo of [$macro getName]"
+      }
+    }
+  }
+}
+check [expr {$intruders == 0}] halos "$intruders cells within $macro_halo um of a macro"
+
+# Pin sides
+proc pin_box {bterm} {
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  return [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set columns_top [tcl::mathfunc::max {*}[lmap column $columns {
+  tcl::mathfunc::max {*}[lmap inst [lindex $column 2] {[$inst getBBox] yMax}]}]]
+set channel_east [list [lindex $columns end-1 1] [lindex $columns end 0]]
+set misplaced [dict create]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$bterm getBPins]] == 0} {
+    dict lappend misplaced unplaced $name
+    continue
+  }
+  lassign [pin_box $bterm] layer x0 y0 x1 y1
+  if {[string match sbi_* $name]} {
+    set ok [expr {$x0 == [$die xMin] && $y0 > $columns_top}]
+    set group "stripe bus in, west edge above the columns"
+  } elseif {[string match sbo_* $name]} {
+    set ok [expr {$x1 == [$die xMax] && $y0 > $columns_top}]
+    set group "stripe bus out, east edge above the columns"
+  } elseif {[string match rgb_* $name]} {
+    set ok [expr {$y0 == [$die yMin] && $x0 >= [lindex $channel_east 0] && $x1 <= [lindex $channel_east 1]}]
+    set group "RGB stream, south edge under the east channel"
+  } elseif {[regexp {^(cfg_|clk_|rst_|scan_)} $name]} {
+    set ok [expr {$y1 == [$die yMax]}]
+    set group "control, clocks, resets and scan, north edge"
+  } else {
+    set ok 0
+    set group "ports of no group"
+  }
+  if {[[$tech findLayer $layer] getRoutingLevel] > [[$tech findLayer $top_signal_layer] getRoutingLevel]} {
+    set ok 0
+  }
+  if {!$ok} {
+    dict lappend misplaced $group $name
+  }
+}
+foreach group [list "stripe bus in, west edge above the columns" "stripe bus out, east edge above the columns" \
+    "RGB stream, south edge under the east channel" "control, clocks, resets and scan, north edge"] {
+  set names [expr {[dict exists $misplaced $group] ? [dict get $misplaced $group] : {}}]
+  check [expr {[llength $names] == 0}] pins [string trim "$group: [llength $names] off their place [lrange $names 0 4]"]
+}
+foreach group {"ports of no group" unplaced} {
+  if {[dict exists $misplaced $group]} {
+    check 0 pins "$group: [lrange [dict get $misplaced $group] 0 4]"
+  }
+}
+
+# Stripe bus: sbi and sbo of one lane and bit at one offset and layer
+set unmatched {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^sbi_(.*)$} [$bterm getName] -> bit]} {
+    continue
+  }
+  set partner [$block findBTerm sbo_$bit]
+  if {$partner eq "NULL"} {
+    lappend unmatched sbi_$bit
+    continue
+  }
+  lassign [pin_box $bterm] layer_in x0 y0_in x1 y1_in
+  lassign [pin_box $partner] layer_out x0 y0_out x1 y1_out
+  if {$layer_in ne $layer_out || $y0_in != $y0_out || $y1_in != $y1_out} {
+    lappend unmatched sbi_$bit
+  }
+}
+check [expr {[llength $unmatched] == 0}] pins [string trim \
+  "stripe bus: [llength $unmatched] sbi bits without an sbo twin at the same offset and layer [lrange $unmatched 0 4]"]
+
+# Routing layers: signals up to M7, and M8 and M9 for the supply alone
+set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
+set settings_top [lindex [split $signal_layers -] 1]
+check [expr {[[$tech findLayer $settings_top] getRoutingLevel] <= $top_level}] layers \
+  "flow settings route signals on $signal_layers"
+set max_level [$block getMaxRoutingLayer]
+if {$max_level > 0} {
+  check [expr {$max_level <= $top_level}] layers \
+    "database routes signals up to [[$tech findRoutingLayer $max_level] getName]"
+} else {
+  puts "INFO layers: a DEF holds no signal layer range, so only the settings are held"
+}
+set high_signal_wires 0
+set routed_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    incr routed_nets
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+        incr high_signal_wires
+        break
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] > $top_level} {
+        incr high_signal_wires
+      }
+    }
+  }
+}
+check [expr {$high_signal_wires == 0}] layers \
+  "$high_signal_wires signal nets above $top_signal_layer ($routed_nets nets routed)"
+foreach supply {VDD VSS} {
+  set net [$block findNet $supply]
+  set on_layer [dict create]
+  if {$net ne "NULL"} {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          dict incr on_layer [[$box getTechLayer] getName]
+        }
+      }
+    }
+  }
+  set ok 1
+  foreach layer $supply_layers {
+    if {![dict exists $on_layer $layer]} {
+      set ok 0
+    }
+  }
+  check $ok layers "$supply straps on [join [lmap layer $supply_layers {
+    format "%s %d" $layer [expr {[dict exists $on_layer $layer] ? [dict get $on_layer $layer] : 0}]}] {, }]"
+}
+
+# Scan chains: traced from each scan_in port through the SI pins
+proc source_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inputs [lmap iterm [$driver getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]
+    if {[$driver findITerm CLK] ne "NULL"} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[llength $inputs] == 1} {
+      set net [[lindex $inputs 0] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Scan inputs and outputs that a net reaches through buffers and inverters
+proc scan_loads {net} {
+  set found {}
+  set frontier [list $net]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          lappend found $bterm
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend found $iterm
+        } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          lappend next [[$inst getFirstOutput] getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+set chain_count 0
+while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
+  incr chain_count
+}
+set stitched [dict create]
+set traced {}
+set chain_clocks {}
+set broken 0
+set mixed 0
+set too_long 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set flops {}
+  set clocks {}
+  set loads [scan_loads [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  set end ""
+  while {[llength $loads] == 1} {
+    set load [lindex $loads 0]
+    if {[string match *BTerm* $load]} {
+      set end [$load getName]
+      break
+    }
+    set flop [$load getInst]
+    if {[dict exists $stitched [$flop getName]]} {
+      break
+    }
+    dict set stitched [$flop getName] $chain
+    lappend flops [string map {\\ {}} [$flop getName]]
+    dict set clocks [source_port [[$flop findITerm CLK] getNet]] 1
+    set loads [scan_loads [[$flop findITerm QN] getNet]]
+  }
+  if {$end ne "scan_out\[$chain\]"} {
+    incr broken
+    puts "  chain $chain stops after [llength $flops] flops, short of scan_out\[$chain\]"
+  }
+  if {[dict size $clocks] != 1} {
+    incr mixed
+    puts "  chain $chain mixes clocks: [dict keys $clocks]"
+  }
+  if {[llength $flops] > $max_chain_length} {
+    incr too_long
+  }
+  lappend chain_clocks [lindex [dict keys $clocks] 0]
+  lappend traced [list [lindex [dict keys $clocks] 0] $flops]
+}
+set scan_flops 0
+set free_enables 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] ne "NULL"} {
+    incr scan_flops
+    if {[source_port [[$inst findITerm SE] getNet]] ne "scan_en"} {
+      incr free_enables
+    }
+  }
+}
+check [expr {$chain_count > 1 && $broken == 0}] scan "$chain_count chains from scan_in to scan_out, $broken broken"
+check [expr {[dict size $stitched] == $scan_flops}] scan "[dict size $stitched] of $scan_flops scan flops in the chains"
+check [expr {$mixed == 0}] scan "$mixed chains mix clocks"
+check [expr {$free_enables == 0}] scan "$free_enables scan flops whose SE is not driven from scan_en"
+check [expr {[llength [lsearch -all -exact $chain_clocks $scan_config_clock]] == 1}] scan \
+  "one chain on $scan_config_clock, [llength [lsearch -all -exact $chain_clocks $scan_pixel_clock]] on $scan_pixel_clock"
+set lengths [lmap chain $traced {llength [lindex $chain 1]}]
+check [expr {$too_long == 0}] scan "lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] (at most $max_chain_length)"
+
+# The chain order file that the scan shift simulation reads
+set chain_file $build_dir/scan_chains.txt
+set listed {}
+if {[file exists $chain_file]} {
+  set file [open $chain_file]
+  while {[gets $file line] >= 0} {
+    if {[string match "#*" $line]} {
+      continue
+    } elseif {[regexp {^chain (\d+) (\S+) (\d+)$} $line -> index clock length]} {
+      lappend listed [list $clock {}]
+    } else {
+      lset listed end 1 [concat [lindex $listed end 1] [list $line]]
+    }
+  }
+  close $file
+}
+check [expr {$listed eq $traced}] scan "$chain_file lists the chains as stitched"
+
+if {$failed > 0} {
+  puts "Floorplan check: $passed passed, $failed failed"
+  exit 1
+}
+puts "Floorplan check: $passed passed, $failed failed"
