@@ -17,7 +17,13 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_SOURCES := $(sort $(wildcard rtl/*.v))
 SYNTH_SDC := constraints/giraffine_dms.func.sdc
 
-$(SYNTH_DIR)/synth.v: $(SYNTH_SCRIPT) $(SYNTH_SOURCES) $(SYNTH_SDC) tools/tools.mk
+# Synthesis reruns when the checksum of its inputs changes, not their dates
+$(SYNTH_DIR)/synth.stamp: FORCE
+	@mkdir -p $(SYNTH_DIR)/logs
+	@sha256sum $(SYNTH_SCRIPT) $(SYNTH_SOURCES) $(SYNTH_SDC) tools/tools.mk > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/synth.stamp
 	@mkdir -p $(SYNTH_DIR)/logs
 	$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(THREADS) > $(SYNTH_DIR)/logs/synth.log 2>&1 \
 	  || { rm -f $@; tail -20 $(SYNTH_DIR)/logs/synth.log; exit 1; }
