@@ -284,9 +284,11 @@ Resets
        trip, so the next frame runs at height 16 unless software commits again. The status copy is refreshed
        within one round trip.
 
-Both resets may be asserted together in any order. A beat with ``sof`` in the first ``clk_pix`` cycle after
-``rst_pix_n`` rises is accepted, and a request in the first ``clk_cfg`` cycle after ``rst_cfg_n`` rises is
-performed.
+Both resets may be asserted together in any order. Each port reset passes two register stages, so the
+logic behind a port leaves reset two edges after the port reset rises. A beat in the first ``clk_pix`` cycle
+after ``rst_pix_n`` rises is still ignored and counts nothing, and beats are accepted from the second cycle
+on. A request raised in the first ``clk_cfg`` cycle after ``rst_cfg_n`` rises is held by the four-phase rule
+and performed as soon as the internal reset ends.
 
 Scan
 ----

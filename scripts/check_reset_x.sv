@@ -1,0 +1,209 @@
+// Four-state reset check: no control output of giraffine_dms is unknown after both resets
+`timescale 1ns / 1ps
+
+module check_reset_x;
+
+  localparam real PIX_PERIOD = 0.678;
+  localparam real CFG_PERIOD = 4.0;
+  localparam int  PIX_RESET_CYCLES = 36;
+  localparam int  CFG_RESET_CYCLES = 4;
+  localparam int  ROW_BEATS = 512;
+  localparam int  HEIGHT = 3;
+  localparam int  FLUSH_CYCLES = 2560;
+
+  logic        clk_pix = 1'b0;
+  logic        clk_cfg = 1'b0;
+  logic        rst_pix_n = 1'b0;
+  logic        rst_cfg_n = 1'b0;
+  logic [3:0]  sbi_valid = 'x;
+  logic [3:0]  sbi_sof = 'x;
+  logic [3:0]  sbi_eol = 'x;
+  logic [95:0] sbi_pix = 'x;
+  wire  [3:0]  sbo_valid;
+  wire  [3:0]  sbo_sof;
+  wire  [3:0]  sbo_eol;
+  wire  [95:0] sbo_pix;
+  wire         rgb_valid;
+  wire         rgb_sof;
+  wire         rgb_eol;
+  wire         rgb_eof;
+  wire  [71:0] rgb_pix;
+  logic        cfg_req = 1'bx;
+  logic        cfg_write = 1'bx;
+  logic [7:0]  cfg_addr = 'x;
+  logic [31:0] cfg_wdata = 'x;
+  wire         cfg_ack;
+  wire  [31:0] cfg_rdata;
+  logic        scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire  [15:0] scan_out;
+
+  giraffine_dms dut (
+    .clk_pix   (clk_pix),
+    .rst_pix_n (rst_pix_n),
+    .clk_cfg   (clk_cfg),
+    .rst_cfg_n (rst_cfg_n),
+    .sbi_valid (sbi_valid),
+    .sbi_sof   (sbi_sof),
+    .sbi_eol   (sbi_eol),
+    .sbi_pix   (sbi_pix),
+    .sbo_valid (sbo_valid),
+    .sbo_sof   (sbo_sof),
+    .sbo_eol   (sbo_eol),
+    .sbo_pix   (sbo_pix),
+    .rgb_valid (rgb_valid),
+    .rgb_sof   (rgb_sof),
+    .rgb_eol   (rgb_eol),
+    .rgb_eof   (rgb_eof),
+    .rgb_pix   (rgb_pix),
+    .cfg_req   (cfg_req),
+    .cfg_write (cfg_write),
+    .cfg_addr  (cfg_addr),
+    .cfg_wdata (cfg_wdata),
+    .cfg_ack   (cfg_ack),
+    .cfg_rdata (cfg_rdata),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  always #(PIX_PERIOD / 2.0) clk_pix = ~clk_pix;
+
+  initial begin
+    #1.3;
+    forever #(CFG_PERIOD / 2.0) clk_cfg = ~clk_cfg;
+  end
+
+  // Unknown outputs
+  int    unknown = 0;
+  int    rgb_beats = 0;
+  string first = "";
+  bit    pix_watch = 1'b0;
+  bit    cfg_watch = 1'b0;
+  bit    bus_watch = 1'b0;
+
+  function automatic void flag(string text);
+    unknown++;
+    if (unknown == 1) begin
+      first = text;
+    end
+    if (unknown <= 10) begin
+      $display("unknown at %.3f ns: %s", $realtime, text);
+    end
+  endfunction
+
+  always @(posedge clk_pix) begin
+    if (pix_watch && $isunknown({rgb_valid, rgb_sof, rgb_eol, rgb_eof})) begin
+      flag($sformatf("rgb_valid %b rgb_sof %b rgb_eol %b rgb_eof %b", rgb_valid, rgb_sof, rgb_eol, rgb_eof));
+    end
+    if (bus_watch && $isunknown({sbo_valid, sbo_sof, sbo_eol})) begin
+      flag($sformatf("sbo_valid %b sbo_sof %b sbo_eol %b", sbo_valid, sbo_sof, sbo_eol));
+    end
+    if (rgb_valid === 1'b1) begin
+      rgb_beats++;
+    end
+  end
+
+  // Read data is zero without an acknowledge, so it is watched as well: a counter without a reset shows here
+  always @(posedge clk_cfg) begin
+    if (cfg_watch && $isunknown({cfg_ack, cfg_rdata})) begin
+      flag($sformatf("cfg_ack %b cfg_rdata %h at address %h", cfg_ack, cfg_rdata, cfg_addr));
+    end
+  end
+
+  // Stripe bus, known from the end of the pixel reset: lane 0 carries the test's beats, the rest is random
+  logic        beat_valid = 1'b0;
+  logic        beat_sof = 1'b0;
+  logic        beat_eol = 1'b0;
+  logic [23:0] beat_pair = '0;
+  bit          bus_known = 1'b0;
+
+  always @(negedge clk_pix) begin
+    if (bus_known) begin
+      sbi_valid = {3'($urandom), beat_valid};
+      sbi_sof = {3'($urandom), beat_valid ? beat_sof : 1'($urandom)};
+      sbi_eol = {3'($urandom), beat_valid ? beat_eol : 1'($urandom)};
+      sbi_pix = {$urandom, $urandom, $urandom};
+      if (beat_valid) begin
+        sbi_pix[23:0] = beat_pair;
+      end
+    end
+  end
+
+  task automatic cfg_access(bit write, logic [7:0] addr, logic [31:0] data);
+    @(negedge clk_cfg);
+    cfg_req = 1'b1;
+    cfg_write = write;
+    cfg_addr = addr;
+    cfg_wdata = data;
+    do @(posedge clk_cfg); while (cfg_ack !== 1'b1);
+    @(negedge clk_cfg);
+    cfg_req = 1'b0;
+    do @(posedge clk_cfg); while (cfg_ack !== 1'b0);
+  endtask
+
+  initial begin
+    // Both resets at their minimum lengths, with every input but the clocks unknown meanwhile
+    fork
+      begin
+        repeat (PIX_RESET_CYCLES) @(posedge clk_pix);
+        @(negedge clk_pix);
+        rst_pix_n = 1'b1;
+        bus_known = 1'b1;
+        fork
+          begin
+            repeat (2) @(posedge clk_pix);
+            @(negedge clk_pix);
+            bus_watch = 1'b1;
+          end
+          begin
+            repeat (3) @(posedge clk_pix);
+            @(negedge clk_pix);
+            pix_watch = 1'b1;
+          end
+        join
+      end
+      begin
+        repeat (CFG_RESET_CYCLES) @(negedge clk_cfg);
+        rst_cfg_n = 1'b1;
+        cfg_req = 1'b0;
+        cfg_write = 1'b0;
+        cfg_addr = 8'h0;
+        cfg_wdata = 32'h0;
+        repeat (3) @(posedge clk_cfg);
+        @(negedge clk_cfg);
+        cfg_watch = 1'b1;
+      end
+    join
+
+    // A short frame through the whole pipeline, then its flush
+    cfg_access(1'b1, 8'h01, HEIGHT);
+    cfg_access(1'b1, 8'h02, 32'h1);
+    repeat (64) @(posedge clk_cfg);
+    @(posedge clk_pix);
+    for (int index = 0; index < HEIGHT * ROW_BEATS; index++) begin
+      beat_valid = 1'b1;
+      beat_sof = (index == 0);
+      beat_eol = (index % ROW_BEATS == ROW_BEATS - 1);
+      beat_pair = 24'($urandom);
+      @(posedge clk_pix);
+    end
+    beat_valid = 1'b0;
+    repeat (FLUSH_CYCLES + 200) @(posedge clk_pix);
+    for (int addr = 0; addr <= 8; addr++) begin
+      cfg_access(1'b0, 8'(addr), 32'h0);
+    end
+
+    if (rgb_beats != HEIGHT * 504) begin
+      flag($sformatf("%0d RGB beats came out, expected %0d", rgb_beats, HEIGHT * 504));
+    end
+    if (unknown == 0) begin
+      $display("RESET X PASS");
+    end else begin
+      $display("RESET X FAIL: %0d unknown outputs, the first: %s", unknown, first);
+      $error("a control output is unknown after reset");
+    end
+    $finish;
+  end
+
+endmodule
