@@ -1,0 +1,76 @@
+# Hand-off views of the macro, and the checks of the targets that sign-off does not measure
+
+VIEWS_DATABASE ?= $(BUILD)/6_final.odb
+VIEWS ?= $(BUILD)/views
+CHECKS ?= $(BUILD)/checks
+CHAIN_FILE ?= $(BUILD)/scan_chains.txt
+
+LEF_VIEW := $(VIEWS)/$(DESIGN).lef
+NETLIST_VIEW := $(VIEWS)/$(DESIGN).v
+SPEF_VIEW := $(VIEWS)/$(DESIGN).spef
+MODEL_SDC := $(VIEWS)/$(DESIGN).model.sdc
+MODEL_CORNERS := ss tt ff
+MODELS := $(foreach corner,$(MODEL_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+LAYOUT_SCRIPTS := scripts/open_layout.tcl $(FLOW_COMMON)
+
+.PHONY: views checks check-lef-pins check-clock-tree check-vt-share check-liberty-sta \
+  check-abutment scan-shift
+
+views: $(LEF_VIEW) $(NETLIST_VIEW) $(SPEF_VIEW) $(MODELS)
+
+checks: check-lef-pins check-clock-tree check-vt-share check-liberty-sta check-abutment scan-shift
+
+# Views
+$(LEF_VIEW) $(NETLIST_VIEW) &: $(VIEWS_DATABASE) scripts/write_abstract.tcl $(FLOW_COMMON)
+	@mkdir -p $(LOGS)
+	@echo "views: LEF abstract and netlist"
+	@VIEW_DATABASE=$< VIEW_DIR=$(VIEWS) $(PNR) scripts/write_abstract.tcl > $(LOGS)/views_abstract.log 2>&1 \
+	  || { tail -20 $(LOGS)/views_abstract.log; exit 1; }
+
+$(SPEF_VIEW): $(VIEWS_DATABASE) scripts/write_spef.tcl $(FLOW_COMMON)
+	@mkdir -p $(LOGS)
+	@echo "views: parasitics"
+	@VIEW_DATABASE=$< VIEW_SPEF=$@ $(PNR) scripts/write_spef.tcl > $(LOGS)/views_spef.log 2>&1 \
+	  || { tail -20 $(LOGS)/views_spef.log; exit 1; }
+
+# write_timing_model puts the clock port's driving cell into every arc, so the
+# models are written from a copy of the constraints without the drivers.
+$(MODEL_SDC): $(SDC)
+	@mkdir -p $(VIEWS)
+	@grep -v '^set_driving_cell' $< > $@
+
+# One corner a session: with several loaded, every model gets the slow
+# corner's clock to output
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS_DATABASE) $(SPEF_VIEW) $(MODEL_SDC) scripts/write_timing_model.tcl $(LAYOUT_SCRIPTS)
+	@mkdir -p $(LOGS)
+	@echo "views: timing model $*"
+	@LAYOUT_CORNER=$$(echo $* | tr a-z A-Z) LAYOUT_DATABASE=$< LAYOUT_SPEF=$(SPEF_VIEW) LAYOUT_SDC=$(MODEL_SDC) VIEW_MODEL=$@ \
+	  $(PNR) scripts/write_timing_model.tcl > $(LOGS)/views_model_$*.log 2>&1 \
+	  || { tail -20 $(LOGS)/views_model_$*.log; exit 1; }
+
+# Checks
+check-lef-pins: $(LEF_VIEW)
+	@python3 scripts/check_lef_pins.py $<
+
+check-clock-tree: $(VIEWS_DATABASE) $(SPEF_VIEW)
+	@PNR="$(PNR)" python3 scripts/check_clock_tree.py --database $< --spef $(SPEF_VIEW) \
+	  $(foreach mode,func shift,--mode $(mode) constraints/$(DESIGN).$(mode).sdc) --output $(CHECKS)/clock_tree
+
+check-vt-share: $(NETLIST_VIEW)
+	@python3 scripts/check_vt_share.py $<
+
+check-liberty-sta: $(VIEWS_DATABASE) $(SPEF_VIEW) $(MODEL_SDC) $(NETLIST_VIEW) $(MODELS)
+	@PNR="$(PNR)" python3 scripts/check_liberty_sta.py --database $< --spef $(SPEF_VIEW) --sdc $(MODEL_SDC) \
+	  --netlist $(NETLIST_VIEW) $(foreach corner,$(MODEL_CORNERS),--model \
+	    $$(echo $(corner) | tr a-z A-Z) $(VIEWS)/$(DESIGN)_$(corner).lib) --output $(CHECKS)/liberty_sta
+
+check-abutment: $(NETLIST_VIEW) $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
+	@mkdir -p $(CHECKS)/abutment
+	@CHECK_NETLIST=$(NETLIST_VIEW) CHECK_OUTPUT_DIR=$(CHECKS)/abutment \
+	  CHECK_MODELS="SS $(VIEWS)/$(DESIGN)_ss.lib FF $(VIEWS)/$(DESIGN)_ff.lib" \
+	  $(PNR) scripts/check_abutment.tcl > $(CHECKS)/abutment/abutment.log 2>&1; \
+	  status=$$?; grep -E '^(Abutment at|ABUTMENT)' $(CHECKS)/abutment/abutment.log \
+	  || { echo "ABUTMENT FAIL: no verdict, see $(CHECKS)/abutment/abutment.log"; exit 1; }; exit $$status
+
+scan-shift: $(NETLIST_VIEW) $(CHAIN_FILE)
+	@python3 scripts/scan_shift.py --netlist $(NETLIST_VIEW) --chains $(CHAIN_FILE) --output $(CHECKS)/scan_shift
