@@ -424,9 +424,6 @@ module giraffine_dms_tb;
       if ($isunknown(cfg_ack)) begin
         report_error("cfg_ack unknown");
       end else begin
-        if (cfg_ack === 1'b0 && cfg_rdata !== 32'h0) begin
-          report_error($sformatf("cfg_rdata is %h while cfg_ack is low", cfg_rdata));
-        end
         if (cfg_ack === 1'b1 && cfg_ack_before === 1'b0 && cfg_req_before !== 1'b1) begin
           report_error("cfg_ack rose with no request");
         end
@@ -441,12 +438,31 @@ module giraffine_dms_tb;
     cfg_high_edges = (rst_cfg_n === 1'b1) ? cfg_high_edges + 1 : 0;
   end
 
+  // Read data is checked on the falling edge, half a cycle away from the edge that changes it. It must
+  // hold the read value for as long as cfg_ack stays high, and be 0 whenever cfg_ack is low.
+  logic        ack_last_fall = 1'b0;
+  logic [31:0] rdata_last_fall = '0;
+
+  always @(negedge clk_cfg) begin : watch_cfg_rdata
+    if (cfg_checks && !$isunknown(cfg_ack)) begin
+      if (cfg_ack === 1'b0 && cfg_rdata !== 32'h0) begin
+        report_error($sformatf("cfg_rdata is %h while cfg_ack is low", cfg_rdata));
+      end
+      if (cfg_ack === 1'b1 && ack_last_fall === 1'b1 && cfg_rdata !== rdata_last_fall) begin
+        report_error($sformatf("cfg_rdata changed from %h to %h while cfg_ack stayed high", rdata_last_fall, cfg_rdata));
+      end
+    end
+    ack_last_fall = cfg_ack;
+    rdata_last_fall = cfg_rdata;
+  end
+
   // Control port master
   event cfg_sampled;
 
   task automatic cfg_access(input bit write, input logic [7:0] addr, input logic [31:0] data,
                             output logic [31:0] rdata, input bit at_once = 1'b0, input int linger = 0);
     int  edges;
+    int  hold;
     bit  quiet;
     if (!at_once) begin
       @(negedge clk_cfg);
@@ -477,6 +493,15 @@ module giraffine_dms_tb;
     quiet = cfg_high_edges >= edges + 3;
     if (quiet && edges > 3) begin
       report_error($sformatf("cfg_ack came %0d clk_cfg edges after the request", edges));
+    end
+
+    // A master may take up to three more cycles to drop the request
+    hold = (linger > 0) ? 0 : int'(cfg_noise[42:41]);
+    repeat (hold) begin
+      @(posedge clk_cfg);
+      if (cfg_ack !== 1'b1) begin
+        report_error("cfg_ack fell while the request was still up");
+      end
     end
 
     // One request is one access, however long it stays up
@@ -517,8 +542,8 @@ module giraffine_dms_tb;
     @(posedge clk_pix);
   endtask
 
-  task automatic reg_read(logic [7:0] addr, output logic [31:0] rdata);
-    cfg_access(1'b0, addr, 32'h0, rdata);
+  task automatic reg_read(logic [7:0] addr, output logic [31:0] rdata, input logic [31:0] ignored = 32'h0);
+    cfg_access(1'b0, addr, ignored, rdata);
     @(posedge clk_pix);
   endtask
 
@@ -841,7 +866,11 @@ module giraffine_dms_tb;
     reg_write(8'h80, 32'hFFFF_FFFF);
     reg_check(8'h80, 0);
     reg_check(8'hFF, 0);
-    reg_check(REG_COMMIT, 0);
+    reg_read(REG_COMMIT, rdata, 32'hFFFF_FFFF);
+    if (rdata !== 32'h0) begin
+      report_error($sformatf("register %h reads %h, expected 0", REG_COMMIT, rdata));
+    end
+    reg_check(REG_COMMITTED, HEIGHT_RESET, " after a read of COMMIT with bit 0 of the write data set");
     reg_write(REG_ID, 32'h0);
     reg_write(REG_COMMITTED, 32'h3);
     reg_check(REG_ID, ID_VALUE);
