@@ -2,10 +2,14 @@
 include = "signoff/giraffine_dms.limits.toml"
 design = "design.json"
 
+# A run can judge a saved copy of the layout with -D layout=FOLDER
+[vars]
+layout = "build/giraffine_dms"
+
 [files]
-synth = "build/giraffine_dms/synth.v"
-def = "build/giraffine_dms/6_final.def"
-gds = "build/giraffine_dms/6_final.gds"
+synth = "$layout/synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # The kit's SRAM views are abstract and its simulation model ORs a write into the stored word,
 # so the benches and the gate-level runs use the project's models with a true overwrite.
@@ -46,3 +50,15 @@ reason = "configuration holding register, loaded only on the clk_cfg edge that r
 scheme = "qualified"
 from = ["u_cfg_cdc.s_hold"]
 reason = "status holding register, loaded only on the clk_pix edge that raises s_req and copied into the status copy only while the synchronized request is high and s_ack low"
+
+# Lane 3 of the outgoing stripe bus has no source lane, and the interface drives it to zero
+[[allow]]
+what = "constant_output"
+names = ["sbo_valid[3]", "sbo_sof[3]", "sbo_eol[3]", "sbo_pix[72]", "sbo_pix[73]", "sbo_pix[74]", "sbo_pix[75]", "sbo_pix[76]", "sbo_pix[77]", "sbo_pix[78]", "sbo_pix[79]", "sbo_pix[80]", "sbo_pix[81]", "sbo_pix[82]", "sbo_pix[83]", "sbo_pix[84]", "sbo_pix[85]", "sbo_pix[86]", "sbo_pix[87]", "sbo_pix[88]", "sbo_pix[89]", "sbo_pix[90]", "sbo_pix[91]", "sbo_pix[92]", "sbo_pix[93]", "sbo_pix[94]", "sbo_pix[95]"]
+reason = "sbo lane 3 is idle by the interface specification: each instance shifts lanes 1 to 3 down one lane"
+
+# The widest register field is the 14-bit height, so the upper write-data bits reach nothing
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no register field uses write-data bits 31:14; writes ignore them as the register map says"

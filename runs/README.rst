@@ -1,0 +1,46 @@
+Runs
+====
+
+One row for each run that decided something. Setup is at SS in the ``func`` mode, hold at FF; area is the
+standard-cell area without fill. Each record beside this file has the paths or report lines, the diagnosis
+and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - synth-1
+     - ``ccbebba``
+     - synthesis
+     - -149 (ideal clocks, fan-out wires)
+     - -38,400
+     - not timed
+     - 
+     - 
+     - 8,148 (flops as scan flops)
+   * - place-1
+     - ``1030503``
+     - placement
+     - -12.7
+     - -26.7
+     - not timed
+     - 
+     - 
+     - 8,148 at the floorplan
+   * - signoff-1
+     - ``c3030a7``
+     - whole sign-off
+     - +19.2
+     - 0
+     - +8.2
+     - 0
+     - 0 router, 0 DRC deck
+     - 8,575
