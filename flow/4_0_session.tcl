@@ -1,0 +1,191 @@
+# Settings and procedures of the stages from the clock tree on, timed at SS and FF
+
+set fast_libs {}
+foreach vt {RVT LVT SLVT} {
+  lappend fast_libs \
+    $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+# The SRAMs have a typical view only, which serves both corners
+lappend fast_libs \
+  $platform_dir/lib/NLDM/fakeram_256x64.lib \
+  $platform_dir/lib/NLDM/fakeram_256x128.lib
+
+# Cells that repairs may add or size to. The platform bars the smallest drive
+# strengths against congestion, but the HB delay cells under that pattern are
+# what hold repair needs most.
+set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG*}
+set hold_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
+
+# Fillers for the rows after routing, in each flavour, since the filler of a
+# gap takes the implant of its neighbours
+set filler_cells {}
+foreach flavour {R L SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+
+# Clock wires are estimated on M5, where they are routed. The platform's
+# figure for them is nearly three times M5's resistance.
+set clock_wire_layer M5
+
+# Margins of the repairs after the tree, in ps. Hold is padded to its full
+# margin once, on the tree. Later stages only mend what their better wire
+# estimates show, so that the thousands of scan and SRAM inputs padded to just
+# the margin don't take another buffer at every stage.
+set setup_margin 10
+set hold_margin 10
+set hold_margin_routed 3
+
+# Reads a stage's database with both corners. After the tree, port budgets
+# count from the mean clock arrival, which the constraints look up.
+proc load_design {database {tree_built 1}} {
+  global slow_libs fast_libs
+  define_corners slow fast
+  foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+  }
+  set_thread_count $::thread_count
+
+  read_db $::build_dir/$database
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set ::clock_tree_built $tree_built
+  read_sdc $::sdc_file
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $::clock_wire_layer
+
+  set_dont_use $::barred_cells
+  unset_dont_use $::hold_cells
+}
+
+# Steps that only the layout tool's own commands can take stand in its hooks,
+# which a stage runs where they exist
+proc run_hook {name} {
+  if {![info exists ::env(LAYOUT_HOOKS)] || $::env(LAYOUT_HOOKS) eq ""} {
+    return
+  }
+  set hook [file join $::env(LAYOUT_HOOKS) $name.tcl]
+  if {[file exists $hook]} {
+    puts "Hook $hook"
+    uplevel #0 [list source $hook]
+  }
+}
+
+# Setup at SS and hold at FF, with the worst path of each
+proc report_corners {} {
+  report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1
+  report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 1
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Clock arrival at a register clock pin, midway between early and late
+proc clock_arrival {pin scene clock} {
+  sta::with_output_to_variable report {report_arrival -scene $scene -digits 3 $pin}
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $report -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+# Registers of the pixel clock on port paths, by interface. Sign-off holds
+# each within 30 ps of the mean arrival of all the clock's registers.
+proc port_registers {} {
+  set groups [dict create]
+  foreach {group ports direction} {
+    west sbi_* input
+    east sbo_* output
+    south rgb_* output
+    scan scan_in* input
+    scan scan_out* output
+    reset rst_pix_n input
+  } {
+    set port_pins [get_ports -filter "direction == $direction" $ports]
+    if {$direction eq "input"} {
+      set cells [get_fanout -from $port_pins -endpoints_only -flat -only_cells]
+    } else {
+      set cells [get_fanin -to $port_pins -startpoints_only -flat -only_cells]
+    }
+    foreach cell $cells {
+      set pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+      if {[llength $pin]} {
+        dict lappend groups $group $pin
+      }
+    }
+  }
+  return $groups
+}
+
+# Clock arrival at each register of a clock, by pin name
+proc register_arrivals {clock scene} {
+  set arrivals [dict create]
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered -cells] -filter "name == CLK"] {
+    set arrival [clock_arrival $pin $scene $clock]
+    if {$arrival ne ""} {
+      dict set arrivals [get_full_name $pin] $arrival
+    }
+  }
+  return $arrivals
+}
+
+# Offset of each port register from the mean arrival of all the clock's
+# registers, as {group {pin {slow fast}}} in ps
+proc port_offsets {clock} {
+  set offsets [dict create]
+  set groups [port_registers]
+  foreach scene {slow fast} {
+    set arrivals [register_arrivals $clock $scene]
+    set values [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts [format "Clock %s at %s: mean arrival %.1f ps, skew %.1f ps over %d registers" $clock $scene \
+      $mean [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] [llength $values]]
+    dict for {group pins} $groups {
+      foreach pin $pins {
+        set name [get_full_name $pin]
+        if {[dict exists $arrivals $name]} {
+          dict lappend offsets $group $name [expr {[dict get $arrivals $name] - $mean}]
+        }
+      }
+    }
+  }
+  dict for {group values} $offsets {
+    set merged [dict create]
+    foreach {name offset} $values {
+      dict lappend merged $name $offset
+    }
+    dict set offsets $group $merged
+  }
+  return $offsets
+}
+
+# Range of offsets of each port register group; returns the largest in ps
+proc report_port_skew {{clock clk_pix}} {
+  set worst 0.0
+  dict for {group pins} [port_offsets $clock] {
+    set slow {}
+    set fast {}
+    dict for {name offset} $pins {
+      lappend slow [lindex $offset 0]
+      lappend fast [lindex $offset 1]
+    }
+    foreach values [list $slow $fast] {
+      set worst [expr {max($worst, abs([tcl::mathfunc::min {*}$values]), abs([tcl::mathfunc::max {*}$values]))}]
+    }
+    puts [format "Port registers %-6s %4d, offsets %+.1f to %+.1f ps at SS, %+.1f to %+.1f ps at FF" \
+      $group [dict size $pins] [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] \
+      [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast]]
+  }
+  puts [format "Largest port register offset of %s: %.1f ps" $clock $worst]
+  return $worst
+}
