@@ -1,6 +1,6 @@
 # Tool calls for the flow, included by the top-level Makefile
 
-THREADS := 4
+THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -10,6 +10,10 @@ SIM := poppy sim --threads $(THREADS)
 
 # The equivalence checker takes its thread count from the job file (threads: $(THREADS)).
 EQUIV := eqcheck
+
+# Layout hooks: commands and options that only the layout tool has
+LAYOUT_HOOKS ?= tools/hooks
+export LAYOUT_HOOKS
 
 # Synthesis
 SYNTH_DIR := build/giraffine_dms
