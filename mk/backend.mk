@@ -36,3 +36,8 @@ $(BUILD)/%.gds: $(BUILD)/%.odb $(GDS_SCRIPT)
 $(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=$(abspath $@) \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(LOGS)/picture_final.log 2>&1
+
+# The small picture in the README, from the final layout
+doc/layout.png: $(BUILD)/6_final.odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.45 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(LOGS)/picture_readme.log 2>&1

@@ -36,7 +36,7 @@ and the fix.
      - 
      - 8,148 at the floorplan
    * - signoff-1
-     - ``c3030a7``
+     - ``1030503`` + stages before ``1be59a5``
      - whole sign-off
      - +19.2
      - 0

@@ -2,8 +2,9 @@ signoff-1: first whole sign-off of the routed macro
 ===================================================
 
 The whole sign-off (``signoff run signoff/giraffine_dms.toml``) on the layout that the flow built from
-``synth.v`` of synth-1, with placement, clock tree, routing and GDS of the scripts at commit ``c3030a7``. The
-run took 26 minutes on eight cores.
+``synth.v`` of synth-1, placed by the scripts of commit ``1030503`` and taken through clock tree, routing and
+GDS by an earlier version of the stages that commit ``1be59a5`` holds. The run took 26 minutes on eight
+cores.
 
 .. code-block:: text
 

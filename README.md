@@ -1,0 +1,110 @@
+# Giraffine-DMS
+
+Giraffine-DMS is the Bayer demosaicing stage of a phone camera ISP, hardened as one ASAP7 macro at
+1.475 GHz (678 ps) that the chip places four times in a row. Each instance takes 12-bit RGGB pixels of one
+1,024-column stripe from the west on a four-lane stripe bus, forwards the other lanes east, and sends two
+12-bit RGB pixels per cycle south. Green is filled by edge-directed interpolation, red and blue by weighted
+colour differences over four directions, and a refinement pass corrects red and blue against green's
+detail. Fourteen line-buffer SRAMs hold the rows between the stages.
+
+![Routed layout](doc/layout.png)
+
+The picture is the routed macro (132.84 x 265.68 um) drawn by `make doc/layout.png`: the four SRAM columns
+stand on the south edge, the stripe bus crosses the north band from west to east, and the RGB pins are on
+the south edge under the east channel.
+
+**Not signed off.** The last whole sign-off run is open on static IR drop and on the slew of the scan-enable
+tree; everything else it checks passes. `signoff/pending` lists each open item with its figure.
+
+## Targets and results
+
+| Target (specification) | Limit | Measured | Run |
+|---|---|---|---|
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | 678 ps | +19.2 ps | signoff-1 |
+| Hold at FF (and SS, TT), 8 ps uncertainty | 0 ps | +8.2 ps | signoff-1 |
+| Configuration clock, asynchronous | 4.0 ns | met (in the setup figure) | signoff-1 |
+| Scan shift, both clocks | 5.0 ns | +2.41 ns at SS | signoff-1 |
+| Clock insertion delay | <= 380 ps | 268 ps | signoff-1 |
+| Clock skew | <= 60 ps | 27 ps | signoff-1 |
+| SLVT share of cells | <= 25% | 8.4% | signoff-1 layout, `make check-vt-share` |
+| Static IR drop per rail | <= 2% | 6.0% VDD, 5.9% VSS (open) | signoff-1 |
+| Outline, 2:1 from 63% utilization | 63% | 62.9% at the floorplan, 64.7% routed | place-1, signoff-1 |
+| Throughput per lane | >= 1.0 pixel/cycle | 1.0 (2.0 with two lanes) | bench, signoff-1 |
+| Latency beyond five lines | <= 64 cycles | 52 | bench, signoff-1 |
+| Stripe-bus pins at identical offsets and layers | same | 108 pairs on M4, no fault | `make check-lef-pins` |
+| Liberty against STA of the routed macro | <= 10 ps | 0.5 ps | `make check-liberty-sta` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: ir, electrical, structure, record | signoff-1 |
+
+The runs are in `runs/README.rst`. signoff-1 judged a layout built from the synthesized netlist of commit
+`ccbebba` by the placement scripts of commit `1030503` and an earlier version of the clock-tree and routing
+stages that commit `1be59a5` holds. SRAM timing and power rest on the kit's abstract,
+typical-only SRAM views and on the specification's power estimates, so those figures are estimates.
+
+## Status
+
+Closed:
+- the design and interface specifications, the design review table, and the bit-exact reference model;
+- the RTL at two lanes (48,174 cells synthesized, one lane would give 31,017), frozen at commit `ccbebba`;
+- the testbench: sign-off's bench, coverage and mutant checks pass (29 of 30 and 19 of 20 mutants caught);
+- constraints for the `func` and `shift` modes, synthesis, and the layout from floorplan to GDS with full
+  scan (16 chains), clock tree, routing and a scripted ECO stage;
+- the project's own checks: floorplan targets, flow results, four-state reset, scan shift through every
+  chain, clock tree at every corner and mode, SLVT share, stripe-bus pin offsets, Liberty against STA and an
+  abutted pair with 60 ps of skew.
+
+Open:
+- static IR drop (6% against 2%) and the scan-enable tree's slew, both being fixed in the power grid and
+  the scan stage;
+- `runs/signoff.csv`, recorded once the layout stops moving;
+- two surviving mutants that no test within the specification can tell apart (see Known weaknesses).
+
+RTL freeze: the RTL is frozen at commit `ccbebba`. The outline that the layout keeps from now on is a core
+of 128.52 x 257.04 um inside a die of 132.84 x 265.68 um, two to one, from 63% utilization of the synthesized
+cells (flops counted as scan flops) plus the macros. One level is hardened, flat, so flat timing across a
+hierarchy has nothing to cover.
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls. It checks the model and the generated cases, runs
+sign-off's lock, design, bench, coverage and mutant checks and the four-state reset check, builds the layout
+at full size through detailed routing, holds the placed and routed databases to the flow checks and the
+floorplan targets, runs sign-off's early check on the placed design, and proves the last layout netlist
+equal to the RTL. It takes about 15 minutes on 8 cores.
+
+| Command | Does |
+|---|---|
+| `make synth`, `place`, `route`, `final`, `gds`, `eco` | build a stage and those before it into `build/giraffine_dms/` |
+| `make views` | LEF abstract, netlist, SPEF and Liberty models at SS, TT and FF |
+| `make checks` | the project's own target checks on the final layout |
+| `make equiv`, `make equiv-layout` | prove the synthesized or the last layout netlist equal to the RTL |
+| `signoff run signoff/giraffine_dms.toml` | the whole sign-off (about 26 minutes) |
+
+A stage is redone when the checksum of its inputs changes, so a kept build folder stays valid across a new
+checkout. The project needs the `signoff` command, which is its sign-off, and the design tools that
+`tools/README.rst` names with their versions and the step each one runs.
+
+## Known weaknesses
+
+- A mutant that loads the configuration holding register on every `clk_cfg` edge except the one that
+  raises the request survives: it moves a commit's arrival by at most one `clk_cfg` cycle, inside what the
+  interface specification allows, and the RTL simulation has no metastability to show a changing copy.
+- A mutant that resets the green buffer's read-capture flag to 1 survives: it loads the read registers once
+  from an idle SRAM after a pixel reset, and that word is read again before any pair uses it.
+- The SRAM views are abstract; overwrite on write is an assumption that the project's own SRAM models make.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | design specification, interface specification, design review, the README picture |
+| `rtl/` | Verilog, one module per file; `giraffine_dms` is the top |
+| `model/` | the bit-exact Python reference model |
+| `tb/` | the top-level testbench and the SRAM simulation models |
+| `tests/` | the case generator and the generated cases |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | layout scripts, one per stage, and their settings |
+| `scripts/` | the project's own checks and the view writers |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `runs/` | the run table and the records of runs that decided something |
+| `mk/` | make rules for the later stages, the checks and CI |
+| `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
