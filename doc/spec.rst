@@ -384,3 +384,95 @@ balanced, at most 1,000 flops each. No chain ends on a synchronizer's first stag
 in the RTL, with ``scan_out`` tied low until the chains are stitched. Clock gates are the kit's ``ICGx1`` cell
 behind ``dms_icg``, with the test enable on ``scan_en``. The windows are gated by their column valid and each
 lane datapath by the valid bits in flight.
+
+Floorplan
+---------
+
+Utilization is the cell area of the synthesized netlist, with every flop counted as the scan flop that
+replaces it, plus the macro area, over the core area. The first synthesis gave 8,148 um2 of cells and the
+macros take 12,640 um2 (ten 16.72 x 42 um and four 16.72 x 84 um), so 63% needs a core of 32,997 um2. At two
+to one, rounded to whole sites and rows, the core is 128.52 x 257.04 um, and margins of 2.16 um and 4.32 um
+give a die of 132.84 x 265.68 um. The clock tree, hold buffers and repair bring the routed utilization to
+about 65%.
+
+The macros stand upright in four columns on the south edge of the core, ordered west to east by the data
+flow. Their pins are all on one long edge, on M4, and face the channel of the stage that uses them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Macros, south to north
+     - Height
+     - Pins face
+   * - 1, west edge
+     - four raw rows (256x64)
+     - 168.9 um
+     - east, channel W (stage 1)
+   * - 2
+     - two green-and-raw rows (256x128)
+     - 168.3 um
+     - east, channel M (stage 2)
+   * - 3
+     - two green-and-raw rows (256x128), one RGB row (256x64)
+     - 210.6 um
+     - west into channel M, the RGB macro east into channel E
+   * - 4, east edge
+     - five RGB rows (256x64)
+     - 211.2 um
+     - west, channel E (stage 3)
+
+The four columns take 66.88 um of the 128.52 um width, which leaves three channels of 20.54 um each,
+including a 2.16 um halo on each side of a column. A channel must keep at least 18.5 um so that its rows get
+taps of their own. Stacked macros stand 0.288 um apart, because an SRAM's lowest pin lies closer to the
+obstruction of the SRAM below than M4 spacing allows. Above the columns a north band of 45.9 um holds the
+stripe-bus registers, frame control, the configuration registers and whatever logic does not fit a channel.
+Stage 1 writes its rows across column 2 and stage 2 across column 3 on M5 to M7.
+
+Pins:
+
+* the stripe bus on M4 at a 0.24 um pitch, ``sbi_*`` on the west edge and ``sbo_*`` on the east edge at
+  identical offsets, centred on the north band, so abutted instances join without routing;
+* the control port, clocks, resets and scan ports on M5 on the north edge, with ``clk_pix`` in the middle;
+* the RGB stream on M5 on the south edge, under channel E next to the output register.
+
+Signals route on M1 to M7. M8 and M9 carry only the supply.
+
+Clocking
+--------
+
+The ``clk_pix`` tree starts at the north-centre pin. The SRAM clock pins are taken off the tree before it is
+built and hung afterwards on the register tree, each behind its own buffer, so the macros are clocked close
+to the flops that they talk to. The tree builder may spend at most 30 ps of skew on timing, half of the 60 ps
+limit. The port registers of ``clk_pix`` lie in three groups far apart (the west and east stripe registers
+and the RGB output register) and must arrive within 30 ps of their mean at every corner, which the tree's
+matched branches give without extra delay cells. After the tree the port budgets are taken from the tree's
+mean arrival, setup is repaired at SS and hold at FF, including the 50 ps hold of every SRAM input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (signoff-1)
+     - Limit
+     - Routed
+   * - insertion delay at SS
+     - 380 ps
+     - 268 ps
+   * - skew at SS
+     - 60 ps
+     - 27 ps
+   * - port-register spread
+     - 30 ps
+     - 19 ps
+
+``clk_cfg`` has its own small tree. The SDC bounds every crossing between the clocks with a maximum delay of
+one ``clk_pix`` period, so the request, acknowledge and holding registers stay close to their synchronizers.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+Setup is signed off at SS, 0.63 V, 100 C with 5% on-chip variation on cells and nets, 10% on the SRAMs'
+typical-only views and 20 ps of uncertainty. The stripe-bus budgets are 270 ps in and out of the 678 ps
+period, which leaves 138 ps for the neighbour's wire and skew. The west inputs carry a minimum input delay of
+-40 ps because the west neighbour's clock may lead ours by 60 ps and its clock-to-output takes back about
+20 ps, so the flow pads the west input paths for hold at FF.
