@@ -1,6 +1,6 @@
 # Hand-off views of the macro, and the checks of the targets that sign-off does not measure
 
-VIEWS_DATABASE ?= $(BUILD)/6_final.odb
+VIEWS_DATABASE ?= $(BUILD)/7_eco.odb
 VIEWS ?= $(BUILD)/views
 CHECKS ?= $(BUILD)/checks
 CHAIN_FILE ?= $(BUILD)/scan_chains.txt
@@ -16,7 +16,10 @@ LAYOUT_SCRIPTS := scripts/open_layout.tcl $(FLOW_COMMON)
 .PHONY: views checks check-lef-pins check-clock-tree check-vt-share check-liberty-sta \
   check-abutment scan-shift
 
-views: $(LEF_VIEW) $(NETLIST_VIEW) $(SPEF_VIEW) $(MODELS)
+SDC_VIEWS := $(foreach mode,func shift,$(VIEWS)/$(DESIGN).$(mode).sdc)
+GDS_VIEW := $(VIEWS)/$(DESIGN).gds
+
+views: $(LEF_VIEW) $(NETLIST_VIEW) $(SPEF_VIEW) $(MODELS) $(SDC_VIEWS) $(GDS_VIEW)
 
 checks: check-lef-pins check-clock-tree check-vt-share check-liberty-sta check-abutment scan-shift
 
@@ -47,6 +50,15 @@ $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS_DATABASE) $(SPEF_VIEW) $(MODEL_SDC) scripts/wr
 	@LAYOUT_CORNER=$$(echo $* | tr a-z A-Z) LAYOUT_DATABASE=$< LAYOUT_SPEF=$(SPEF_VIEW) LAYOUT_SDC=$(MODEL_SDC) VIEW_MODEL=$@ \
 	  $(PNR) scripts/write_timing_model.tcl > $(LOGS)/views_model_$*.log 2>&1 \
 	  || { tail -20 $(LOGS)/views_model_$*.log; exit 1; }
+
+# Constraints and GDS go into the hand-off set as they are
+$(VIEWS)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(GDS_VIEW): $(VIEWS_DATABASE:.odb=.gds)
+	@mkdir -p $(VIEWS)
+	cp $< $@
 
 # Checks
 check-lef-pins: $(LEF_VIEW)

@@ -8,8 +8,8 @@ layout = "build/giraffine_dms"
 
 [files]
 synth = "$layout/synth.v"
-def = "$layout/6_final.def"
-gds = "$layout/6_final.gds"
+def = "$layout/7_eco.def"
+gds = "$layout/7_eco.gds"
 
 # The kit's SRAM views are abstract and its simulation model ORs a write into the stored word,
 # so the benches and the gate-level runs use the project's models with a true overwrite.
