@@ -4,6 +4,7 @@
     "rtl/dms_reset.v",
     "rtl/dms_sync.v",
     "rtl/dms_icg.v",
+    "rtl/dms_lane_pipe.v",
     "rtl/dms_recip.v",
     "rtl/dms_sram_256x64.v",
     "rtl/dms_sram_256x128.v",

@@ -21,34 +21,18 @@ module dms_rb (
 
   localparam LATENCY = 12;
 
-  // Valid and tag
-  reg [LATENCY-1:0]   valid_pipe;
-  reg [5*LATENCY-1:0] tag_pipe;
-
-  always @(posedge clk) begin
-    if (rst) begin
-      valid_pipe <= {LATENCY{1'b0}};
-    end else begin
-      valid_pipe <= {valid_pipe[LATENCY-2:0], in_valid};
-    end
-  end
-
-  always @(posedge clk) begin
-    tag_pipe <= {tag_pipe[5*(LATENCY-1)-1:0], in_tag};
-  end
-
-  assign out_valid = valid_pipe[LATENCY-1];
-  assign out_tag = tag_pipe[5*LATENCY-1 -: 5];
-
-  // Datapath clock gate
+  // Valid, tag and the datapath clock
   wire gclk;
-  wire gate_enable = in_valid | (|valid_pipe[LATENCY-2:0]) | rst;
 
-  dms_icg u_icg (
-    .clk     (clk),
-    .enable  (gate_enable),
-    .scan_en (scan_en),
-    .gclk    (gclk)
+  dms_lane_pipe #(.LATENCY(LATENCY)) u_pipe (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .in_valid  (in_valid),
+    .in_tag    (in_tag),
+    .out_valid (out_valid),
+    .out_tag   (out_tag),
+    .gclk      (gclk)
   );
 
   // Window pixels by index (dr + 2) * 5 + (dc + 2)
