@@ -44,7 +44,7 @@ typical-only SRAM views and on the specification's power estimates, so those fig
 
 Closed:
 - the design and interface specifications, the design review table, and the bit-exact reference model;
-- the RTL at two lanes (48,174 cells synthesized, one lane would give 31,017), frozen at commit `ccbebba`;
+- the RTL at two lanes (48,174 cells synthesized, one lane would give 31,017), frozen at commit `db9b364`;
 - the testbench: sign-off's bench, coverage and mutant checks pass (29 of 30 and 19 of 20 mutants caught);
 - constraints for the `func` and `shift` modes, synthesis, and the layout from floorplan to GDS with full
   scan (16 chains), clock tree, routing and a scripted ECO stage;
@@ -58,7 +58,9 @@ Open:
 - `runs/signoff.csv`, recorded once the layout stops moving;
 - two surviving mutants that no test within the specification can tell apart (see Known weaknesses).
 
-RTL freeze: the RTL is frozen at commit `ccbebba`. The outline that the layout keeps from now on is a core
+RTL freeze: the RTL is frozen at commit `db9b364`. The one change after the first freeze at `ccbebba` moved the
+valid and tag pipeline that the three lane datapaths repeated into one module, on the duplicate-code report;
+the cell count is the same and the netlist is proved equal to the RTL. The outline that the layout keeps from now on is a core
 of 128.52 x 257.04 um inside a die of 132.84 x 265.68 um, two to one, from 63% utilization of the synthesized
 cells (flops counted as scan flops) plus the macros. One level is hardened, flat, so flat timing across a
 hierarchy has nothing to cover.
