@@ -48,7 +48,8 @@ bench runs are those of ``tb/giraffine_dms_tb.sv``.
        four-state check shows unknown markers after reset.
      - serious
      - ``dms_icg`` opens while its domain's internal reset is asserted.
-     - ``pix_reset`` with no beats during the reset; the four-state reset check
+     - ``pix_reset`` with no beats during the reset; the four-state reset check on the RTL and, after a
+       shift pattern through every chain, on the routed netlist (``make check-reset-x-netlist``)
    * - R6
      - The outline was sized from post-repair cell area, so 63% would not hold and the columns would not fit.
      - serious

@@ -4,6 +4,7 @@ VIEWS_DATABASE ?= $(BUILD)/7_eco.odb
 VIEWS ?= $(BUILD)/views
 CHECKS ?= $(BUILD)/checks
 CHAIN_FILE ?= $(BUILD)/scan_chains.txt
+RESET_X_NETLIST ?= $(BUILD)/7_eco.v
 
 LEF_VIEW := $(VIEWS)/$(DESIGN).lef
 NETLIST_VIEW := $(VIEWS)/$(DESIGN).v
@@ -14,7 +15,7 @@ MODELS := $(foreach corner,$(MODEL_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 LAYOUT_SCRIPTS := scripts/open_layout.tcl $(FLOW_COMMON)
 
 .PHONY: views checks check-lef-pins check-clock-tree check-vt-share check-liberty-sta \
-  check-abutment scan-shift
+  check-abutment scan-shift check-reset-x-netlist
 
 SDC_VIEWS := $(foreach mode,func shift,$(VIEWS)/$(DESIGN).$(mode).sdc)
 GDS_VIEW := $(VIEWS)/$(DESIGN).gds
@@ -86,3 +87,8 @@ check-abutment: $(NETLIST_VIEW) $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.
 
 scan-shift: $(NETLIST_VIEW) $(CHAIN_FILE)
 	@python3 scripts/scan_shift.py --netlist $(NETLIST_VIEW) --chains $(CHAIN_FILE) --output $(CHECKS)/scan_shift
+
+# The reset check again on the stitched netlist, after a scan shift pattern
+check-reset-x-netlist: $(RESET_X_NETLIST) $(CHAIN_FILE)
+	@python3 scripts/check_reset_x_netlist.py --netlist $(RESET_X_NETLIST) --chains $(CHAIN_FILE) \
+	  --output $(CHECKS)/reset_x_netlist

@@ -22,7 +22,7 @@ tools/sim_four_state.sh check_reset_x "$list" > "$log" 2>&1 || status=$?
 
 verdict=$(grep -E '^RESET X (PASS|FAIL)' "$log" | tail -1 || true)
 if [ "$status" -ne 0 ] || [ "$verdict" != "RESET X PASS" ]; then
-  grep -E '^unknown at' "$log" | head -5 || true
+  grep -E '^fault at' "$log" | head -5 || true
   echo "${verdict:-RESET X FAIL: no verdict (exit $status)}; see $log"
   exit 1
 fi

@@ -10,6 +10,7 @@ module check_reset_x;
   localparam int  ROW_BEATS = 512;
   localparam int  HEIGHT = 3;
   localparam int  FLUSH_CYCLES = 2560;
+  localparam real SHIFT_PERIOD = 5.0;
 
   logic        clk_pix = 1'b0;
   logic        clk_cfg = 1'b0;
@@ -67,15 +68,48 @@ module check_reset_x;
     .scan_out  (scan_out)
   );
 
-  always #(PIX_PERIOD / 2.0) clk_pix = ~clk_pix;
+  // Scan shift on the stitched netlist, then the functional clocks. With
+  // +shift_cycles=N both clock pins shift a pattern in for N cycles first, so
+  // that every register holds a known value that only a reset can clear.
+  int          shift_cycles = 0;
+  logic [31:0] pattern = 32'h9e3779b9;
+  bit          functional = 1'b0;
 
   initial begin
-    #1.3;
-    forever #(CFG_PERIOD / 2.0) clk_cfg = ~clk_cfg;
+    void'($value$plusargs("shift_cycles=%d", shift_cycles));
+    void'($value$plusargs("pattern_seed=%h", pattern));
+    if (shift_cycles > 0) begin
+      scan_en = 1'b1;
+      repeat (shift_cycles) begin
+        pattern = pattern ^ (pattern << 13);
+        pattern = pattern ^ (pattern >> 17);
+        pattern = pattern ^ (pattern << 5);
+        scan_in = pattern[15:0];
+        #(SHIFT_PERIOD / 2.0);
+        clk_pix = 1'b1;
+        clk_cfg = 1'b1;
+        #(SHIFT_PERIOD / 2.0);
+        clk_pix = 1'b0;
+        clk_cfg = 1'b0;
+      end
+      if ($isunknown(scan_out)) begin
+        flag($sformatf("scan_out %b after %0d shift cycles, so the pattern did not load", scan_out, shift_cycles));
+      end
+      scan_en = 1'b0;
+      $display("shifted %0d cycles at %.1f ns, scan_en low at %.3f ns", shift_cycles, SHIFT_PERIOD, $realtime);
+    end
+    functional = 1'b1;
+    fork
+      forever #(PIX_PERIOD / 2.0) clk_pix = ~clk_pix;
+      begin
+        #1.3;
+        forever #(CFG_PERIOD / 2.0) clk_cfg = ~clk_cfg;
+      end
+    join
   end
 
-  // Unknown outputs
-  int    unknown = 0;
+  // Unknown or wrong outputs
+  int    faults = 0;
   int    rgb_beats = 0;
   string first = "";
   bit    pix_watch = 1'b0;
@@ -83,12 +117,12 @@ module check_reset_x;
   bit    bus_watch = 1'b0;
 
   function automatic void flag(string text);
-    unknown++;
-    if (unknown == 1) begin
+    faults++;
+    if (faults == 1) begin
       first = text;
     end
-    if (unknown <= 10) begin
-      $display("unknown at %.3f ns: %s", $realtime, text);
+    if (faults <= 10) begin
+      $display("fault at %.3f ns: %s", $realtime, text);
     end
   endfunction
 
@@ -99,7 +133,7 @@ module check_reset_x;
     if (bus_watch && $isunknown({sbo_valid, sbo_sof, sbo_eol})) begin
       flag($sformatf("sbo_valid %b sbo_sof %b sbo_eol %b", sbo_valid, sbo_sof, sbo_eol));
     end
-    if (rgb_valid === 1'b1) begin
+    if (pix_watch && rgb_valid === 1'b1) begin
       rgb_beats++;
     end
   end
@@ -130,6 +164,8 @@ module check_reset_x;
     end
   end
 
+  logic [31:0] read_data;
+
   task automatic cfg_access(bit write, logic [7:0] addr, logic [31:0] data);
     @(negedge clk_cfg);
     cfg_req = 1'b1;
@@ -138,11 +174,29 @@ module check_reset_x;
     cfg_wdata = data;
     do @(posedge clk_cfg); while (cfg_ack !== 1'b1);
     @(negedge clk_cfg);
+    read_data = cfg_rdata;
     cfg_req = 1'b0;
     do @(posedge clk_cfg); while (cfg_ack !== 1'b0);
   endtask
 
+  // Register file after the resets and after the frame. A register that
+  // misses its reset after a scan shift holds a known pattern bit rather than
+  // an unknown, so the values are compared as well.
+  localparam logic [31:0] RESET_VALUES [9] = '{32'h0D150001, 32'd16, 32'd0, 32'd16, 32'd16, 32'd0, 32'd0, 32'd0, 32'd0};
+  localparam logic [31:0] FRAME_VALUES [9] = '{32'h0D150001, HEIGHT, 32'd0, HEIGHT, HEIGHT, 32'd1, 32'd0, 32'd0, 32'd0};
+
+  task automatic read_registers(string moment, logic [31:0] expected [9]);
+    for (int addr = 0; addr <= 8; addr++) begin
+      cfg_access(1'b0, 8'(addr), 32'h0);
+      if (!$isunknown(read_data) && read_data !== expected[addr]) begin
+        flag($sformatf("register %h reads %h %s, expected %h", 8'(addr), read_data, moment, expected[addr]));
+      end
+    end
+  endtask
+
   initial begin
+    wait (functional);
+
     // Both resets at their minimum lengths, with every input but the clocks unknown meanwhile
     fork
       begin
@@ -175,6 +229,7 @@ module check_reset_x;
         cfg_watch = 1'b1;
       end
     join
+    read_registers("after the resets", RESET_VALUES);
 
     // A short frame through the whole pipeline, then its flush
     cfg_access(1'b1, 8'h01, HEIGHT);
@@ -190,18 +245,16 @@ module check_reset_x;
     end
     beat_valid = 1'b0;
     repeat (FLUSH_CYCLES + 200) @(posedge clk_pix);
-    for (int addr = 0; addr <= 8; addr++) begin
-      cfg_access(1'b0, 8'(addr), 32'h0);
-    end
+    read_registers("after the frame", FRAME_VALUES);
 
     if (rgb_beats != HEIGHT * 504) begin
       flag($sformatf("%0d RGB beats came out, expected %0d", rgb_beats, HEIGHT * 504));
     end
-    if (unknown == 0) begin
+    if (faults == 0) begin
       $display("RESET X PASS");
     end else begin
-      $display("RESET X FAIL: %0d unknown outputs, the first: %s", unknown, first);
-      $error("a control output is unknown after reset");
+      $display("RESET X FAIL: %0d faults, the first: %s", faults, first);
+      $error("a control output is unknown or wrong after reset");
     end
     $finish;
   end
