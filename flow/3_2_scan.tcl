@@ -254,18 +254,25 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 close $chain_file
 
 # Scan enable tree: loads grouped along the curve, a buffer at the middle of
-# each group, level by level until the port drives few enough. Its nets are
-# kept from rebuffering, which would string the buffers into long chains
-# where the enable has no timing.
+# each group, level by level until the port drives a single buffer. Its nets
+# are kept from rebuffering, which would string the buffers into long chains
+# where the enable has no timing, so the tree has to meet the slew limit as
+# built. Above the two lower levels a group spans a quarter of the die or
+# more, so those buffers are stronger and drive fewer loads.
+set enable_levels [list \
+  [list $scan_enable_buffer $scan_enable_fanout] \
+  [list $scan_enable_buffer $scan_enable_fanout] \
+  [list BUFx12f_ASAP7_75t_R 6]]
 set scan_enable [$block findNet scan_en]
-set enable_master [$db findMaster $scan_enable_buffer]
 set loads {}
 foreach iterm [$scan_enable getITerms] {
   lappend loads $iterm
 }
 set tree_nets [list $scan_enable]
 set level 0
-while {[llength $loads] > $scan_enable_fanout} {
+while {[llength $loads] > 1} {
+  lassign [lindex $enable_levels [expr {min($level, [llength $enable_levels] - 1)}]] master_name fanout
+  set enable_master [$db findMaster $master_name]
   incr level
   set keyed {}
   foreach iterm $loads {
@@ -273,7 +280,7 @@ while {[llength $loads] > $scan_enable_fanout} {
     lappend keyed [list [hilbert_index $x $y] $iterm]
   }
   set keyed [lsort -integer -index 0 $keyed]
-  set groups [expr {([llength $keyed] + $scan_enable_fanout - 1) / $scan_enable_fanout}]
+  set groups [expr {([llength $keyed] + $fanout - 1) / $fanout}]
   set drivers {}
   for {set group 0} {$group < $groups} {incr group} {
     set first [expr {([llength $keyed] * $group) / $groups}]
@@ -300,7 +307,7 @@ while {[llength $loads] > $scan_enable_fanout} {
     lappend drivers [$buffer findITerm A]
   }
   set loads $drivers
-  puts "Scan enable level $level: $groups buffers"
+  puts "Scan enable level $level: $groups buffers of $master_name"
 }
 foreach net $tree_nets {
   $net setDoNotTouch 1

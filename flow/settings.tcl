@@ -84,9 +84,15 @@ set tap_distance 25
 
 # Power grid
 set rail_width 0.018
-set strap_m5 {width 0.120 pitch 10.8 offset 2.7}
-set strap_m6 {width 0.288 pitch 10.8 offset 2.7}
-set strap_m7 {width 0.544 pitch 21.6 offset 5.4}
+# A cell rail is tapped once every M5 pitch, and a row that ends at a macro
+# halo has a tap on one side only. At 10.8 um such rows dropped over 2% in the
+# rails alone, so M5 comes every 2.16 um, as in the kit's own grids.
+set strap_m5 {width 0.120 pitch 2.16 offset 1.08}
+# Three quarters of the current goes to the SRAMs, through their M4 pins and
+# the M5 straps across them. At half these densities, M6 alone dropped 28 mV
+# over the east column on its way to the nearest M7 strap.
+set strap_m6 {width 0.288 pitch 5.4 offset 2.7}
+set strap_m7 {width 0.544 pitch 10.8 offset 5.4}
 set strap_m8 {width 1.600 pitch 10.8 offset 2.7}
 set strap_m9 {width 1.600 pitch 10.8 offset 2.7}
 # Via cut pitches above M6 that the design rules need (V6, V7 and V8 spacing)
