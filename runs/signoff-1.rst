@@ -38,9 +38,11 @@ Diagnosis and fixes:
 * ``structure``: the idle lane 3 of ``sbo`` is constant and write-data bits 31:14 reach no register, both as
   the interface specification says. They are now listed under ``[[allow]]`` with their reasons.
 * ``ir``: the drop is worst at the SRAM supply pins of the east column (37 mV) and 12 to 23 mV over columns
-  3 and 4. Each SRAM's M4 supply stripes reach the grid only through one or two 0.12 um M5 straps. The grid
-  is being redesigned with straps of its own over the macros.
+  3 and 4. Each SRAM's M4 supply stripes reach the grid only through one or two 0.12 um M5 straps, and the
+  current then runs sideways along M6 to M7 straps 21.6 um apart (28 mV of the 37.8 mV when re-solved layer
+  by layer); cell rails tapped on one side beside the halos dropped another 14 mV. The grid is now denser
+  (M5 every 2.16 um, M6 every 5.4 um, M7 every 10.8 um): 0.66% on VDD and 0.92% on VSS.
 * ``electrical``: the scan_en tree is kept from repair so that timing-driven placement does not rebuild it as
-  a chain, and its upper buffers drive too much wire. The tree is being rebuilt to meet the slew limit by
-  construction.
+  a chain, and its upper buffers drive too much wire. The tree now continues with stronger buffers until the
+  port drives a single one, and meets the limit as built (worst 0.125 ns).
 * ``record``: no ``runs/signoff.csv`` yet; it is written when the layout stops moving.
