@@ -31,6 +31,6 @@ ci:
 	$(MAKE) check-reset-x
 	$(MAKE) place
 	$(MAKE) check-flow-place check-floorplan early
-	$(MAKE) final
+	$(MAKE) final gds
 	$(MAKE) check-flow-route
 	$(MAKE) equiv-layout

@@ -44,3 +44,12 @@ and the fix.
      - 0
      - 0 router, 0 DRC deck
      - 8,575
+   * - ir-1, ir-2
+     - ``4dc40b0``
+     - power, IR, grid, routing, DRC checks
+     - +13.8 (flow)
+     - 0
+     - +9.6 (flow)
+     - 0
+     - 0 router, 0 DRC deck
+     - about 8,600

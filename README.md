@@ -69,7 +69,7 @@ hierarchy has nothing to cover.
 
 The test command is `make ci`, which `.ci/run` calls. It checks the model and the generated cases, runs
 sign-off's lock, design, bench, coverage and mutant checks and the four-state reset check, builds the layout
-at full size through detailed routing, holds the placed and routed databases to the flow checks and the
+at full size through detailed routing to GDS, holds the placed and routed databases to the flow checks and the
 floorplan targets, runs sign-off's early check on the placed design, and proves the last layout netlist
 equal to the RTL. It takes about 15 minutes on 8 cores.
 
