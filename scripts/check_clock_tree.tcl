@@ -19,12 +19,17 @@ proc arrival {pin} {
   return [expr {($late + $early) / 2.0}]
 }
 
+# The layout tool reads is_macro as 0 on the SRAMs, so they are also known by their master
+proc is_sram {inst} {
+  return [expr {[get_property $inst is_macro] || [string match fakeram* [get_property $inst ref_name]]}]
+}
+
 # Registers, with clock gates and SRAMs left out
 set arrivals [dict create]
 set unclocked {}
 foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
   set inst [get_property $pin instance]
-  if {[get_property $inst is_macro] || [get_property $inst is_clock_gate]} {
+  if {[is_sram $inst] || [get_property $inst is_clock_gate]} {
     continue
   }
   set time [arrival $pin]
@@ -46,7 +51,7 @@ proc clock_pins_of {pins} {
   set found {}
   foreach pin $pins {
     set inst [get_property $pin instance]
-    if {$inst eq "" || [get_property $inst is_macro]} {
+    if {$inst eq "" || [is_sram $inst]} {
       continue
     }
     foreach clock_pin [get_pins -of_objects $inst -filter "is_register_clock"] {
