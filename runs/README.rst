@@ -53,3 +53,12 @@ and the fix.
      - 0
      - 0 router, 0 DRC deck
      - about 8,600
+   * - signoff-2
+     - ``97b5537``
+     - whole sign-off
+     - +19.1
+     - 0
+     - +8.5
+     - 0
+     - 0 router, 0 DRC deck
+     - 8,535
