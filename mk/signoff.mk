@@ -8,7 +8,7 @@ signoff:
 	$(MAKE) eco views
 	status=0; \
 	for target in checks check-reset-x check-reset-x-netlist check-floorplan; do \
-	  $(MAKE) $$target || status=1; \
+	  $(MAKE) -k $$target || status=1; \
 	done; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
 	exit $$status
