@@ -62,3 +62,12 @@ and the fix.
      - 0
      - 0 router, 0 DRC deck
      - 8,535
+   * - signoff-3
+     - ``3a1d73e``
+     - whole sign-off, SIGNOFF PASS
+     - +19.1
+     - 0
+     - +8.5
+     - 0
+     - 0 router, 0 DRC deck
+     - 8,535

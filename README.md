@@ -13,57 +13,60 @@ The picture is the routed macro (132.84 x 265.68 um) drawn by `make doc/layout.p
 stand on the south edge, the stripe bus crosses the north band from west to east, and the RGB pins are on
 the south edge under the east channel.
 
-**Not signed off.** The last whole sign-off run is open on static IR drop and on the slew of the scan-enable
-tree; everything else it checks passes. `signoff/pending` lists each open item with its figure.
+**Signed off.** `make signoff` at commit `3a1d73e` (run signoff-3) rebuilt every stage, passed every one of
+the project's own checks, and the sign-off command ended with SIGNOFF PASS.
 
 ## Targets and results
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | 678 ps | +19.2 ps | signoff-1 |
-| Hold at FF (and SS, TT), 8 ps uncertainty | 0 ps | +8.2 ps | signoff-1 |
-| Configuration clock, asynchronous | 4.0 ns | met (in the setup figure) | signoff-1 |
-| Scan shift, both clocks | 5.0 ns | +2.41 ns at SS | signoff-1 |
-| Clock insertion delay | <= 380 ps | 268 ps | signoff-1 |
-| Clock skew | <= 60 ps | 27 ps | signoff-1 |
-| SLVT share of cells | <= 25% | 8.4% | signoff-1 layout, `make check-vt-share` |
-| Static IR drop per rail | <= 2% | 6.0% VDD, 5.9% VSS (open) | signoff-1 |
-| Outline, 2:1 from 63% utilization | 63% | 62.9% at the floorplan, 64.7% routed | place-1, signoff-1 |
-| Throughput per lane | >= 1.0 pixel/cycle | 1.0 (2.0 with two lanes) | bench, signoff-1 |
-| Latency beyond five lines | <= 64 cycles | 52 | bench, signoff-1 |
-| Stripe-bus pins at identical offsets and layers | same | 108 pairs on M4, no fault | `make check-lef-pins` |
-| Liberty against STA of the routed macro | <= 10 ps | 0.5 ps | `make check-liberty-sta` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: ir, electrical, structure, record | signoff-1 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | 678 ps | +19.1 ps | signoff-3 |
+| Hold at FF (and SS, TT), 8 ps uncertainty | 0 ps | +8.5 ps | signoff-3 |
+| Configuration clock, asynchronous | 4.0 ns | met (in the setup figure) | signoff-3 |
+| Scan shift, both clocks | 5.0 ns | +2.41 ns at SS | signoff-3 |
+| Clock insertion delay at SS | <= 380 ps | 284 ps (`make check-clock-tree`), 267 ps mean (sign-off) | signoff-3 |
+| Clock skew at SS | <= 60 ps | 29.9 ps | signoff-3 |
+| Port registers around their mean arrival | <= 30 ps | 8.6 ps | signoff-3 |
+| SLVT share of cells | <= 25% | 12.95% | signoff-3 |
+| Static IR drop per rail | <= 2% | 0.66% VDD, 0.92% VSS (estimate) | signoff-3 |
+| Outline, 2:1 from 63% utilization | 63% | 62.9% at the floorplan, 64.6% routed | signoff-3 |
+| Throughput per lane | >= 1.0 pixel/cycle | 1.0 (2.0 with two lanes) | signoff-3 |
+| Latency beyond five lines | <= 64 cycles | 52 | signoff-3 |
+| Stripe-bus pins at identical offsets and layers | same | 108 pairs on M4, no fault | signoff-3 |
+| Liberty models against STA of the routed macro | <= 10 ps | 0.6 ps | signoff-3 |
+| Abutted pair with 60 ps of skew | >= 0 ps | setup +14.6 ps at SS, hold +68.4 ps at FF | signoff-3 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed, 5 not applicable) | signoff-3 |
 
-The runs are in `runs/README.rst`. signoff-1 judged a layout built from the synthesized netlist of commit
-`ccbebba` by the placement scripts of commit `1030503` and an earlier version of the clock-tree and routing
-stages that commit `1be59a5` holds. SRAM timing and power rest on the kit's abstract,
-typical-only SRAM views and on the specification's power estimates, so those figures are estimates.
+signoff-3 is `make signoff` at commit `3a1d73e`: every stage rebuilt from the frozen RTL, the views, the
+project's own checks and the whole sign-off. The runs are in `runs/README.rst`. SRAM timing and power rest on
+the kit's abstract, typical-only SRAM views and on the specification's power estimates, which sign-off adds to
+the SRAM Liberty's own figures (92 mW of the 124 mW at SS), so those figures are estimates.
 
 ## Status
 
 Closed:
-- the design and interface specifications, the design review table, and the bit-exact reference model;
+- the design and interface specifications, the integration notes, the design review table, and the
+  bit-exact reference model;
 - the RTL at two lanes (48,174 cells synthesized, one lane would give 31,017), frozen at commit `db9b364`;
 - the testbench: sign-off's bench, coverage and mutant checks pass (29 of 30 and 19 of 20 mutants caught);
 - constraints for the `func` and `shift` modes, synthesis, and the layout from floorplan to GDS with full
-  scan (16 chains), clock tree, routing and a scripted ECO stage;
-- the project's own checks: floorplan targets, flow results, four-state reset, scan shift through every
-  chain, clock tree at every corner and mode, SLVT share, stripe-bus pin offsets, Liberty against STA and an
-  abutted pair with 60 ps of skew.
+  scan (16 chains), clock tree, routing and a scripted ECO stage (which had nothing left to repair);
+- the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) from `make views`;
+- the project's own checks: floorplan targets, flow results, four-state reset on the RTL and after a shift
+  pattern on the netlist, scan shift through every chain, clock tree at every corner and mode, SLVT share,
+  stripe-bus pin offsets, Liberty against STA and an abutted pair with 60 ps of skew.
 
 Open:
-- static IR drop (6% against 2%) and the scan-enable tree's slew, both being fixed in the power grid and
-  the scan stage;
-- `runs/signoff.csv`, recorded once the layout stops moving;
+- the locked limits give a planned size of 160,000 cells, twice the specification's estimate of about
+  80,000, which loosens the size bar; the design passes either, and `signoff/pending` lists it;
 - two surviving mutants that no test within the specification can tell apart (see Known weaknesses).
 
 RTL freeze: the RTL is frozen at commit `db9b364`. The one change after the first freeze at `ccbebba` moved the
 valid and tag pipeline that the three lane datapaths repeated into one module, on the duplicate-code report;
-the cell count is the same and the netlist is proved equal to the RTL. The outline that the layout keeps from now on is a core
-of 128.52 x 257.04 um inside a die of 132.84 x 265.68 um, two to one, from 63% utilization of the synthesized
-cells (flops counted as scan flops) plus the macros. One level is hardened, flat, so flat timing across a
-hierarchy has nothing to cover.
+the cell count is the same and the netlist is proved equal to the RTL. The outline that the layout keeps is a
+core of 128.52 x 257.04 um inside a die of 132.84 x 265.68 um, two to one, from 63% utilization of the
+synthesized cells (flops counted as scan flops) plus the macros. One level is hardened, flat, so flat timing
+across a hierarchy has nothing to cover.
 
 ## Building and testing
 
