@@ -66,19 +66,19 @@ bench runs are those of ``tb/giraffine_dms_tb.sv``.
      - serious
      - West minimum input delay of -40 ps, so the flow pads the west input paths; a script checks an abutted
        pair on the Liberty models with 60 ps of skew.
-     - sign-off timing with the -40 ps budget; ``make check-abutment`` on the Liberty models (signoff-1
-       layout: setup +14.9 ps at SS, hold +73.9 ps at FF)
+     - sign-off timing with the -40 ps budget; ``make check-abutment`` on the Liberty models (signoff-3:
+       setup +14.6 ps at SS, hold +68.4 ps at FF)
    * - R9
      - Port registers of ``clk_pix`` lie in three groups far apart and break the 30 ps port skew limit.
      - serious
      - The three groups hang on matched branches of the tree; the skew script checks them at SS and FF.
-     - ``make check-clock-tree`` (signoff-1 layout: groups within 14.8 ps of their mean) and sign-off's
-       clocks check (passed in signoff-1, port spread 19 ps)
+     - ``make check-clock-tree`` (signoff-3: groups within 8.6 ps of their mean) and sign-off's clocks
+       check (passed in signoff-3, port spread 13 ps)
    * - R10
      - Every SRAM input needs 50 ps of hold, more than a flop's clock-to-output at FF.
      - minor
      - Hold repair at FF with room for buffers in the channels beside the pins.
-     - sign-off hold at FF (signoff-1: +8.2 ps)
+     - sign-off hold at FF (signoff-3: +8.5 ps)
    * - R11
      - One lane was described only in two-lane terms.
      - minor

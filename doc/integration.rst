@@ -20,8 +20,8 @@ not disturb the others.
 Clocks and timing
 -----------------
 
-``clk_pix`` and ``clk_cfg`` enter on the north edge. The routed insertion delay of ``clk_pix`` is 268 ps at SS
-(signoff-1), and the chip balances the four instances' clock pins so that neighbours are within 60 ps. The
+``clk_pix`` and ``clk_cfg`` enter on the north edge. The routed insertion delay of ``clk_pix`` is 267 ps on average and
+284 ps at the latest register at SS (signoff-3), and the chip balances the four instances' clock pins so that neighbours are within 60 ps. The
 block's own budgets assume exactly that: 270 ps of the period on each side of an abutment, and a minimum
 input delay of -40 ps on the west inputs for a neighbour whose clock leads by up to 60 ps.
 

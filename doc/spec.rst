@@ -452,18 +452,18 @@ mean arrival, setup is repaired at SS and hold at FF, including the 50 ps hold o
 .. list-table::
    :header-rows: 1
 
-   * - Figure (signoff-1)
+   * - Figure (signoff-3)
      - Limit
      - Routed
-   * - insertion delay at SS
+   * - insertion delay at SS (latest register)
      - 380 ps
-     - 268 ps
+     - 284 ps
    * - skew at SS
      - 60 ps
-     - 27 ps
-   * - port-register spread
+     - 29.9 ps
+   * - port-register spread around the mean
      - 30 ps
-     - 19 ps
+     - 8.6 ps
 
 ``clk_cfg`` has its own small tree. The SDC bounds every crossing between the clocks with a maximum delay of
 one ``clk_pix`` period, so the request, acknowledge and holding registers stay close to their synchronizers.
