@@ -249,8 +249,8 @@ Latency
 ~~~~~~~
 
 A pixel's RGB must leave within five line periods plus 64 cycles of its arrival. Five lines are the combined
-vertical radius. The horizontal part is budgeted per unit and measured by the bench (``FIGURE
-extra_latency_cycles``).
+vertical radius. The horizontal part is the sum of the units' fixed latencies at full rate, and the bench
+measures it (``FIGURE extra_latency_cycles``, 52 in every run).
 
 .. list-table::
    :header-rows: 1
@@ -261,14 +261,19 @@ extra_latency_cycles``).
      - 2
    * - three line buffers (read, register, alignment)
      - 3 x 4
-   * - three windows (one pair of look-ahead and the mirror register)
+   * - three windows (one pair of look-ahead and the window register)
      - 3 x 2
    * - stage 1, stage 2, stage 3
-     - 12 + 14 + 6
+     - 11 + 12 + 5
    * - three lane joins and the output register
      - 4
-   * - margin
-     - 8
+   * - total
+     - 52
+   * - margin to the limit
+     - 12
+
+With one lane each window and lane join takes up to three cycles more, which uses most of the margin. The
+one-lane build is linted and synthesized but has not been run through the bench.
 
 Line buffers
 ------------
