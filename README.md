@@ -74,7 +74,7 @@ The test command is `make ci`, which `.ci/run` calls. It checks the model and th
 sign-off's lock, design, bench, coverage and mutant checks and the four-state reset check, builds the layout
 at full size through detailed routing to GDS, holds the placed and routed databases to the flow checks and the
 floorplan targets, runs sign-off's early check on the placed design, and proves the last layout netlist
-equal to the RTL. It takes about 15 minutes on 8 cores.
+equal to the RTL. It took 8.5 minutes on the 15-core machine from a clean checkout.
 
 | Command | Does |
 |---|---|
@@ -82,7 +82,8 @@ equal to the RTL. It takes about 15 minutes on 8 cores.
 | `make views` | LEF abstract, netlist, SPEF and Liberty models at SS, TT and FF |
 | `make checks` | the project's own target checks on the final layout |
 | `make equiv`, `make equiv-layout` | prove the synthesized or the last layout netlist equal to the RTL |
-| `signoff run signoff/giraffine_dms.toml` | the whole sign-off (about 26 minutes) |
+| `make signoff` | every stage through the ECO, the views, the project's own checks and the whole sign-off (about 26 minutes) |
+| `signoff run signoff/giraffine_dms.toml` | the sign-off command alone, on the built layout |
 
 A stage is redone when the checksum of its inputs changes, so a kept build folder stays valid across a new
 checkout. The project needs the `signoff` command, which is its sign-off, and the design tools that
@@ -96,6 +97,10 @@ checkout. The project needs the `signoff` command, which is its sign-off, and th
 - A mutant that resets the green buffer's read-capture flag to 1 survives: it loads the read registers once
   from an idle SRAM after a pixel reset, and that word is read again before any pair uses it.
 - The SRAM views are abstract; overwrite on write is an assumption that the project's own SRAM models make.
+- The one-lane build (`LANES = 1`) is linted and synthesized, but the bench runs only the two-lane build that
+  the design uses.
+- Sign-off's DRC deck samples 76 of the die's 378 windows; other windows were not checked by it.
+- Hold at FF closes with +8.5 ps, a thin margin against the 8 ps uncertainty already in it.
 
 ## Layout of the repository
 
