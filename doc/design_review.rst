@@ -22,7 +22,7 @@ bench runs are those of ``tb/giraffine_dms_tb.sv``.
      - Own simulation models with a true overwrite, the old word on a read during a write and an unknown
        word after a cycle without chip enable. Overwrite in silicon is an assumption.
      - every bench run streams more than four rows and more than one frame through both models; gate-level
-       runs use the same models
+       runs use the same models; sign-off plants the OR-ing write in the model and the bench fails
    * - R2
      - Event-driven handshakes lose updates: after ``rst_pix_n`` alone the height written before the reset
        never reaches the pixel side, and a status change inside a busy round trip is never sent.
@@ -42,7 +42,8 @@ bench runs are those of ``tb/giraffine_dms_tb.sv``.
      - A pixel reset in one instance cuts the stripe bus for its east neighbours.
      - serious
      - The lane 1 to 3 pass-through has no reset and no clock gate.
-     - every run checks ``sbo`` against ``sbi`` two cycles earlier on every cycle, through each pixel reset
+     - every run checks ``sbo`` against ``sbi`` two cycles earlier on every cycle, through each pixel reset;
+       sign-off plants a reset on the pass-through and the bench fails
    * - R5
      - Registers behind a clock gate never see a synchronous reset, so counters keep stale values and the
        four-state check shows unknown markers after reset.
@@ -102,7 +103,8 @@ bench runs are those of ``tb/giraffine_dms_tb.sv``.
      - serious
      - After its reset the pixel side acknowledges the first request without copying it; the next request
        carries the current committed set within 60 ``clk_cfg`` cycles.
-     - reset run with a commit during ``rst_pix_n``
+     - reset run with a commit during ``rst_pix_n``; sign-off plants a pixel side that copies the first
+       request and the bench fails
    * - S2
      - A frame with fewer rows than its height never ends, and the meaning of the next ``sof`` was open.
      - serious

@@ -62,3 +62,17 @@ reason = "sbo lane 3 is idle by the interface specification: each instance shift
 what = "unread_input"
 names = ["cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "no register field uses write-data bits 31:14; writes ignore them as the register map says"
+
+# Faults that the design review's cases must catch: the kit's OR-ing SRAM model (R1), a reset on the
+# stripe pass-through (R4) and a pixel side that copies the first request after its reset (S1)
+[[fault]]
+patch = "tests/faults/sram_or_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/passthrough_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/no_skip_after_reset.patch"
+fails = "bench"
