@@ -97,7 +97,7 @@ row and the column, each weighted by the other direction's gradient:
    dV4 = 2 (W(-1,0) + W(1,0)) - 2X - W(-2,0) - W(2,0)
    S   = gH + gV + 2
    (T, p) = recip(S)
-   a   = min(1024, floor((gV + 1) T + 2^(p-1)) / 2^p)
+   a   = min(1024, floor(((gV + 1) T + 2^(p-1)) / 2^p))
    g   = clamp(X + floor((1024 dV4 + a (dH4 - dV4) + 2048) / 4096))
 
 ``dH4`` and ``dV4`` are four times the Hamilton-Adams colour difference, ``a`` is the horizontal weight in
