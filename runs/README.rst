@@ -71,3 +71,12 @@ and the fix.
      - 0
      - 0 router, 0 DRC deck
      - 8,535
+   * - signoff-4
+     - ``5168c63``
+     - whole sign-off with planted faults, SIGNOFF PASS
+     - +19.1
+     - 0
+     - +8.5
+     - 0
+     - 0 router, 0 DRC deck
+     - 8,535

@@ -13,32 +13,32 @@ The picture is the routed macro (132.84 x 265.68 um) drawn by `make doc/layout.p
 stand on the south edge, the stripe bus crosses the north band from west to east, and the RGB pins are on
 the south edge under the east channel.
 
-**Signed off.** `make signoff` at commit `3a1d73e` (run signoff-3) rebuilt every stage, passed every one of
-the project's own checks, and the sign-off command ended with SIGNOFF PASS.
+**Signed off.** `make signoff` at commit `5168c63` (run signoff-4) passed every one of the project's own
+checks, and the sign-off command ended with SIGNOFF PASS, with three planted review faults caught.
 
 ## Targets and results
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | 678 ps | +19.1 ps | signoff-3 |
-| Hold at FF (and SS, TT), 8 ps uncertainty | 0 ps | +8.5 ps | signoff-3 |
-| Configuration clock, asynchronous | 4.0 ns | met (in the setup figure) | signoff-3 |
-| Scan shift, both clocks | 5.0 ns | +2.41 ns at SS | signoff-3 |
-| Clock insertion delay at SS | <= 380 ps | 284 ps (`make check-clock-tree`), 267 ps mean (sign-off) | signoff-3 |
-| Clock skew at SS | <= 60 ps | 29.9 ps | signoff-3 |
-| Port registers around their mean arrival | <= 30 ps | 8.6 ps | signoff-3 |
-| SLVT share of cells | <= 25% | 12.95% | signoff-3 |
-| Static IR drop per rail | <= 2% | 0.66% VDD, 0.92% VSS (estimate) | signoff-3 |
-| Outline, 2:1 from 63% utilization | 63% | 62.9% at the floorplan, 64.6% routed | signoff-3 |
-| Throughput per lane | >= 1.0 pixel/cycle | 1.0 (2.0 with two lanes) | signoff-3 |
-| Latency beyond five lines | <= 64 cycles | 52 | signoff-3 |
-| Stripe-bus pins at identical offsets and layers | same | 108 pairs on M4, no fault | signoff-3 |
-| Liberty models against STA of the routed macro | <= 10 ps | 0.6 ps | signoff-3 |
-| Abutted pair with 60 ps of skew | >= 0 ps | setup +14.6 ps at SS, hold +68.4 ps at FF | signoff-3 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed, 5 not applicable) | signoff-3 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | 678 ps | +19.1 ps | signoff-4 |
+| Hold at FF (and SS, TT), 8 ps uncertainty | 0 ps | +8.5 ps | signoff-4 |
+| Configuration clock, asynchronous | 4.0 ns | met (in the setup figure) | signoff-4 |
+| Scan shift, both clocks | 5.0 ns | +2.41 ns at SS | signoff-4 |
+| Clock insertion delay at SS | <= 380 ps | 284 ps (`make check-clock-tree`), 267 ps mean (sign-off) | signoff-4 |
+| Clock skew at SS | <= 60 ps | 29.9 ps | signoff-4 |
+| Port registers around their mean arrival | <= 30 ps | 8.6 ps | signoff-4 |
+| SLVT share of cells | <= 25% | 12.95% | signoff-4 |
+| Static IR drop per rail | <= 2% | 0.66% VDD, 0.92% VSS (estimate) | signoff-4 |
+| Outline, 2:1 from 63% utilization | 63% | 62.9% at the floorplan, 64.6% routed | signoff-4 |
+| Throughput per lane | >= 1.0 pixel/cycle | 1.0 (2.0 with two lanes) | signoff-4 |
+| Latency beyond five lines | <= 64 cycles | 52 | signoff-4 |
+| Stripe-bus pins at identical offsets and layers | same | 108 pairs on M4, no fault | signoff-4 |
+| Liberty models against STA of the routed macro | <= 10 ps | 0.6 ps | signoff-4 |
+| Abutted pair with 60 ps of skew | >= 0 ps | setup +14.6 ps at SS, hold +68.4 ps at FF | signoff-4 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks passed, 4 not applicable) | signoff-4 |
 
-signoff-3 is `make signoff` at commit `3a1d73e`: every stage rebuilt from the frozen RTL, the views, the
-project's own checks and the whole sign-off. The runs are in `runs/README.rst`. SRAM timing and power rest on
+signoff-4 is `make signoff` at commit `5168c63`: the stages as signoff-2 rebuilt them from the frozen RTL, the
+views, the project's own checks and the whole sign-off, now with three planted faults. The runs are in `runs/README.rst`. SRAM timing and power rest on
 the kit's abstract, typical-only SRAM views and on the specification's power estimates, which sign-off adds to
 the SRAM Liberty's own figures (92 mW of the 124 mW at SS), so those figures are estimates.
 
