@@ -398,7 +398,13 @@ replaces it, plus the macro area, over the core area. The first synthesis gave 8
 macros take 12,640 um2 (ten 16.72 x 42 um and four 16.72 x 84 um), so 63% needs a core of 32,997 um2. At two
 to one, rounded to whole sites and rows, the core is 128.52 x 257.04 um, and margins of 2.16 um and 4.32 um
 give a die of 132.84 x 265.68 um. The clock tree, hold buffers and repair bring the routed utilization to
-about 65%.
+about 65%. This outline was fixed at RTL freeze, and the layout keeps exactly this die.
+
+The planned size is the 48,160 standard cells (and 14 macros) that the complete design synthesizes to at two
+lanes, the top of the lane range. The first estimate of about 80,000 cells was high for the complete function,
+mainly because stage 2 computes one set of gradient weights and one normalizing reciprocal for both estimates
+at a green site, and each weight is kept as a short base and a shift. The locked cell limit is a ceiling at
+twice the planned size, since synthesis settings alone move the count by up to half.
 
 The macros stand upright in four columns on the south edge of the core, ordered west to east by the data
 flow. Their pins are all on one long edge, on M4, and face the channel of the stage that uses them.

@@ -1,7 +1,8 @@
 # Giraffine-DMS: the specification's limits for the macro (one level, flat).
 kind = "block"
 kit = "asap7"
-cells = 160000                  # ceiling: twice the planned 80,000 cells at two processing lanes
+cells = 96000                   # ceiling: twice the 48,160 cells synthesized at two lanes, the top of the
+                                # lane range (the first estimate of about 80,000 was corrected to it)
 
 [limits]
 ir_drop_pct = 2                 # static drop per rail
@@ -95,3 +96,10 @@ min = 1.0
 [[goal]]
 figure = "bench_extra_latency_cycles"
 max = 64
+
+# Outline, fixed at RTL freeze: a 2:1 die of 132.84 x 265.68 um around a core
+# of 128.52 x 257.04 um, which the frozen netlist and macros fill to 63%.
+[[goal]]
+figure = "die_area_um2"
+min = 35290
+max = 35296
