@@ -1,4 +1,4 @@
-# Scan chains stitched by location, and the scan enable tree
+# Scan chains stitched by clock branch and location, and the scan enable tree
 
 source [file dirname [info script]]/settings.tcl
 
@@ -45,6 +45,58 @@ proc curve_order {insts} {
   foreach pair [lsort -integer -index 0 $keyed] {
     lappend ordered [lindex $pair 1]
   }
+  return $ordered
+}
+
+# Clock gate that drives a flop's clock pin, through buffers and inverters,
+# or "" for a flop on the ungated clock
+proc clock_gate {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm GCLK] ne "NULL"} {
+      return [expr {$driver eq "" ? "" : [$driver getName]}]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Flops grouped by clock gate, the groups in the curve's order of their
+# centres and each group along the curve. A scan path between two branches of
+# the tree sees their whole difference in insertion delay and derate, which
+# cost about 1,550 hold buffers when the chains followed the curve alone.
+proc branch_order {flops} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [clock_gate $flop] $flop
+  }
+  set keyed {}
+  dict for {gate members} $groups {
+    set x_sum 0
+    set y_sum 0
+    foreach flop $members {
+      lassign [$flop getLocation] x y
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+    }
+    set count [llength $members]
+    lappend keyed [list [hilbert_index [expr {$x_sum / $count}] [expr {$y_sum / $count}]] $members]
+  }
+  set ordered {}
+  foreach pair [lsort -integer -index 0 $keyed] {
+    lappend ordered {*}[curve_order [lindex $pair 1]]
+  }
+  puts "[dict size $groups] clock branches in [llength $flops] flops"
   return $ordered
 }
 
@@ -137,9 +189,9 @@ set chain_count 0
 while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
   incr chain_count
 }
-set chains [list [curve_order [dict get $flops_by_clock $scan_config_clock]]]
+set chains [list [branch_order [dict get $flops_by_clock $scan_config_clock]]]
 set chain_clocks [list $scan_config_clock]
-set pixel_flops [curve_order [dict get $flops_by_clock $scan_pixel_clock]]
+set pixel_flops [branch_order [dict get $flops_by_clock $scan_pixel_clock]]
 set pixel_chains [expr {$chain_count - 1}]
 set start 0
 for {set chain 0} {$chain < $pixel_chains} {incr chain} {

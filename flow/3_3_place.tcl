@@ -13,6 +13,11 @@ global_placement -timing_driven -skip_initial_place -density $place_density
 estimate_parasitics -placement
 repair_design
 
+# Setup at SS with ideal clocks, under the sign-off derates and uncertainty
+# that the constraints carry, so that the placed design already meets the
+# clock that the tree and routing then have to keep
+repair_timing -setup -setup_margin $place_setup_margin
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

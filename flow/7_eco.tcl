@@ -1,4 +1,4 @@
-# Timing ECO on the final database, with sign-off's parasitics where they exist
+# Timing ECO on the final database, with a sign-off run's parasitics where make names them
 
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/4_0_session.tcl
@@ -6,9 +6,17 @@ source [file dirname [info script]]/4_0_session.tcl
 load_design 6_final.odb
 set block [ord::get_db_block]
 
-# Parasitics of the last sign-off run, else our own extraction
-set signoff_parasitics [file join [file dirname $build_dir] signoff $design parasitics]
-if {[file exists $signoff_parasitics/SS.spef] && [file exists $signoff_parasitics/FF.spef]} {
+# Parasitics of a sign-off run on this layout where make names them, else our
+# own extraction. Those of an earlier layout would time the wrong wires.
+set signoff_parasitics ""
+if {[info exists ::env(ECO_PARASITICS)]} {
+  set signoff_parasitics $::env(ECO_PARASITICS)
+}
+if {$signoff_parasitics ne ""} {
+  if {![file exists $signoff_parasitics/SS.spef] || ![file exists $signoff_parasitics/FF.spef]} {
+    error "no SS.spef and FF.spef in $signoff_parasitics"
+  }
+  puts "Parasitics from $signoff_parasitics"
   read_spef -corner slow $signoff_parasitics/SS.spef
   read_spef -corner fast $signoff_parasitics/FF.spef
 } else {

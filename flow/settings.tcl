@@ -110,3 +110,5 @@ set scan_output_buffer BUFx2_ASAP7_75t_R
 
 # Placement
 set place_density 0.60
+# Setup margin of the repair at placement, in ps
+set place_setup_margin 5

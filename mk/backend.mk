@@ -1,7 +1,11 @@
 # Clock tree, routing, final views and the timing ECO
 
 BACKEND_INPUTS := flow/4_0_session.tcl $(SDC) $(wildcard $(LAYOUT_HOOKS)/*.tcl)
-SIGNOFF_PARASITICS := $(wildcard build/signoff/$(DESIGN)/parasitics/SS.spef build/signoff/$(DESIGN)/parasitics/FF.spef)
+# A second ECO round can time with a sign-off run's parasitics of this same
+# layout: make eco ECO_PARASITICS=build/signoff/$(DESIGN)/parasitics
+ECO_PARASITICS ?=
+export ECO_PARASITICS
+SIGNOFF_PARASITICS := $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef)
 GDS_SCRIPT := flow/6_2_gds.py
 
 .PHONY: cts route final gds eco picture-final

@@ -65,9 +65,14 @@ $(GDS_VIEW): $(VIEWS_DATABASE:.odb=.gds)
 check-lef-pins: $(LEF_VIEW)
 	@python3 scripts/check_lef_pins.py $<
 
+# Earliest and latest SRAM clock arrival from the registers' mean, in ps, as
+# the design specification derives them (Clocking, SRAM clock arrival)
+SRAM_CLOCK_WINDOW ?= -120 0
+
 check-clock-tree: $(VIEWS_DATABASE) $(SPEF_VIEW)
 	@PNR="$(PNR)" python3 scripts/check_clock_tree.py --database $< --spef $(SPEF_VIEW) \
-	  $(foreach mode,func shift,--mode $(mode) constraints/$(DESIGN).$(mode).sdc) --output $(CHECKS)/clock_tree
+	  $(foreach mode,func shift,--mode $(mode) constraints/$(DESIGN).$(mode).sdc) \
+	  --sram-window $(SRAM_CLOCK_WINDOW) --output $(CHECKS)/clock_tree
 
 check-vt-share: $(NETLIST_VIEW)
 	@python3 scripts/check_vt_share.py $<
