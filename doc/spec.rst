@@ -384,7 +384,8 @@ Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
 
 Full scan uses the kit's scan flops (``SDFH``), swapped in after the floorplan and stitched by location after
-the first global placement. Chains never mix clocks: ``clk_cfg`` has one chain and ``clk_pix`` the others,
+the first global placement, grouped by clock-gate branch and along the die within each branch, so that few
+scan paths cross between branches of the tree. Chains never mix clocks: ``clk_cfg`` has one chain and ``clk_pix`` the others,
 balanced, at most 1,000 flops each. No chain ends on a synchronizer's first stage. The scan ports are declared
 in the RTL, with ``scan_out`` tied low until the chains are stitched. Clock gates are the kit's ``ICGx1`` cell
 behind ``dms_icg``, with the test enable on ``scan_en``. The windows are gated by their column valid and each
@@ -469,7 +470,7 @@ mean arrival, setup is repaired at SS and hold at FF, including the 50 ps hold o
    * - insertion delay at SS (latest register)
      - 380 ps
      - 284 ps
-   * - skew at SS
+   * - skew at SS (registers only)
      - 60 ps
      - 29.9 ps
    * - port-register spread around the mean
@@ -478,6 +479,82 @@ mean arrival, setup is repaired at SS and hold at FF, including the 50 ps hold o
 
 ``clk_cfg`` has its own small tree. The SDC bounds every crossing between the clocks with a maximum delay of
 one ``clk_pix`` period, so the request, acknowledge and holding registers stay close to their synchronizers.
+
+SRAM clock arrival
+~~~~~~~~~~~~~~~~~~
+
+The skew figure above counts the 11,707 registers and leaves out the 14 SRAM clock pins, which the tree
+clocks ahead of the registers on purpose. Each SRAM clock pin is held instead to a window around the
+registers' mean clock arrival: at SS, TT and FF alike it must arrive between 120 ps before that mean and the
+mean itself (-120 ps to 0 ps). Arrivals are taken midway between the early and late arrival, without
+derates, as the clock-tree check reads them, and the 380 ps insertion limit applies to the SRAM pins too.
+
+The window comes from the macros' Liberty views, whose tables give the same figure for every slew and load.
+Read data follows the clock by 218 ps, and every input has 50 ps of setup and 50 ps of hold. With the 10%
+derate of a typical-only view the read data can change 196 ps after the SRAM clock at the earliest and
+settles 240 ps after it at the latest, at every corner, while the registers' tree is much faster at FF than at
+SS. The read registers are ``SDFHx1`` flops with about 36 ps of setup at SS and 8 ps of hold. In the sums
+below ``d`` is the SRAM clock arrival less the registers' mean. We assume that a register lies within 30 ps of
+the mean (the routed tree has them between -10 ps and +20 ps at SS), and we take 5% OCV on both clock paths
+as 10% of the mean insertion (26 ps at SS, 16 ps at FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Corner
+     - Condition
+     - Bound on ``d``
+   * - read data into the read register, setup
+     - SS
+     - ``d + 240 + 36 + 20 + 26 + 30 <= 678``
+     - at most +326 ps
+   * - SRAM inputs, hold, from a flop at the mean through one gate (78 ps at FF)
+     - FF
+     - ``d + 50 + 8 + 16 <= 78``
+     - at most +4 ps
+   * - read data into the read register, hold
+     - SS
+     - ``d + 196 >= 30 + 8 + 8 + 26``
+     - at least -124 ps
+   * - read data into the read register, hold
+     - FF
+     - ``d + 196 >= 30 + 8 + 8 + 16``
+     - at least -134 ps
+
+The read path alone would let an SRAM clock run more than 300 ps late. The late side is set by the inputs' 50
+ps hold, which is more than a flop's clock-to-output at FF. With the SRAM clock at the mean the most direct
+input path (43 ps clock-to-output, 17 ps of gate and 17 ps of wire) still meets it, so hold repair only pads
+inputs whose flops run early, and each picosecond later would add padding across the 1,292 input pins. The
+window therefore ends at the mean, past which the clock-tree step already feeds an SRAM from one level higher
+up the tree. The early side is set by the read data's hold at SS (-124 ps, rounded in to -120 ps). At -120 ps
+the SRAM inputs still keep ``678 - 20 - 50 - 120 - 30 - 26 = 432`` ps from their flop's clock edge for
+clock-to-output, gates and wire, against 400 ps on the worst of them in the routed layout (90 ps
+clock-to-output and 310 ps of buffered wire into an RGB macro). The bounds rest on the macros' abstract,
+typical-only views and are estimates to that extent.
+
+The routed layout of signoff-4, checked by ``make check-clock-tree``, keeps every SRAM clock pin inside the
+window with at least 25 ps to spare on the early side and 11 ps on the late side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Registers' mean
+     - Earliest SRAM
+     - Latest SRAM
+   * - SS
+     - 264.2 ps
+     - -94.7 ps
+     - -25.8 ps
+   * - TT
+     - 197.7 ps
+     - -67.0 ps
+     - -16.4 ps
+   * - FF
+     - 161.2 ps
+     - -51.6 ps
+     - -11.2 ps
 
 Timing margins
 ~~~~~~~~~~~~~~

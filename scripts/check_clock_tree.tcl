@@ -1,4 +1,4 @@
-# Pixel clock arrival at the registers, at one corner in one mode
+# Pixel clock arrival at the registers and SRAMs, at one corner in one mode
 
 source [file join [file dirname [info script]] open_layout.tcl]
 
@@ -44,6 +44,28 @@ if {[dict size $arrivals] == 0} {
 }
 set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
 set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+set registers_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+
+# SRAM clock pins, found by their cells rather than by the clock, so that a
+# macro cut off from the tree shows as missing instead of dropping out
+set sram_arrivals [dict create]
+foreach inst [get_cells *] {
+  if {![is_sram $inst]} {
+    continue
+  }
+  set pins [get_pins -of_objects $inst -filter "is_register_clock"]
+  if {[llength $pins] != 1} {
+    error "SRAM [get_full_name $inst] has [llength $pins] clock pins"
+  }
+  set time [arrival $pins]
+  if {$time eq ""} {
+    error "SRAM clock pin [get_full_name $pins] has no arrival of $clock"
+  }
+  dict set sram_arrivals [get_full_name $pins] $time
+}
+if {[dict size $sram_arrivals] == 0} {
+  error "no SRAM found"
+}
 
 # Port registers: the west stripe register loads from sbi, the east stripe
 # register drives sbo, and the output register drives rgb
@@ -87,13 +109,21 @@ foreach time $pooled {
   set spread [expr {max($spread, abs($time - $mean))}]
 }
 
+# One line of registers, one of port registers, one for each SRAM
 set file [open $output w]
-puts $file [join [list $corner $mode [dict size $arrivals] [llength $unclocked] \
-  [format %.2f $latest] [format %.2f [expr {$latest - $earliest}]] [format %.2f $spread] \
-  [format %.2f $mean] {*}$group_figures] \t]
+puts $file [join [list registers $corner $mode [dict size $arrivals] [llength $unclocked] \
+  [format %.2f $earliest] [format %.2f $latest] [format %.2f $registers_mean]] \t]
+puts $file [join [list ports [format %.2f $spread] [format %.2f $mean] {*}$group_figures] \t]
+dict for {pin time} $sram_arrivals {
+  puts $file [join [list sram $pin [format %.2f $time]] \t]
+}
 close $file
 foreach pin [lrange $unclocked 0 4] {
   puts "  no clock at $pin"
 }
 puts [format "Clock %s at %s in %s mode: insertion %.1f ps, skew %.1f ps over %d registers, port registers within %.1f ps of %.1f ps" \
   $clock $corner $mode $latest [expr {$latest - $earliest}] [dict size $arrivals] $spread $mean]
+set sram_times [dict values $sram_arrivals]
+puts [format "Clock %s at %s in %s mode: %d SRAM clock pins at %.1f to %.1f ps, register mean %.1f ps" \
+  $clock $corner $mode [llength $sram_times] [tcl::mathfunc::min {*}$sram_times] \
+  [tcl::mathfunc::max {*}$sram_times] $registers_mean]

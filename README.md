@@ -37,6 +37,10 @@ checks, and the sign-off command ended with SIGNOFF PASS, with three planted rev
 | Abutted pair with 60 ps of skew | >= 0 ps | setup +14.6 ps at SS, hold +68.4 ps at FF | signoff-4 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks passed, 4 not applicable) | signoff-4 |
 
+The skew figure covers the 11,707 registers only, because the 14 SRAM clock pins run ahead of them on
+purpose and are held instead to the specification's window of 0 to 120 ps before the registers' mean arrival,
+which they meet at 11.2 to 94.7 ps before it (`make check-clock-tree`, signoff-4 layout).
+
 signoff-4 is `make signoff` at commit `5168c63`: the stages as signoff-2 rebuilt them from the frozen RTL, the
 views, the project's own checks and the whole sign-off, now with three planted faults. The runs are in `runs/README.rst`. SRAM timing and power rest on
 the kit's abstract, typical-only SRAM views and on the specification's power estimates, which sign-off adds to
