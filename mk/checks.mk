@@ -9,23 +9,28 @@ RESET_X_NETLIST ?= $(BUILD)/7_eco.v
 LEF_VIEW := $(VIEWS)/$(DESIGN).lef
 NETLIST_VIEW := $(VIEWS)/$(DESIGN).v
 SPEF_VIEW := $(VIEWS)/$(DESIGN).spef
-MODEL_SDC := $(VIEWS)/$(DESIGN).model.sdc
+MODEL_SDC := $(BUILD)/model/$(DESIGN).model.sdc
 MODEL_CORNERS := ss tt ff
 MODELS := $(foreach corner,$(MODEL_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 LAYOUT_SCRIPTS := scripts/open_layout.tcl $(FLOW_COMMON)
 
 .PHONY: views checks check-lef-pins check-clock-tree check-vt-share check-liberty-sta \
-  check-abutment scan-shift check-reset-x-netlist
+  check-abutment scan-shift check-reset-x-netlist check-pin-order check-handoff-sdc
 
-SDC_VIEWS := $(foreach mode,func shift,$(VIEWS)/$(DESIGN).$(mode).sdc)
+# The hand-off constraints hold the clock arrival of the routed tree, which
+# differs between corners, so there is one file a mode and corner
+HANDOFF_MODES := func shift
+HANDOFF_RUN ?= $(or $(shell git describe --always --dirty 2>/dev/null),unknown)
+SDC_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(MODEL_CORNERS),$(VIEWS)/$(DESIGN).$(mode).$(corner).sdc))
 GDS_VIEW := $(VIEWS)/$(DESIGN).gds
 
 views: $(LEF_VIEW) $(NETLIST_VIEW) $(SPEF_VIEW) $(MODELS) $(SDC_VIEWS) $(GDS_VIEW)
 
-checks: check-lef-pins check-clock-tree check-vt-share check-liberty-sta check-abutment scan-shift
+checks: check-lef-pins check-clock-tree check-vt-share check-liberty-sta check-abutment scan-shift \
+  check-pin-order check-handoff-sdc
 
 # Views
-$(LEF_VIEW) $(NETLIST_VIEW) &: $(VIEWS_DATABASE) scripts/write_abstract.tcl $(FLOW_COMMON)
+$(LEF_VIEW) $(NETLIST_VIEW) &: $(VIEWS_DATABASE) scripts/write_abstract.tcl doc/interface.rst $(FLOW_COMMON)
 	@mkdir -p $(LOGS)
 	@echo "views: LEF abstract and netlist"
 	@VIEW_DATABASE=$< VIEW_DIR=$(VIEWS) $(PNR) scripts/write_abstract.tcl > $(LOGS)/views_abstract.log 2>&1 \
@@ -40,7 +45,7 @@ $(SPEF_VIEW): $(VIEWS_DATABASE) scripts/write_spef.tcl $(FLOW_COMMON)
 # write_timing_model puts the clock port's driving cell into every arc, so the
 # models are written from a copy of the constraints without the drivers.
 $(MODEL_SDC): $(SDC)
-	@mkdir -p $(VIEWS)
+	@mkdir -p $(dir $@)
 	@grep -v '^set_driving_cell' $< > $@
 
 # One corner a session: with several loaded, every model gets the slow
@@ -52,11 +57,21 @@ $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS_DATABASE) $(SPEF_VIEW) $(MODEL_SDC) scripts/wr
 	  $(PNR) scripts/write_timing_model.tcl > $(LOGS)/views_model_$*.log 2>&1 \
 	  || { tail -20 $(LOGS)/views_model_$*.log; exit 1; }
 
-# Constraints and GDS go into the hand-off set as they are
-$(VIEWS)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc
-	@mkdir -p $(VIEWS)
-	cp $< $@
+# Constraints with the port budgets as plain numbers, one session a mode and corner
+# handoff_sdc(mode, corner)
+define handoff_sdc
+$(VIEWS)/$(DESIGN).$(1).$(2).sdc: $(VIEWS_DATABASE) $(SPEF_VIEW) constraints/$(DESIGN).$(1).sdc \
+  scripts/write_handoff_sdc.tcl $(LAYOUT_SCRIPTS)
+	@mkdir -p $(LOGS)
+	@echo "views: constraints $(1) $(2)"
+	@LAYOUT_CORNER=$$$$(echo $(2) | tr a-z A-Z) LAYOUT_DATABASE=$$< LAYOUT_SPEF=$(SPEF_VIEW) \
+	  LAYOUT_SDC=constraints/$(DESIGN).$(1).sdc VIEW_MODE=$(1) VIEW_SDC=$$@ VIEW_RUN="$(HANDOFF_RUN)" \
+	  $(PNR) scripts/write_handoff_sdc.tcl > $(LOGS)/views_sdc_$(1)_$(2).log 2>&1 \
+	  || { rm -f $$@; tail -20 $(LOGS)/views_sdc_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(MODEL_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
 
+# The GDS goes into the hand-off set as it is
 $(GDS_VIEW): $(VIEWS_DATABASE:.odb=.gds)
 	@mkdir -p $(VIEWS)
 	cp $< $@
@@ -73,6 +88,16 @@ check-clock-tree: $(VIEWS_DATABASE) $(SPEF_VIEW)
 	@PNR="$(PNR)" python3 scripts/check_clock_tree.py --database $< --spef $(SPEF_VIEW) \
 	  $(foreach mode,func shift,--mode $(mode) constraints/$(DESIGN).$(mode).sdc) \
 	  --sram-window $(SRAM_CLOCK_WINDOW) --output $(CHECKS)/clock_tree
+
+check-pin-order: $(NETLIST_VIEW) doc/interface.rst
+	@python3 scripts/check_pin_order.py --spec doc/interface.rst --netlist $<
+
+# Each hand-off SDC on the hand-off netlist against the block's own constraints on its layout
+check-handoff-sdc: $(VIEWS_DATABASE) $(SPEF_VIEW) $(NETLIST_VIEW) $(SDC_VIEWS)
+	@PNR="$(PNR)" python3 scripts/check_handoff_sdc.py --database $< --spef $(SPEF_VIEW) --netlist $(NETLIST_VIEW) \
+	  --constraints constraints/$(DESIGN).MODE.sdc $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(MODEL_CORNERS), \
+	    --mode $(mode) $$(echo $(corner) | tr a-z A-Z) $(VIEWS)/$(DESIGN).$(mode).$(corner).sdc)) \
+	  --output $(CHECKS)/handoff_sdc
 
 check-vt-share: $(NETLIST_VIEW)
 	@python3 scripts/check_vt_share.py $<

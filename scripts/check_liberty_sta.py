@@ -11,6 +11,7 @@ from pathlib import Path
 LIMIT_PS = 10.0
 CORNERS = ("SS", "TT", "FF")
 FIGURES = ("setup", "hold", "clock to output max", "clock to output min")
+KINDS = (("setup", (0,)), ("hold", (1,)), ("clock to output", (2, 3)))
 
 # Port groups in the order of the interface, by name and direction
 GROUPS = (
@@ -110,15 +111,32 @@ def main():
                 if worst is None or abs(difference) > abs(worst[0]):
                     worst = (difference, corner, name, FIGURES[index], timed, modelled)
 
-        print(f"Model minus STA at {corner} in ps, worst port of each group (STA figure in brackets)")
-        print(f"  {'group':15} {'ports':>5} " + " ".join(f"{figure:>20}" for figure in FIGURES))
+        lines = [f"Model minus STA at {corner} in ps, worst port of each group (STA figure in brackets)",
+                 f"  {'group':15} {'ports':>5} " + " ".join(f"{figure:>20}" for figure in FIGURES)]
         for label in [group[0] for group in GROUPS] + ["other"]:
             if label not in table:
                 continue
             cells = []
             for entry in table[label]["worst"]:
                 cells.append("-" if entry is None else f"{entry[0]:+.1f} ({entry[2]:.0f})")
-            print(f"  {label:15} {table[label]['ports']:5d} " + " ".join(f"{cell:>20}" for cell in cells))
+            lines.append(f"  {label:15} {table[label]['ports']:5d} " + " ".join(f"{cell:>20}" for cell in cells))
+        (output / f"{corner.lower()}_groups.txt").write_text("\n".join(lines) + "\n")
+
+        # The arc of each kind whose model and STA figures lie furthest apart
+        parts = []
+        for kind, indices in KINDS:
+            entries = [(entry, FIGURES[index]) for group in table.values() for index in indices
+                       for entry in [group["worst"][index]] if entry is not None]
+            if not entries:
+                failures.append(f"{corner}: no {kind} arc")
+                parts.append(f"{kind} none")
+                continue
+            # Between equal differences, the largest figure is the one shown
+            (difference, name, timed, modelled), figure = max(
+                entries, key=lambda item: (round(abs(item[0][0]), 1), item[0][3]))
+            label = f"{name}, {figure.split()[-1]}" if len(indices) > 1 else name
+            parts.append(f"{kind} model {modelled:.1f} STA {timed:.1f} ({difference:+.1f}, {label})")
+        print(f"Liberty {corner}: " + "; ".join(parts))
 
     for failure in failures[:10]:
         print(f"  {failure}")
