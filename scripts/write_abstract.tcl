@@ -6,6 +6,11 @@ set views $::env(VIEW_DIR)
 file mkdir $views
 read_db $::env(VIEW_DATABASE)
 
+# Clock ports are marked as clocks, which the database leaves as signals
+foreach name {clk_pix clk_cfg} {
+  [[ord::get_db_block] findBTerm $name] setSigType CLOCK
+}
+
 # Abstract with each used layer blocked over the die but for the pins, in the
 # pin order of the writer
 write_abstract_lef -bloat_occupied_layers $views/$design.lef
