@@ -23,8 +23,9 @@ HANDOFF_MODES := func shift
 HANDOFF_RUN ?= $(or $(shell git describe --always --dirty 2>/dev/null),unknown)
 SDC_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(MODEL_CORNERS),$(VIEWS)/$(DESIGN).$(mode).$(corner).sdc))
 GDS_VIEW := $(VIEWS)/$(DESIGN).gds
+CHAIN_VIEW := $(VIEWS)/$(DESIGN).scan_chains.txt
 
-views: $(LEF_VIEW) $(NETLIST_VIEW) $(SPEF_VIEW) $(MODELS) $(SDC_VIEWS) $(GDS_VIEW)
+views: $(LEF_VIEW) $(NETLIST_VIEW) $(SPEF_VIEW) $(MODELS) $(SDC_VIEWS) $(GDS_VIEW) $(CHAIN_VIEW)
 
 checks: check-lef-pins check-clock-tree check-vt-share check-liberty-sta check-abutment scan-shift \
   check-pin-order check-handoff-sdc
@@ -71,8 +72,12 @@ $(VIEWS)/$(DESIGN).$(1).$(2).sdc: $(VIEWS_DATABASE) $(SPEF_VIEW) constraints/$(D
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(MODEL_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
 
-# The GDS goes into the hand-off set as it is
+# The GDS and the scan chain order go into the hand-off set as they are
 $(GDS_VIEW): $(VIEWS_DATABASE:.odb=.gds)
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(CHAIN_VIEW): $(CHAIN_FILE)
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
