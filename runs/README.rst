@@ -80,3 +80,12 @@ and the fix.
      - 0
      - 0 router, 0 DRC deck
      - 8,535
+   * - place-2
+     - ``b61e390``
+     - ECO, sign-off's slack, electrical, clocks and power checks
+     - +21.5
+     - 0
+     - +9.0
+     - 0
+     - 0 router
+     - 8,561 (flow report)
