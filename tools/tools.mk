@@ -7,6 +7,7 @@ export FLOW_HOME
 SYNTH := gatesyn
 PNR := laypnr -threads $(THREADS) -no_splash -exit
 SIM := poppy sim --threads $(THREADS)
+SIM_BENCH := tools/sim_bench.sh
 
 # The equivalence checker takes its thread count from the job file (threads: $(THREADS)).
 EQUIV := eqcheck
