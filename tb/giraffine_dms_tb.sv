@@ -7,7 +7,7 @@ module giraffine_dms_tb;
   localparam int ROW_BEATS = 512;
   localparam int OUT_BEATS = 504;
   localparam int OUT_FIRST = 4;
-  localparam int LINE_DELAY = 5 * ROW_BEATS;
+  localparam int LINE_ROWS = 5;
   localparam int HEIGHT_RESET = 16;
   localparam int DRAIN_CYCLES = 128;
 
@@ -286,7 +286,7 @@ module giraffine_dms_tb;
   int     out_frame = -1;
   int     out_row = 0;
   int     out_pair = 0;
-  longint worst_extra_latency = -1000000;
+  longint worst_latency = -1000000;
 
   function automatic void close_input_frame();
     real rate;
@@ -319,7 +319,6 @@ module giraffine_dms_tb;
 
   function automatic void note_output_beat(longint at);
     longint key;
-    longint extra;
     if (!workload) begin
       return;
     end
@@ -332,9 +331,8 @@ module giraffine_dms_tb;
     if (out_frame < 0 || !arrival.exists(key)) begin
       report_error($sformatf("no raw beat for output frame %0d row %0d pair %0d", out_frame, out_row, out_pair));
     end else begin
-      extra = at - arrival[key] - LINE_DELAY;
-      if (extra > worst_extra_latency) begin
-        worst_extra_latency = extra;
+      if (at - arrival[key] > worst_latency) begin
+        worst_latency = at - arrival[key];
       end
     end
     if (rgb_eol) begin
@@ -842,10 +840,11 @@ module giraffine_dms_tb;
   endfunction
 
   // Each reset alone in mid-traffic, accesses in the first cycle after each reset, the minimum lengths
-  // alone and together, and a commit made while rst_pix_n is low.
+  // alone and together, a commit made while rst_pix_n is low, and commits in mid-frame.
   task automatic test_resets();
     logic [31:0] rdata;
     int          height;
+    bit          frame_sent;
 
     measure_lanes();
     pix_reset(pix_reset_min);
@@ -1007,6 +1006,35 @@ module giraffine_dms_tb;
     send_frame(height, random_colour(), 1'b1);
     wait_flush();
     reg_check(REG_STATUS, height, " on the first frame after a commit inside rst_pix_n");
+
+    // A burst of commits at random spacing while a frame streams in, so that they land in different
+    // phases of the crossing's handshake. The frame keeps its height and the next one takes the last.
+    commit_height(6);
+    frame_sent = 1'b0;
+    fork
+      begin
+        send_frame(6, random_colour(), 1'b1);
+        frame_sent = 1'b1;
+      end
+      begin
+        wait_pix(pick(0, ROW_BEATS));
+        for (int step = 0; step < 6; step++) begin
+          height = pick(3, 5);
+          reg_write(REG_HEIGHT, height);
+          reg_write(REG_COMMIT, 32'h1);
+          repeat (pick(0, 7)) @(posedge clk_cfg);
+        end
+        reg_check(REG_STATUS, BUSY | 6, " in a frame after a burst of commits");
+        if (frame_sent) begin
+          report_error("bench: the burst of commits did not end inside the frame");
+        end
+      end
+    join
+    wait_flush();
+    reg_check(REG_COMMITTED, height, " after a burst of commits in a frame");
+    send_frame(height, random_colour(), 1'b1);
+    wait_flush();
+    reg_check(REG_STATUS, height, " on the frame after a burst of commits in the one before");
     reg_check(REG_LINES, 0);
     reg_check(REG_ERRORS, 0);
     drain_output();
@@ -1018,6 +1046,7 @@ module giraffine_dms_tb;
   localparam int HEIGHT_B = 14'h2AAA;
 
   // A sof follows in each of the first two clk_pix cycles after rst_pix_n rises, or soon after rst_cfg_n.
+  // After rst_cfg_n both are taken, so one lane needs its idle cycle between them.
   task automatic commit_then_reset(int offset, bit reset_pix, bit reset_cfg);
     fork
       reg_write(REG_COMMIT, 32'h1);
@@ -1037,6 +1066,9 @@ module giraffine_dms_tb;
           @(posedge clk_pix);
         end
         beat(1'b1, 1'b0, 24'h0);
+        if (reset_cfg) begin
+          idle(beat_gap);
+        end
         beat(1'b1, 1'b0, 24'h0);
       end
     join
@@ -1234,7 +1266,9 @@ module giraffine_dms_tb;
         measure_lanes();
         $display("FIGURE lanes %0d", lanes);
         $display("FIGURE pixels_per_cycle %.4f", worst_pixels_per_cycle);
-        $display("FIGURE extra_latency_cycles %0d", worst_extra_latency);
+
+        // A line period is 512 beats at full rate, which one lane takes at one beat every two cycles
+        $display("FIGURE extra_latency_cycles %0d", worst_latency - LINE_ROWS * ROW_BEATS * 2 / lanes);
       end
     end else if (test_name == "resets") begin
       test_resets();
