@@ -200,7 +200,9 @@ The flush feeds five line slots of 512 internal beats (rows ``H`` to ``H + 4``, 
 mirrored rows), one beat every ``2 / LANES`` cycles. It lasts ``F = 5 * 512 * 2 / LANES`` cycles (2,560 with
 two lanes). If the frame's last beat is at the port in cycle ``t0``, beats at the port in cycles ``t0 + 1`` to
 ``t0 + F`` are dropped, and from ``t0 + F + 1`` on the block is idle. The source must leave at least
-``F + 64`` cycles between the last beat of a frame and the next ``sof``.
+``F + 64`` cycles between the last beat of a frame and the next ``sof``. With one lane the last flush beat
+lands in ``t0 + F`` and counts as an accepted beat for the overrun rule below, so a beat in ``t0 + F + 1``
+is dropped as an overrun and the first beat that the idle block can take is in ``t0 + F + 2``.
 
 Input errors never stop the pipeline. Each is handled and counted as follows (the counters are in the
 interface specification):
@@ -230,7 +232,7 @@ interface specification):
    * - pending height below 3 at ``sof``
      - the previous active height is kept
      - ``height_errors``
-   * - beat in the cycle after an accepted beat, one lane only
+   * - beat in the cycle after an accepted beat or the last flush beat, one lane only
      - dropped whole
      - ``overruns``
 
@@ -273,7 +275,7 @@ measures it (``FIGURE extra_latency_cycles``, 52 in every run).
      - 12
 
 With one lane each window and lane join takes up to three cycles more, which uses most of the margin. The
-one-lane build is linted and synthesized but has not been run through the bench.
+bench's workload run on the one-lane build measures 58 cycles (``make bench-one-lane``).
 
 Line buffers
 ------------

@@ -30,7 +30,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci
 	$(MAKE) check-reset-x
 	$(MAKE) bench-sim
-	$(MAKE) bench-one-lane ONE_LANE_MISSES=frame_errors
+	$(MAKE) bench-one-lane
 	$(MAKE) place
 	$(MAKE) check-flow-place check-floorplan early
 	$(MAKE) final gds

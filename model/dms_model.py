@@ -424,7 +424,8 @@ class BlockModel:
         self.cycle = cycle + 1
         self._settle(cycle)
 
-        if self.lanes == 1 and self.last_accepted == cycle - 1:
+        # One lane takes a pair at most every other cycle, and the last flush beat is a pair too
+        if self.lanes == 1 and cycle - 1 in (self.last_accepted, self.flush_end):
             self._count('overruns')
             return
         if self.state == FLUSH:
@@ -668,8 +669,9 @@ def _check_framing(fail):
     model.idle(flush - 4)
     model.beat(True, False, 0)
     model.beat(True, False, 0)
+    model.beat(True, False, 0, gap=1)
     _send_frame(model, 3, gap=1, first_gap=1, skip=1)
-    for name, value in (('frames', 2), ('restarts', 0), ('overruns', 2), ('flush_drops', 2),
+    for name, value in (('frames', 2), ('restarts', 0), ('overruns', 3), ('flush_drops', 2),
                         ('eol_early', 0), ('eol_missing', 0)):
         expect(model, name, value)
 

@@ -49,17 +49,20 @@ module dms_frame_ctrl #(
   wire flush_tick;
   wire frame_start;
   wire row_beat;
+  wire flush_end;
 
   generate
     if (LANES == 1) begin : g_one_lane
       reg accepted_last;
       reg flush_phase;
 
+      // The last flush beat counts as accepted too, or a beat in the next cycle would give the
+      // pipeline two pairs in a row
       always @(posedge clk) begin
         if (rst) begin
           accepted_last <= 1'b0;
         end else begin
-          accepted_last <= frame_start | row_beat;
+          accepted_last <= frame_start | row_beat | flush_end;
         end
       end
 
@@ -94,7 +97,7 @@ module dms_frame_ctrl #(
   wire flush_beat = flushing & flush_tick;
   wire slot_advance = (row_beat | flush_beat) & row_begin;
   wire frame_end = row_beat & row_end & last_row;
-  wire flush_end = flush_beat & row_end & (slot_flush == 3'd5);
+  assign flush_end = flush_beat & row_end & (slot_flush == 3'd5);
   wire eol_early = in_eol & (frame_start | (row_beat & ~row_end));
   wire eol_missing = ~in_eol & row_beat & row_end;
 

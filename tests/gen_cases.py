@@ -331,10 +331,14 @@ def frame_errors(case):
         case.send([case.stray(case.rng.randint(0, 300), sof=case.rng.randrange(2) == 1)])
     case.send([[case.model.flush_end - case.model.cycle, False, True, 0x000FFF]])
 
-    # Sof at t0+F+1 is accepted
+    # Sof at t0+F+1, accepted with two lanes. One lane drops it as an overrun after the last flush beat
+    # and takes the repeated sof two cycles later.
     beats = case.frame_beats(case.image(7))
     beats[0][0] = 0
     if case.model.lanes == 1:
+        case.send([beats[0][:]])
+        beats[0][0] = case.spacing
+
         # A beat one cycle after an accepted one is an overrun, sof and eol included
         for position in (5, 700, 1023, 2047):
             beats.insert(position, [0, position == 700, position == 1023, 0xFFFFFF])
