@@ -89,3 +89,12 @@ and the fix.
      - 0
      - 0 router
      - 8,561 (flow report)
+   * - signoff-5
+     - ``4c8989c``
+     - whole sign-off from a clean checkout, recorded, SIGNOFF PASS
+     - +21.5
+     - 0
+     - +9.0
+     - 0
+     - 0 router, 0 DRC deck
+     - 8,406

@@ -2,17 +2,17 @@ name,figure,value
 giraffine_dms,bench_extra_latency_cycles,52
 giraffine_dms,bench_lanes,2
 giraffine_dms,bench_pixels_per_cycle,2
-giraffine_dms,cell_area_um2,8535.47
+giraffine_dms,cell_area_um2,8405.98
 giraffine_dms,core_area_um2,33034.8
 giraffine_dms,die_area_um2,35292.9
 giraffine_dms,excepted_endpoints,648
 giraffine_dms,exceptions,26
-giraffine_dms,hold_slack_ns,0.008516
+giraffine_dms,hold_slack_ns,0.009024
 giraffine_dms,max_delays_ns,5.678
 giraffine_dms,period_ns,0.678
 giraffine_dms,pixels_per_lane_cycle,1
-giraffine_dms,power_mw,124.281
-giraffine_dms,setup_slack_ns,0.019082
+giraffine_dms,power_mw,123.714
+giraffine_dms,setup_slack_ns,0.021495
 giraffine_dms,synth_cells,48160
 giraffine_dms,timed_endpoints,50034
-giraffine_dms,wire_length_um,328571
+giraffine_dms,wire_length_um,333257
