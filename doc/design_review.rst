@@ -37,7 +37,9 @@ bench runs are those of ``tb/giraffine_dms_tb.sv``.
      - Holding registers have no reset and load only on the edge that raises the request; a reset drops only
        its own level; each reset lasts until the other side has seen its level fall.
      - reset sweep runs (each reset at its minimum length, started in each cycle of a transfer, from a random
-       start state); crossings entries with the holding registers qualified
+       start state); crossings entries with the holding registers qualified; in ``make bench-sim`` and
+       ``make bench-one-lane``, checks bound into the crossing that each holding register changes only on the
+       edge that raises its request, with commits made while a frame streams in
    * - R4
      - A pixel reset in one instance cuts the stripe bus for its east neighbours.
      - serious
@@ -79,13 +81,15 @@ bench runs are those of ``tb/giraffine_dms_tb.sv``.
      - Every SRAM input needs 50 ps of hold, more than a flop's clock-to-output at FF.
      - minor
      - Hold repair at FF with room for buffers in the channels beside the pins.
-     - sign-off hold at FF (signoff-3: +8.5 ps)
+     - sign-off hold at FF (signoff-5: +9.0 ps), with 169 hold buffers in front of SRAM inputs and 900 in
+       all once the scan chains follow the clock-gate branches (place-2)
    * - R11
      - One lane was described only in two-lane terms.
      - minor
      - Each lane takes the Bayer phase, the flush runs at one beat every 2/LANES cycles, a too-early beat is a
        counted overrun.
-     - lint and elaboration of ``LANES = 1``; the bench runs at the chosen ``LANES = 2``
+     - the bench's twelve runs on the ``LANES = 1`` build in CI (``make bench-one-lane``), which found that a
+       ``sof`` right after the flush reached the one-lane pipeline one cycle early (fixed, bench-1)
    * - R12
      - Heights outside the mirror's range, or zero, read unwritten rows or never end a frame.
      - minor

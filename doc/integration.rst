@@ -1,71 +1,462 @@
 Giraffine-DMS integration notes
 ===============================
 
-The chip places four Giraffine-DMS instances in a row, one per vertical stripe, abutted west to east. This
-note is what the chip team needs beyond the interface specification to place, connect, time and bring up the
-row.
+The chip places four Giraffine-DMS instances side by side in one row, one instance per vertical stripe of the
+image. Each instance is a block of 132.84 x 265.68 um. The stripe bus enters on its west edge and leaves on its
+east edge, the RGB stream leaves on the south edge, and the clocks, resets, control port and scan ports are on
+the north edge. Neighbours abut, and the stripe bus passes from one instance to the next without routing.
 
-Abutment
---------
+The figures here come from signoff-5, which is ``make signoff`` at commit ``4c8989c`` from a clean checkout and ended with SIGNOFF
+PASS. Figures that rest on the kit's abstract, typical-only SRAM views or on the specification's SRAM power
+estimates are estimates, and we say so where they appear.
 
-The stripe bus needs no routing between instances. Each ``sbo_*`` pin on the east edge sits at exactly the
-offset and on the same layer (M4) as the ``sbi_*`` pin of the same lane and bit on the west edge, so the east
-pins of one instance meet the west pins of the next. The pins lie in the north band, above the SRAM columns.
-The west inputs of the first instance and the east outputs of the last are the chip's to drive and load.
+The row of four
+---------------
 
-Each instance forwards lanes 1 to 3 to the east as lanes 0 to 2, so instance ``i`` processes the lane that
-the source put on lane ``i``. The pass-through has no reset and no clock gate: a reset of one instance does
-not disturb the others.
+Every instance is placed in the R0 (N) orientation, with the next one abutted against its east edge. The
+row is 531.36 x 265.68 um. A mirrored instance would not meet its neighbours' pins. The abstract blocks M1 to
+M9 over the whole die, and no chip wiring may cross an instance.
 
-Clocks and timing
------------------
+.. list-table::
+   :header-rows: 1
 
-``clk_pix`` and ``clk_cfg`` enter on the north edge. The routed insertion delay of ``clk_pix`` is 267 ps on average and
-284 ps at the latest register at SS (signoff-3), and the chip balances the four instances' clock pins so that neighbours are within 60 ps. The
-block's own budgets assume exactly that: 270 ps of the period on each side of an abutment, and a minimum
-input delay of -40 ps on the west inputs for a neighbour whose clock leads by up to 60 ps.
+   * - Ports
+     - Edge
+     - Layer and pitch
+     - Pin centres (um, block coordinates, signoff-5)
+   * - ``sbi_*``, 108 pins
+     - west
+     - M4, 0.24 um
+     - y = 226.668 to 252.348
+   * - ``sbo_*``, 108 pins
+     - east
+     - M4, 0.24 um
+     - the y of the ``sbi_*`` bit of the same name
+   * - clocks, resets, ``cfg_*``, ``scan_*``, 112 pins
+     - north
+     - M5, 0.384 um
+     - x = 36.828 to 79.452, ``clk_pix`` at x = 66.396
+   * - ``rgb_*``, 76 pins
+     - south
+     - M5, 0.192 um
+     - x = 96.492 to 110.892
+   * - ``VDD``, ``VSS``
+     - top
+     - M9
+     - straps over the whole core (see Power)
 
-The Liberty models (SS, TT, FF) carry no derate on their arcs. Time them with the same 5% cell and net derate
-as the macro's own sign-off. Each model was written in a session of its own, so the FF model carries FF
-clock-to-output times. ``make check-abutment`` times two instances on the models with 60 ps of skew either
-way.
+The stripe-bus pins run from the top of the range down in lane order. Each lane has its valid, ``sof`` and
+``eol`` bits and then its 24 pixel bits. An ``sbo_*`` pin sits at exactly the offset and on the layer of the
+``sbi_*`` pin of the same name, and the east pins of one instance touch the west pins of the next.
+``make check-lef-pins`` found 108 such pairs on M4 and no fault in signoff-5.
 
-The configuration clock is asynchronous to ``clk_pix``. Every crossing inside the block has its own
-handshake, so the chip needs no constraint between the two clocks beyond declaring them asynchronous.
+Stripe-bus lanes
+~~~~~~~~~~~~~~~~
+
+An instance processes lane 0 of its ``sbi`` bus. It forwards lanes 1 to 3 east as lanes 0 to 2, two
+``clk_pix`` cycles later, and drives lane 3 of ``sbo`` to zero. The source therefore puts stripe k on lane k of
+the first instance, and each hop moves it down one lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - ``sbi`` lane 0 (processed)
+     - Lane 1
+     - Lane 2
+     - Lane 3
+   * - 0, west end
+     - stripe 0
+     - stripe 1
+     - stripe 2
+     - stripe 3
+   * - 1
+     - stripe 1
+     - stripe 2
+     - stripe 3
+     - zero
+   * - 2
+     - stripe 2
+     - stripe 3
+     - zero
+     - zero
+   * - 3, east end
+     - stripe 3
+     - zero
+     - zero
+     - zero
+
+For beats that the source sends in one cycle, instance k sees its beat 2k cycles after instance 0 does, and
+its RGB leaves 2k cycles later too. The pass-through has no reset and no clock gate. A pixel reset of one
+instance therefore never stops the lanes that it forwards. The stripe bus itself is described in the interface
+specification, section Stripe bus.
+
+The source drives all 108 west inputs of the first instance. A lane that the chip leaves unused has its
+``sbi_valid`` bit held low, and its other bits are tied low so that no input floats. The east outputs of the
+last instance carry nothing but zeros once ``clk_pix`` has run for a few cycles, and are left unconnected.
+
+Port timing
+-----------
+
+The stripe bus crosses each abutment in one ``clk_pix`` cycle, from the east register of one instance to the
+west register of the next. The chip must keep the ``clk_pix`` pins of any two neighbours within 60 ps of each
+other at SS and at FF, as its own timing run sees them. Because the west neighbour's clock may lead by those
+60 ps, the west inputs carry a minimum input delay of -40 ps, and the layout pads the west input paths for it.
+The design specification, section Timing margins, derives both figures.
+
+``make check-abutment`` times two instances on the Liberty models with 60 ps of skew either way, 5% derate and
+the specification's uncertainty. It times 81 of the 108 stripe-bus bits, because lane 3 of ``sbo`` is
+constant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case (signoff-5)
+     - Worst slack
+   * - setup at SS, west instance's clock 60 ps late
+     - +22.2 ps
+   * - hold at FF, east instance's clock 60 ps late
+     - +63.9 ps
+
+The source that drives the first instance is held to the same window as a neighbour. Its data may change no
+earlier than 40 ps before, and must settle no later than 270 ps after, the clock edge at the first instance's
+registers.
+
+The block was closed against the following budgets, which are the specification's. Delays count from the
+clock's arrival at the macro's registers, taken at the register nearest the mean (see Clocks). The
+specification's uncertainty of 20 ps for setup and 8 ps for hold was applied inside the block on top of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max / min (ps)
+     - Output delay, max / min (ps)
+     - Assumed driver or load
+   * - ``sbi_*``
+     - ``clk_pix``
+     - 270 / -40
+     -
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``sbo_*``
+     - ``clk_pix``
+     -
+     - 270 / 0
+     - 3 fF
+   * - ``rgb_*``
+     - ``clk_pix``
+     -
+     - 340 / 0
+     - 6 fF
+   * - ``cfg_*``
+     - ``clk_cfg``
+     - 1,800 / 0
+     - 1,800 / 0
+     - ``BUFx4_ASAP7_75t_R``, 6 fF
+   * - ``rst_pix_n``, ``scan_in[15:1]``, ``scan_out[15:1]``
+     - ``clk_pix``
+     - 339 / 0
+     - 339 / 0
+     - ``BUFx4_ASAP7_75t_R``, 6 fF
+   * - ``rst_cfg_n``, ``scan_in[0]``, ``scan_out[0]``
+     - ``clk_cfg``
+     - 2,000 / 0
+     - 2,000 / 0
+     - ``BUFx4_ASAP7_75t_R``, 6 fF
+
+In the shift mode every port has 2,000 ps, 40% of the 5 ns shift period. Both resets must be synchronous to
+their clocks at the pins, as the interface specification's port table says, and the block times them so.
+
+Clocks
+------
+
+``clk_pix`` enters at the middle of the north edge and drives one tree over the block. The figures below leave
+out the SRAMs and the clock gates. Insertion counts from the clock edge at the pin to the latest register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_pix`` (signoff-5)
+     - SS
+     - TT
+     - FF
+     - Limit
+   * - insertion delay, latest register or SRAM
+     - 276.3 ps
+     - 206.0 ps
+     - 167.6 ps
+     - 380 ps
+   * - skew over the registers
+     - 23.0 ps
+     - 18.8 ps
+     - 16.9 ps
+     - 60 ps
+   * - port registers from their mean
+     - 6.3 ps
+     - 5.1 ps
+     - 5.0 ps
+     - 30 ps
+   * - mean arrival at the registers
+     - 264.2 ps
+     - 197.8 ps
+     - 161.1 ps
+     -
+
+The first three rows are from ``make check-clock-tree`` and the mean arrival is from sign-off's clocks check,
+both in signoff-5. The port budgets above count from that mean arrival.
+
+The chip's tree balances to the macro's ``clk_pix`` pin, allowing for the macro's own insertion. The chip's
+registers that exchange data with an instance must see their edge together with that instance's registers,
+so the pin is reached earlier than those registers by the mean arrival in the table. The Liberty models carry
+the insertion on ``clk_pix`` as ``max_clock_tree_path`` and ``min_clock_tree_path``, which a clock-tree tool
+can read as the pin's insertion delay. Since the four instances are identical, pins balanced to each other
+within the 60 ps budget give registers balanced as well. Note that the insertion at SS is about 100 ps longer
+than at FF, and a chip tree balanced at one corner should be checked at the other.
+
+The 14 SRAM clock pins are not on the register tree. Each hangs on a branch of its own behind a buffer taken
+off the register tree, and the SRAMs are clocked ahead of the registers on purpose, to save hold buffers on
+their inputs. The design specification, section Clocking, gives the window in which they arrive. The chip has
+nothing to do for them.
+
+``clk_cfg`` has a small tree of its own, with a mean arrival of 77.2 ps at SS and 46.4 ps at FF (signoff-5).
+It is asynchronous to ``clk_pix``. Every crossing between the two clocks is inside the block and has its own
+handshake, so no port path crosses and the chip needs no constraint between them when it uses the Liberty
+models. A chip that times the netlist flat must keep the block's six crossing bounds, each a one-period
+maximum delay with its hold check cut. A clock-group declaration between the two clocks would remove them.
+
+Timing with the Liberty models
+------------------------------
+
+There is one model for each corner, SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and FF at 0.77 V and 0 C.
+Each was written in a session of its own, because with several corners loaded every model got the slow
+corner's clock to output. Load each file as the only macro library of its corner.
+
+The models are written from the functional constraints with the ``set_driving_cell`` lines taken out. The
+writer would otherwise put the clock port's driving cell into every arc. Their arcs are tables of input
+transition and load, and the chip's own drivers and loads apply. Scan shift is off in them, and ``scan_en``
+has no arc.
+
+Time the models with the derates of the macro's own sign-off, 5% on-chip variation on cells and nets (early
+0.95, late 1.05), applied to the models' arcs. The setup and hold constraints inside the models already come
+from derated paths. The models' minimum period of ``clk_pix`` comes from the internal paths, SRAM paths
+included, and those already carry the 10% that the functional constraints put on the typical-only SRAM views.
+The chip adds no SRAM derate of its own. Clock uncertainty is not in the models. The chip applies its own, or
+the specification's 20 ps for setup and 8 ps for hold.
+
+``make check-liberty-sta`` compares the port timing of each model with STA of the routed macro at the same
+corner. The worst difference in signoff-5 was 0.5 ps (clock to output of ``sbo_pix[22]`` at SS), against the
+specification's 10 ps. The 27 constant bits of ``sbo`` lane 3 have no timing group.
+
+Every port meets a register. The models' port arcs therefore pass through standard cells and extracted wires
+only. The macro's internal slack, the models' minimum period, the power and the static drop rest on the kit's
+abstract, typical-only SRAM views and on the specification's SRAM power estimates, and are estimates.
 
 Power
 -----
 
-VDD and VSS are straps on M9 over the whole macro, which are its supply pins, with M8 straps below them. The
-chip's grid lands on the M9 straps. Static IR drop inside the macro is held to the specification's 2% per
-rail at the SS power of the bench's workload; the chip's own drop down to the M9 straps comes on top.
+``VDD`` and ``VSS`` are the macro's supply pins. They are straps on M9 that run north to south over the full
+height of the core. Straps on M8 run east to west below them and are not pins.
 
-The SRAM power figures are the specification's estimates (2.0 mW per 256x64, 3.5 mW per 256x128) added to
-the kit's abstract SRAM views, so every power and drop figure that includes them is an estimate.
+.. list-table::
+   :header-rows: 1
 
-Bring-up
---------
+   * - Net
+     - M9 straps
+     - Width
+     - Pitch
+     - Left edge of the first strap
+   * - ``VDD``
+     - 12
+     - 1.6 um
+     - 10.8 um
+     - x = 4.06 um
+   * - ``VSS``
+     - 12
+     - 1.6 um
+     - 10.8 um
+     - x = 9.46 um
 
-1. Start both clocks, hold ``rst_pix_n`` low for at least 32 ``clk_pix`` and 6 ``clk_cfg`` cycles and
-   ``rst_cfg_n`` low for at least 4 ``clk_cfg`` and 8 ``clk_pix`` cycles.
-2. Write ``HEIGHT``, then ``COMMIT`` with bit 0 set, through the four-phase control port.
-3. Wait at least 40 ``clk_cfg`` cycles before the first ``sof``.
-4. Stream frames. Between the last beat of a frame and the next ``sof`` leave at least 2,624 ``clk_pix``
-   cycles (the 2,560-cycle flush and 64 cycles of margin).
-5. Watch ``DROPS``, ``LINES`` and ``ERRORS``: any count means the source broke a rule of the stripe bus.
+The chip's grid must reach all 24 straps, because sign-off solved the drop with every strap held at the
+supply. The block is 132.84 um wide, which is not a whole number of 10.8 um pitches. Each instance's straps
+therefore sit 3.24 um further along the pitch than those of its west neighbour, and a chip grid that lands on
+the straps must follow each instance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Static drop inside the macro (signoff-5, estimate)
+     - Drop
+     - Left to the chip within 2%
+   * - ``VDD``
+     - 0.59% (3.7 mV at 0.63 V)
+     - 1.41%
+   * - ``VSS``
+     - 0.92% (5.8 mV)
+     - 1.08%
+
+The specification allows 2% per rail in all. The block's drop and the chip's drop down to the M9 straps add,
+so the chip has what is left in the last column. The drop was solved at SS on the activity of the bench's
+workload, with 123.7 mW for one instance, of which 91.9 mW is in the SRAMs (signoff-5, estimate). The SRAM
+part rests on the kit's abstract SRAM views and on the specification's estimates of 2.0 mW for each 256x64
+and 3.5 mW for each 256x128 SRAM, so every power and drop figure of the macro is an estimate. The activity
+comes from a run without cell delays and leaves out glitch power.
+
+Reset and bring-up
+------------------
+
+Each clock domain has its own active-low reset, ``rst_pix_n`` and ``rst_cfg_n``. Either may be asserted alone
+or both together, in any order. The minimum lengths count cycles of both clocks, and both clocks must run
+while either reset is low. A normal start goes as follows:
+
+1. Start ``clk_pix`` and ``clk_cfg``, with the source holding ``sbi_valid`` low on every lane.
+2. Hold ``rst_pix_n`` low for at least 32 ``clk_pix`` and 6 ``clk_cfg`` cycles, and ``rst_cfg_n`` low for at
+   least 4 ``clk_cfg`` and 8 ``clk_pix`` cycles. The stripe-bus pass-through, which has no reset, is flushed
+   by the source's idle lanes well within that time.
+3. Read ``ID`` (0x00) through the control port of each instance, which returns 0x0D150001. A request raised
+   in the first ``clk_cfg`` cycle after ``rst_cfg_n`` rises is held by the handshake and performed as soon as
+   the internal reset ends.
+4. Write ``HEIGHT`` (0x01) of each instance, then write 1 to its ``COMMIT`` (0x02). ``COMMITTED`` (0x03) reads
+   the new height back.
+5. Send the first ``sof`` at least 40 ``clk_cfg`` cycles after the commit, and at least 60 after the end of a
+   pixel reset. Beats are accepted from the second ``clk_pix`` cycle after ``rst_pix_n`` rises.
+6. Stream frames. Between the last beat of a frame and the next ``sof`` the source leaves at least 2,624
+   ``clk_pix`` cycles on each lane, the flush of 2,560 cycles plus 64.
+7. Read ``DROPS``, ``LINES`` and ``ERRORS`` from time to time. Any count means that the source broke a rule of
+   the stripe bus.
+
+A reset of one domain alone behaves as follows. The interface specification, section Resets, gives the full
+behaviour, and section Registers the register map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+     - What the chip does afterwards
+   * - ``rst_pix_n``
+     - The lane-0 path empties and the RGB stream stops at once, possibly inside a row. The pass-through keeps
+       running and the neighbours see no change. The committed height crosses again within 60 ``clk_cfg``
+       cycles.
+     - Waits 60 ``clk_cfg`` cycles before the next ``sof``. The RGB receiver takes an ``rgb_sof`` that follows
+       no ``rgb_eof`` as the end of the old frame.
+   * - ``rst_cfg_n``
+     - The staged, committed and status registers return to their reset values. The running frame goes on.
+     - Writes ``HEIGHT`` and ``COMMIT`` again before the next frame, which otherwise runs at height 16.
+
+After scan testing, both resets are applied again as in step 2. On the signoff-5 netlist, the four-state
+reset check shifted a pattern through the chains for 781 cycles, then applied both resets at their minimum
+lengths, and no control output was unknown afterwards.
 
 Scan
 ----
 
-``scan_en`` high puts the block in shift mode at 5 ns on both clocks. ``scan_in[0]`` and ``scan_out[0]`` are
-the ``clk_cfg`` chain; chains 1 to 15 hold the ``clk_pix`` flops, at most 781 each. Each scan flop's output
-is inverted (the kit's scan flop has only an inverted output), so a chain inverts a bit at every stage; the
-chain file beside the netlist gives the order and polarity. The SRAMs are disabled while ``scan_en`` is high.
+The block has 16 scan chains. Chain 0 holds the ``clk_cfg`` flops and chains 1 to 15 the ``clk_pix`` flops,
+and no chain mixes clocks. The lengths below are those of the chain file of signoff-5. Within each clock the flops are grouped by the
+clock gate that drives them and ordered along the die, so a chain crosses between branches of the tree only
+about 20 times in all.
 
-Hand-off files
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each
+   * - 0
+     - ``clk_cfg``
+     - 227
+   * - 1, 2, 4, 6, 8, 10, 12, 14
+     - ``clk_pix``
+     - 780
+   * - 3, 5, 7, 9, 11, 13, 15
+     - ``clk_pix``
+     - 781
+
+That is 11,934 flops in all. In shift mode ``scan_en`` is 1 and both clocks run at 5 ns (200 MHz). The clock
+gates are open, because their test enable is on ``scan_en``, and the SRAM chip enables are held low. The shift
+constraints cut the hold checks between the two clocks, and the tester need not align them.
+``make scan-shift`` shifted 4,658 bits through every chain of the signoff-5 netlist, with both clocks driven
+from one 5 ns clock, without an error.
+
+The kit's scan flop (``SDFH``) has only an inverted output, QN, so every flop in a chain inverts. Counting
+from 1 at ``scan_in``, flop k holds the bit shifted in inverted k - 1 times, and a bit leaves a chain of L
+flops inverted L times. Chains of odd length (0 and the 781-flop chains) therefore invert end to end, and the
+780-flop chains do not. A value captured in flop k reaches ``scan_out`` inverted L - k + 1 times. Synthesis
+folds inverters into the logic around the flops, and whether a flop holds its RTL register's value or its
+inverse also differs from flop to flop. Test patterns must be generated from the netlist, which the chain
+file names flop by flop.
+
+The two functional clocks cross only through the handshakes, whose hold checks are cut in both modes. A
+capture cycle that pulses both clocks together is therefore not timed across them. Capture should pulse one
+clock at a time, or mask the flops that capture from the other clock.
+
+The chain file, ``scan_chains.txt``, gives for each chain a header line ``chain N CLOCK LENGTH`` and then its
+flops one a line, named as in the netlist, in shift order from ``scan_in[N]`` to ``scan_out[N]``. The layout's
+scan stage writes it, and ``make place`` and every later target produce it.
+
+Hand-off views
 --------------
 
-``make views`` writes the hand-off set into ``build/giraffine_dms/views/``: the LEF abstract, the Verilog
-netlist with the pin order as written, SPEF, and the Liberty models at SS, TT and FF; ``make gds`` writes the
-GDS and the constraints are ``constraints/giraffine_dms.func.sdc`` and ``constraints/giraffine_dms.shift.sdc``.
-The SRAM macros in the GDS are the kit's abstract cells, which the chip replaces with the real memories.
+``make views`` builds the hand-off set from the ECO stage's database into ``build/giraffine_dms/views/``,
+running every earlier stage that is out of date. ``make signoff`` builds the same set from a clean checkout
+and then runs every check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Target
+     - Notes
+   * - GDS
+     - ``giraffine_dms.gds``
+     - ``make views``
+     - A copy of the ECO stage's GDS (``make eco``). The SRAMs are empty cells named ``fakeram_256x64`` and
+       ``fakeram_256x128``, which the chip fills with the real memories' layout when it merges the GDS.
+   * - LEF abstract
+     - ``giraffine_dms.lef``
+     - ``make views``
+     - Signal pins, the M9 supply pins, and M1 to M9 blocked over the die.
+   * - Liberty
+     - ``giraffine_dms_ss.lib``, ``giraffine_dms_tt.lib``, ``giraffine_dms_ff.lib``
+     - ``make views``
+     - One corner each, functional mode. Libraries ``giraffine_dms_ss``, ``giraffine_dms_tt`` and
+       ``giraffine_dms_ff``, cell ``giraffine_dms``.
+   * - Netlist
+     - ``giraffine_dms.v``
+     - ``make views``
+     - Verilog of the routed macro without filler and decap cells, and without supply ports. The module's
+       port order is the order of the interface specification's port table (section Ports).
+   * - Parasitics
+     - ``giraffine_dms.spef``
+     - ``make views``
+     - One extraction of the routed macro, which serves every corner.
+   * - Constraints
+     - ``giraffine_dms.MODE.CORNER.sdc`` for ``func`` and ``shift`` at ``ss``, ``tt`` and ``ff``
+     - ``make views``
+     - The block's constraints made self-contained, one file for each mode and corner (see below).
+   * - Scan chains
+     - ``giraffine_dms.scan_chains.txt``
+     - ``make views``
+     - A copy of the chain file that the layout's scan stage writes.
+
+The block's own constraints count port budgets from the routed clock's arrival at the register nearest the
+mean, which a chip session cannot look up. Each hand-off SDC stands alone (clocks, propagation, uncertainty,
+derates, drivers, loads, case analysis and the crossing exceptions with their reasons) and gives every port
+delay as a plain number from the clock edge at the clock port. That number holds the clock arrival at the
+reference register and the reconvergence credit of the port's own path, and a header line names the run and
+the reference registers. The arrival differs by corner (``clk_pix`` late arrival 283.2 ps at SS in
+signoff-5), so one number cannot serve every corner: the ``sbi_*`` setup input delay, for example, is 553.2 ps
+at SS, 478.6 ps at TT and 440.8 ps at FF, and the SS file timed at FF missed hold by 66 ps in a trial. Use each
+corner's file with that corner's libraries. ``make check-handoff-sdc`` reads each file alone with the hand-off
+netlist and SPEF in a fresh timing session and compares worst setup and hold, and each port's, with the block's
+own constraints on its layout. In signoff-5 all 404 ports agreed within 0.001 ps in both modes at all three
+corners.
+
+What was not checked
+--------------------
+
+The row was checked only through the views. The LEF check covers the pin offsets, and the abutment check
+covers the timing of a pair on the models. No DRC or LVS ran on abutted instances, and no simulation ran more
+than one instance. In signoff-5 sign-off's DRC deck ran on 76 of the die's 378 windows of one instance, and
+did not judge 70,565 markers in 13 rules that the kit's stock blocks break too.

@@ -466,18 +466,18 @@ mean arrival, setup is repaired at SS and hold at FF, including the 50 ps hold o
 .. list-table::
    :header-rows: 1
 
-   * - Figure (signoff-3)
+   * - Figure (signoff-5)
      - Limit
      - Routed
-   * - insertion delay at SS (latest register)
+   * - insertion delay at SS (latest register or SRAM)
      - 380 ps
-     - 284 ps
+     - 276 ps
    * - skew at SS (registers only)
      - 60 ps
-     - 29.9 ps
+     - 23.0 ps
    * - port-register spread around the mean
      - 30 ps
-     - 8.6 ps
+     - 6.3 ps
 
 ``clk_cfg`` has its own small tree. The SDC bounds every crossing between the clocks with a maximum delay of
 one ``clk_pix`` period, so the request, acknowledge and holding registers stay close to their synchronizers.
@@ -497,7 +497,7 @@ derate of a typical-only view the read data can change 196 ps after the SRAM clo
 settles 240 ps after it at the latest, at every corner, while the registers' tree is much faster at FF than at
 SS. The read registers are ``SDFHx1`` flops with about 36 ps of setup at SS and 8 ps of hold. In the sums
 below ``d`` is the SRAM clock arrival less the registers' mean. We assume that a register lies within 30 ps of
-the mean (the routed tree has them between -10 ps and +20 ps at SS), and we take 5% OCV on both clock paths
+the mean (the routed tree of signoff-5 has them within 6.3 ps of it at the ports and 23 ps of skew at SS), and we take 5% OCV on both clock paths
 as 10% of the mean insertion (26 ps at SS, 16 ps at FF).
 
 .. list-table::
@@ -535,8 +535,9 @@ clock-to-output, gates and wire, against 400 ps on the worst of them in the rout
 clock-to-output and 310 ps of buffered wire into an RGB macro). The bounds rest on the macros' abstract,
 typical-only views and are estimates to that extent.
 
-The routed layout of signoff-4, checked by ``make check-clock-tree``, keeps every SRAM clock pin inside the
-window with at least 25 ps to spare on the early side and 11 ps on the late side:
+The routed layout of signoff-5, checked by ``make check-clock-tree``, keeps every SRAM clock pin inside the
+window with at least 22 ps to spare on the early side and 3.5 ps on the late side. The late side is thin
+because the clock-tree step raises an SRAM clock only when it runs later than the mean at placement:
 
 .. list-table::
    :header-rows: 1
@@ -546,17 +547,17 @@ window with at least 25 ps to spare on the early side and 11 ps on the late side
      - Earliest SRAM
      - Latest SRAM
    * - SS
-     - 264.2 ps
-     - -94.7 ps
-     - -25.8 ps
+     - 260.6 ps
+     - -98.0 ps
+     - -3.8 ps
    * - TT
-     - 197.7 ps
-     - -67.0 ps
-     - -16.4 ps
+     - 194.6 ps
+     - -72.3 ps
+     - -3.5 ps
    * - FF
-     - 161.2 ps
-     - -51.6 ps
-     - -11.2 ps
+     - 158.2 ps
+     - -58.0 ps
+     - -3.5 ps
 
 Timing margins
 ~~~~~~~~~~~~~~
