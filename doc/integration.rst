@@ -426,7 +426,8 @@ and then runs every check.
      - ``giraffine_dms.v``
      - ``make views``
      - Verilog of the routed macro without filler and decap cells, and without supply ports. The module's
-       port order is the order of the interface specification's port table (section Ports).
+       port order is exactly the order of the interface specification's port table (section Ports), top
+       row first, every bus declared ``[N-1:0]``. ``make check-pin-order`` holds the netlist to that table.
    * - Parasitics
      - ``giraffine_dms.spef``
      - ``make views``

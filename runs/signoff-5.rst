@@ -91,4 +91,25 @@ The latest SRAM clock now arrives 3.5 ps before the registers' mean at TT and FF
 to its late edge, which the SRAM inputs' 50 ps hold sets. Hold at FF stays thin at +9.0 ps over the 8 ps
 uncertainty already in it.
 
+The checks added since signoff-4 were each run once on a bad input, on copies in scratch folders, and failed:
+
+.. code-block:: text
+
+   check-clock-tree, window narrowed to -60 to -20 ps:
+     SS func: SRAM clock u_green_buf.g_row[2].g_macro[0].g_128.u_sram.u_macro/clk at -94.7 ps from the
+     register mean, outside -60 to -20 ps ... CLOCK TREE FAIL (26 violations)
+   check-clock-tree, insertion limit of 200 ps:
+     CLOCK TREE FAIL: insertion 284.0 ps at SS (limit 200, SRAMs included)
+   check-pin-order, sbi_sof and sbi_eol swapped in the netlist header:
+     port 6: netlist has sbi_eol ..., the table sbi_sof ... PIN ORDER FAIL (2 faults)
+   check-handoff-sdc, one output delay of scan_out[4] raised by 5 ps:
+     func SS: setup of scan_out[4] 95.488 ps, block 100.489 ps ... HANDOFF SDC FAIL, largest difference 5.001 ps
+   check-liberty-sta, the SS model given as the FF one:
+     Liberty FF: setup model 497.4 STA 237.3 (+260.0, cfg_write) ... LIBERTY STA FAIL
+   bench-one-lane, latency goal of 50 cycles:
+     58 cycles of latency beyond five lines, over the goal of 50 ... BENCH SIM FAIL
+
+Those on the clock tree, the pin order, the hand-off SDC and the Liberty models ran on the signoff-4 layout,
+whose figures they show.
+
 Not checked here: the DRC deck's other 302 windows, and the one-lane build beyond the simulator runs.
