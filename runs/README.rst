@@ -98,3 +98,12 @@ and the fix.
      - 0
      - 0 router, 0 DRC deck
      - 8,406
+   * - release-1
+     - ``b4ccc0f`` (layout of signoff-5)
+     - release bars, SIGNOFF PASS
+     - +21.5
+     - 0
+     - +9.0
+     - 0
+     - 0 router, 0 DRC deck
+     - 8,406

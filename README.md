@@ -18,6 +18,20 @@ empty pending list (run signoff-5), passed every one of the project's own checks
 ended with SIGNOFF PASS, with three planted review faults caught. Its figures are recorded in
 `runs/signoff.csv`.
 
+## Release 1.0
+
+Release 1.0 is the layout of signoff-5, built by `make signoff` from a clean checkout at commit `4c8989c`.
+`signoff run signoff/giraffine_dms.toml --release` on that layout (run release-1, at `b4ccc0f`) passed every
+release bar with nothing open: SIGNOFF PASS, 30 checks passed and 4 not applicable. The records are
+`runs/signoff-5.rst` and `runs/release-1.rst`.
+
+The hand-off set is built by `make views` (and by `make signoff`) into `build/giraffine_dms/views/`: the GDS,
+the LEF abstract, Liberty models at SS, TT and FF, the netlist with the interface specification's pin order,
+the SPEF, self-contained SDC for the `func` and `shift` modes at each corner, and the scan chain order. The
+integration notes say how to place, connect, time and bring up a row of four instances. Closed and open items
+are under Status below, and the known weaknesses at the end. Figures that rest on the kit's typical-only SRAM
+views or on the specification's SRAM power estimates are estimates.
+
 ## Targets and results
 
 | Target (specification) | Limit | Measured | Run |
