@@ -1,0 +1,121 @@
+# Release 1.1: the output signature, as an ECO on the release 1.0 database
+
+ECO := giraffine_dms_eco1
+ECO_BUILD := build/$(ECO)
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb model tests scripts signoff constraints tools design.json
+ECO_COPIED_FILES = $(shell git ls-files $(ECO_COPIED) 2>/dev/null || find $(ECO_COPIED) -type f)
+
+.PHONY: eco1-src
+
+eco1-src: $(ECO_SRC)/.patched
+
+# The patched copy of the sources. It is made again whenever a patch or a copied file changes content.
+$(ECO_BUILD)/src.stamp: FORCE
+	@mkdir -p $(ECO_BUILD)
+	@sha256sum $(ECO_PATCHES) $(ECO_COPIED_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SRC)/.patched: $(ECO_BUILD)/src.stamp
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@tar cf - $(ECO_COPIED_FILES) | tar xf - -C $(ECO_SRC)
+	@for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	@touch $@
+
+# Step 1: the patched copy, synthesized with the frozen synthesis script and settings
+ECO_NETLIST := $(ECO_BUILD)/synth.v
+
+.PHONY: eco1-synth eco1-diff
+
+eco1-synth: $(ECO_NETLIST)
+
+$(ECO_BUILD)/synth.stamp: $(ECO_SRC)/.patched FORCE
+	@sha256sum $(SYNTH_SCRIPT) tools/tools.mk $(addprefix $(ECO_SRC)/,$(SYNTH_SOURCES) $(SYNTH_SDC)) \
+	  $(wildcard $(ECO_SRC)/rtl/*.v) | sed 's| $(ECO_SRC)/| |' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_NETLIST): $(ECO_BUILD)/synth.stamp
+	@mkdir -p $(ECO_BUILD)/logs
+	@echo "eco1: synthesis of the patched copy"
+	@cd $(ECO_SRC) && $(SYNTH) $(abspath $(SYNTH_SCRIPT)) $(abspath $(ECO_BUILD)) $(THREADS) \
+	  > $(abspath $(ECO_BUILD))/logs/synth.log 2>&1 \
+	  || { rm -f $(abspath $@); tail -20 $(abspath $(ECO_BUILD))/logs/synth.log; exit 1; }
+
+# The difference between the frozen and the patched netlists, and the edits that bring it into the
+# release 1.0 database. Its counts are the ECO's own targets.
+ECO_PREFIX := eco1_
+ECO_START := $(BUILD)/7_eco.odb
+ECO_EDITS := $(ECO_BUILD)/diff/eco_edits.txt
+ECO_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram_256x128.lef)
+ECO_LIBERTY := $(addprefix $(PLATFORM_DIR)/lib/NLDM/,asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
+  asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz \
+  asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib)
+
+eco1-diff: $(ECO_EDITS)
+
+$(ECO_EDITS): $(ECO_NETLIST) $(NETLIST) $(BUILD)/7_eco.v scripts/eco_netlist_diff.py
+	@echo "eco1: netlist difference"
+	@python3 scripts/eco_netlist_diff.py --old $(NETLIST) --new $(ECO_NETLIST) --layout $(BUILD)/7_eco.v \
+	  --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --prefix $(ECO_PREFIX) --out $(ECO_BUILD)/diff > $(ECO_BUILD)/logs/diff.log 2>&1 \
+	  || { rm -f $@; tail -20 $(ECO_BUILD)/logs/diff.log; exit 1; }
+
+# Layout steps on the release 1.0 database, each saving its own
+# eco_stage(name, inputs, database)
+ECO_COMMON := eco/eco_session.tcl $(FLOW_COMMON) flow/4_0_session.tcl
+
+define eco_stage
+$(ECO_BUILD)/$(1).stamp: $(2) FORCE
+	@mkdir -p $(ECO_BUILD)/logs
+	@sha256sum eco/$(1).tcl $(ECO_COMMON) $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(ECO_BUILD)/$(3): $(ECO_BUILD)/$(1).stamp
+	@echo "eco1: $(1)"
+	@BUILD_DIR=$(ECO_BUILD) ECO_DIR=$(ECO_BUILD) ECO_START=$(ECO_START) ECO_EDITS=$(ECO_EDITS) \
+	  ECO_PREFIX=$(ECO_PREFIX) ECO_CHAINS=$(CHAIN_FILE) \
+	  /usr/bin/time -f "$(1): %e s, %M KB" -o $(ECO_BUILD)/logs/$(1).time \
+	  $(PNR) eco/$(1).tcl > $(ECO_BUILD)/logs/$(1).log 2>&1 \
+	  || { rm -f $$@; tail -20 $(ECO_BUILD)/logs/$(1).log; exit 1; }
+	@cat $(ECO_BUILD)/logs/$(1).time
+endef
+
+$(eval $(call eco_stage,2_cones,$(ECO_START) $(ECO_EDITS),2_cones.odb))
+$(eval $(call eco_stage,3_place,$(ECO_BUILD)/2_cones.odb,3_place.odb))
+$(eval $(call eco_stage,4_scan,$(ECO_BUILD)/3_place.odb $(CHAIN_FILE),4_scan.odb))
+$(eval $(call eco_stage,5_clock,$(ECO_BUILD)/4_scan.odb $(SDC),5_clock.odb))
+$(eval $(call eco_stage,6_route,$(ECO_BUILD)/5_clock.odb $(SDC),6_route.odb))
+$(eval $(call eco_stage,7_final,$(ECO_BUILD)/6_route.odb $(SDC),7_final.odb))
+
+# GDS of the final database, and the design description for sign-off
+$(ECO_BUILD)/7_final.gds: $(ECO_BUILD)/7_final.odb $(GDS_SCRIPT)
+	@echo "eco1: 7_final.gds"
+	@/usr/bin/time -f "7_final.gds: %e s, %M KB" -o $(ECO_BUILD)/logs/7_final_gds.time \
+	  klayout -zz -r $(GDS_SCRIPT) -rd def_file=$(ECO_BUILD)/7_final.def -rd gds_file=$@ \
+	  -rd platform_dir=$(PLATFORM_DIR) > $(ECO_BUILD)/logs/7_final_gds.log 2>&1 \
+	  || { rm -f $@; tail -20 $(ECO_BUILD)/logs/7_final_gds.log; exit 1; }
+	@cat $(ECO_BUILD)/logs/7_final_gds.time
+
+$(ECO_BUILD)/design.json: $(ECO_SRC)/.patched scripts/eco_design_json.py
+	python3 scripts/eco_design_json.py --copy $(ECO_SRC) --out $@
+
+.PHONY: eco1
+eco1: $(ECO_BUILD)/7_final.gds $(ECO_BUILD)/design.json
+
+# The sign-off configuration's [frozen] table lists the cells that the edits remove. It is committed,
+# and this target writes it again from the current edit list.
+ECO_FROZEN_CONFIG := signoff/$(ECO).frozen.toml
+
+.PHONY: eco1-frozen-config eco1-check-frozen-config
+eco1-frozen-config: $(ECO_EDITS) scripts/eco_frozen_config.py
+	python3 scripts/eco_frozen_config.py --edits $(ECO_EDITS) --start $(ECO_START:.odb=.def) --out $(ECO_FROZEN_CONFIG)
+
+eco1-check-frozen-config: $(ECO_EDITS) scripts/eco_frozen_config.py
+	python3 scripts/eco_frozen_config.py --edits $(ECO_EDITS) --start $(ECO_START:.odb=.def) \
+	  --out $(ECO_BUILD)/frozen.toml
+	diff $(ECO_FROZEN_CONFIG) $(ECO_BUILD)/frozen.toml
