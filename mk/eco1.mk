@@ -49,7 +49,8 @@ $(ECO_NETLIST): $(ECO_BUILD)/synth.stamp
 # The difference between the frozen and the patched netlists, and the edits that bring it into the
 # release 1.0 database. Its counts are the ECO's own targets.
 ECO_PREFIX := eco1_
-ECO_START := $(BUILD)/7_eco.odb
+RELEASE_BUILD := build/$(DESIGN)
+ECO_START := $(RELEASE_BUILD)/7_eco.odb
 ECO_EDITS := $(ECO_BUILD)/diff/eco_edits.txt
 ECO_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram_256x128.lef)
@@ -59,9 +60,9 @@ ECO_LIBERTY := $(addprefix $(PLATFORM_DIR)/lib/NLDM/,asap7sc7p5t_AO_RVT_SS_nldm_
 
 eco1-diff: $(ECO_EDITS)
 
-$(ECO_EDITS): $(ECO_NETLIST) $(NETLIST) $(BUILD)/7_eco.v scripts/eco_netlist_diff.py
+$(ECO_EDITS): $(ECO_NETLIST) $(RELEASE_BUILD)/synth.v $(RELEASE_BUILD)/7_eco.v scripts/eco_netlist_diff.py
 	@echo "eco1: netlist difference"
-	@python3 scripts/eco_netlist_diff.py --old $(NETLIST) --new $(ECO_NETLIST) --layout $(BUILD)/7_eco.v \
+	@python3 scripts/eco_netlist_diff.py --old $(RELEASE_BUILD)/synth.v --new $(ECO_NETLIST) --layout $(RELEASE_BUILD)/7_eco.v \
 	  --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --prefix $(ECO_PREFIX) --out $(ECO_BUILD)/diff > $(ECO_BUILD)/logs/diff.log 2>&1 \
 	  || { rm -f $@; tail -20 $(ECO_BUILD)/logs/diff.log; exit 1; }
 
@@ -78,7 +79,7 @@ $(ECO_BUILD)/$(1).stamp: $(2) FORCE
 $(ECO_BUILD)/$(3): $(ECO_BUILD)/$(1).stamp
 	@echo "eco1: $(1)"
 	@BUILD_DIR=$(ECO_BUILD) ECO_DIR=$(ECO_BUILD) ECO_START=$(ECO_START) ECO_EDITS=$(ECO_EDITS) \
-	  ECO_PREFIX=$(ECO_PREFIX) ECO_CHAINS=$(CHAIN_FILE) \
+	  ECO_PREFIX=$(ECO_PREFIX) ECO_CHAINS=$(RELEASE_BUILD)/scan_chains.txt \
 	  /usr/bin/time -f "$(1): %e s, %M KB" -o $(ECO_BUILD)/logs/$(1).time \
 	  $(PNR) eco/$(1).tcl > $(ECO_BUILD)/logs/$(1).log 2>&1 \
 	  || { rm -f $$@; tail -20 $(ECO_BUILD)/logs/$(1).log; exit 1; }
@@ -87,7 +88,7 @@ endef
 
 $(eval $(call eco_stage,2_cones,$(ECO_START) $(ECO_EDITS),2_cones.odb))
 $(eval $(call eco_stage,3_place,$(ECO_BUILD)/2_cones.odb,3_place.odb))
-$(eval $(call eco_stage,4_scan,$(ECO_BUILD)/3_place.odb $(CHAIN_FILE),4_scan.odb))
+$(eval $(call eco_stage,4_scan,$(ECO_BUILD)/3_place.odb $(RELEASE_BUILD)/scan_chains.txt,4_scan.odb))
 $(eval $(call eco_stage,5_clock,$(ECO_BUILD)/4_scan.odb $(SDC),5_clock.odb))
 $(eval $(call eco_stage,6_route,$(ECO_BUILD)/5_clock.odb $(SDC),6_route.odb))
 $(eval $(call eco_stage,7_final,$(ECO_BUILD)/6_route.odb $(SDC),7_final.odb))
@@ -119,3 +120,37 @@ eco1-check-frozen-config: $(ECO_EDITS) scripts/eco_frozen_config.py
 	python3 scripts/eco_frozen_config.py --edits $(ECO_EDITS) --start $(ECO_START:.odb=.def) \
 	  --out $(ECO_BUILD)/frozen.toml
 	diff $(ECO_FROZEN_CONFIG) $(ECO_BUILD)/frozen.toml
+
+# Hand-off views and the project's own checks, as for release 1.0, on the ECO database
+ECO_VIEW_VARS = BUILD=$(ECO_BUILD) VIEWS_DATABASE=$(ECO_BUILD)/7_final.odb CHAIN_FILE=$(ECO_BUILD)/scan_chains.txt \
+  RESET_X_NETLIST=$(ECO_BUILD)/7_final.v
+
+.PHONY: eco1-views eco1-checks eco1-equiv eco1-signoff
+
+eco1-views: eco1
+	$(MAKE) views $(ECO_VIEW_VARS)
+
+# Every check runs even when an earlier one fails; the target fails if any did. The reset checks
+# are the copy's, which know revision 2 and SIGNATURE. The LEF abstract must be release 1.0's.
+eco1-checks: eco1-views
+	status=0; \
+	$(MAKE) -k checks $(ECO_VIEW_VARS) || status=1; \
+	cd $(ECO_SRC) && python3 scripts/check_reset_x_netlist.py --netlist $(abspath $(ECO_BUILD)/7_final.v) \
+	  --chains $(abspath $(ECO_BUILD)/scan_chains.txt) --output $(abspath $(ECO_BUILD)/checks/reset_x_netlist) \
+	  || status=1; cd $(CURDIR); \
+	OUT_DIR=$(abspath $(ECO_BUILD)/checks/reset_x) $(ECO_SRC)/scripts/check_reset_x.sh || status=1; \
+	BUILD_DIR=$(ECO_BUILD) CHECK_DATABASE=$(ECO_BUILD)/7_final.odb $(PNR) scripts/check_floorplan.tcl \
+	  > $(ECO_BUILD)/checks/floorplan.log 2>&1 || status=1; grep -E '^(PASS|FAIL)' $(ECO_BUILD)/checks/floorplan.log; \
+	if cmp -s $(RELEASE_BUILD)/views/$(DESIGN).lef $(ECO_BUILD)/views/$(DESIGN).lef; then \
+	  echo "LEF ABSTRACT PASS: equal to release 1.0's"; \
+	else echo "LEF ABSTRACT FAIL: differs from $(RELEASE_BUILD)/views/$(DESIGN).lef"; status=1; fi; \
+	$(MAKE) eco1-check-frozen-config || status=1; \
+	exit $$status
+
+# The ECO netlist against the patched RTL, with the hints of its synthesis
+eco1-equiv: eco1
+	SYNTH=$(SYNTH) EQUIV=$(EQUIV) $(ECO_SRC)/tools/equiv.sh layout $(abspath $(ECO_BUILD)/7_final.v) \
+	  $(abspath $(ECO_BUILD)/equiv) $(abspath $(ECO_BUILD)/stages) $(THREADS)
+
+eco1-signoff: eco1-views
+	signoff run signoff/$(ECO).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(ECO)
