@@ -84,3 +84,26 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 1501
+
+# Faults that the design review's cases must catch: the kit's OR-ing SRAM model (R1), a reset on the
+# stripe pass-through (R4), a pixel side that copies the first request after its reset (S1) and a
+# fold that lets paired bit errors cancel (E5). The RTL faults go into the patched copy, which lies
+# behind the build link, so they are applied from inside it.
+[[fault]]
+patch = "tests/faults/sram_or_write.patch"
+fails = "bench"
+
+[[fault]]
+name = "passthrough_reset"
+build = "patch -d build/giraffine_dms_eco1/src -p1 < eco/faults/passthrough_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "no_skip_after_reset"
+build = "patch -d build/giraffine_dms_eco1/src -p1 < eco/faults/no_skip_after_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "signature_fold_unrotated"
+build = "patch -d build/giraffine_dms_eco1/src -p1 < eco/faults/signature_fold_unrotated.patch"
+fails = "bench"
