@@ -5,6 +5,10 @@ This is what an integrator and a testbench see of one instance: its ports, the s
 control port with its registers, and the behaviour of each reset. The algorithm and the framing rules are in
 the design specification.
 
+It holds for releases 1.0 and 1.1. Release 1.1 is an ECO on the 1.0 layout that adds a signature of each
+output frame, readable in register 0x09, and raises the revision in ``ID``. Ports, pins, clocks and modes are
+the same in both releases.
+
 Ports
 -----
 
@@ -182,8 +186,8 @@ acknowledged like any other.
      - ``ID``
      - RO
      - 31:0
-     - 0x0D150001
-     - block identifier and revision
+     - 0x0D150001 (1.0), 0x0D150002 (1.1)
+     - block identifier and revision (revision 2 is release 1.1)
    * - 0x01
      - ``HEIGHT``
      - RW
@@ -232,10 +236,100 @@ acknowledged like any other.
      - 15:0, 31:16
      - 0
      - heights below 3 at ``sof``, overruns (one lane only)
+   * - 0x09
+     - ``SIGNATURE``
+     - RO
+     - 31:0
+     - 0
+     - signature of the last frame that reached ``rgb_eof`` (release 1.1 only)
 
-The counters are 16 bits, saturate at 65,535 and are cleared only by the pixel reset. Registers 0x04 to 0x08
-read a copy that the status handshake refreshes about every 30 ns, so a read returns a value at most two
-round trips old.
+In release 1.0 address 0x09 is unmapped and reads 0. The counters are 16 bits, saturate at 65,535 and are
+cleared only by the pixel reset. Registers 0x04 to 0x08 read a copy that the status handshake refreshes about
+every 30 ns, so a read returns a value at most two round trips old.
+
+Frame signature
+---------------
+
+In release 1.1 the block signs its output so that bring-up and a field self-test can check each frame against
+the reference model without capturing the RGB stream. A 32-bit MISR on ``clk_pix`` with the CRC-32 polynomial
+0x04C11DB7 is updated by every beat that leaves with ``rgb_valid``, and by nothing else. It takes the beat
+(``rgb_valid``, ``rgb_sof``, ``rgb_eof`` and ``rgb_pix``) from the outputs of the RGB port registers, one
+``clk_pix`` cycle after the beat left the block, so it signs exactly what the pins carried. With ``state`` the
+MISR and ``pix`` the beat's ``rgb_pix``, one update is:
+
+.. code-block:: text
+
+   low  = pix[31:0]
+   mid  = pix[63:32]
+   high = {24'd0, pix[71:64]}
+   fold = low ^ mid ^ {mid[30:0], mid[31]} ^ high ^ (high << 2)
+   next = (rgb_sof ? 32'hFFFFFFFF : {state[30:0], 1'b0} ^ (state[31] ? 32'h04C11DB7 : 0)) ^ fold
+
+Nothing is bit-reversed and there is no final inversion. The state shifts towards bit 31, and bit ``i`` of
+``SIGNATURE`` is state bit ``i``. The beat with ``rgb_sof`` starts from the seed 0xFFFFFFFF whatever the state
+was, so a restarted frame starts afresh. On the beat with ``rgb_eof`` the new value ``next`` is copied into the
+frame signature. Bit ``32+i`` of ``rgb_pix`` reaches columns ``i`` and ``i+1`` of the fold and bit ``64+j``
+reaches columns ``j`` and ``j+2``, so each of the 72 bits reaches its own set of columns and two bit errors in
+one beat cannot cancel.
+
+Two beats show the arithmetic. Pixel ``j`` is ``rgb_pix[36j +: 36]`` as in the RGB stream section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Beat 1
+     - Beat 2
+   * - ``rgb_sof``
+     - 1
+     - 0
+   * - pixel 0 (R, G, B)
+     - 0x123, 0x456, 0x789
+     - 0x800, 0x800, 0x800
+   * - pixel 1 (R, G, B)
+     - 0xABC, 0xDEF, 0x012
+     - 0xFFF, 0x000, 0x001
+   * - ``rgb_pix``
+     - 0xABCDEF012123456789
+     - 0xFFF000001800800800
+   * - ``low``, ``mid``, ``high``
+     - 0x23456789, 0xCDEF0121, 0x000000AB
+     - 0x00800800, 0xF0000018, 0x000000FF
+   * - ``fold``
+     - 0x757466EC
+     - 0x10800B2A
+   * - MISR after the beat
+     - 0x8A8B9913
+     - 0x015624BB
+
+Beat 1 carries ``rgb_sof``, so its result is 0xFFFFFFFF ^ 0x757466EC for any earlier state. Before beat 2 the
+state has bit 31 set, so the shifted state 0x15173226 is XORed with the polynomial to 0x11D62F91, and the fold
+then gives 0x015624BB. Had beat 2 carried ``rgb_eof``, 0x015624BB would be copied into the frame signature.
+
+The frame signature crosses to ``clk_cfg`` on the existing status handshake, which carries 176 bits in release
+1.1 instead of 144. A read of ``SIGNATURE`` therefore returns the last completed status transfer, as for
+registers 0x04 to 0x08:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Situation
+     - ``SIGNATURE`` reads
+   * - After both resets, before the first frame reaches ``rgb_eof``
+     - 0
+   * - During a frame
+     - the previous frame's signature
+   * - After a restart (``sof`` inside a frame)
+     - the last frame that reached ``rgb_eof``. The restarted frame leaves without ``rgb_eof``, and the new
+       frame's ``rgb_sof`` reseeds the MISR.
+   * - After ``rst_pix_n`` alone
+     - the value last copied until the next status transfer completes, then 0
+   * - After ``rst_cfg_n`` alone
+     - 0 until the next status transfer completes, then the pixel side's frame signature again
+
+The MISR reads the RGB port registers' outputs, so in release 1.1 each of those registers drives one small
+extra load. The 1.1 Liberty models carry the resulting change in clock-to-output, so the south outputs must be
+timed with the Liberty of the release in use.
 
 Concurrent requests
 -------------------
@@ -260,6 +354,9 @@ Wherever two requests can meet on one register or resource, the outcome is fixed
        within 60 ``clk_cfg`` cycles of the end of the reset.
    * - Status read while a counter changes
      - The read returns the last completed status transfer.
+   * - ``SIGNATURE`` read while the frame signature changes (1.1)
+     - The read returns the old or the new frame signature, whole and never a mix of the two, because the
+       status copy loads all 176 bits on one ``clk_cfg`` edge.
 
 Resets
 ------
@@ -272,10 +369,10 @@ Resets
      - Effect
    * - ``rst_pix_n``
      - 32 ``clk_pix`` and 6 ``clk_cfg`` cycles
-     - The lane-0 path stops and empties: framing returns to idle, counters clear, the pending and active
-       heights return to 16, and no beat is accepted until the reset ends. The RGB stream stops at once,
-       possibly inside a row. The stripe-bus pass-through keeps running. The committed height crosses again
-       within 60 ``clk_cfg`` cycles.
+     - The lane-0 path stops and empties: framing returns to idle, counters clear (in 1.1 also the MISR and
+       the frame signature), the pending and active heights return to 16, and no beat is accepted until the
+       reset ends. The RGB stream stops at once, possibly inside a row. The stripe-bus pass-through keeps
+       running. The committed height crosses again within 60 ``clk_cfg`` cycles.
    * - ``rst_cfg_n``
      - 4 ``clk_cfg`` and 8 ``clk_pix`` cycles
      - The staged, committed and status copy registers return to their reset values, and the control port
