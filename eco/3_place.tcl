@@ -18,13 +18,49 @@ foreach inst [$block getInsts] {
 }
 puts "New cells to place: [llength $new_cells]"
 
+set taps [dict create]
+
+# Registers that drive an output port through buffers and inverters
+set port_registers [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set driver [driver_inst [$bterm getNet]]
+  while {$driver ne "" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+    set driver [driver_inst [[$driver findITerm A] getNet]]
+  }
+  if {$driver ne "" && [$driver findITerm CLK] ne "NULL"} {
+    dict set port_registers [$driver getName] $driver
+  }
+}
+
+# A new cell that reads a port register stands beside it, so that the
+# register's output sees one short load and its clock-to-output barely moves
+set location [dict create]
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [driver_inst [$iterm getNet]]
+    if {$driver ne "" && [dict exists $port_registers [$driver getName]]} {
+      dict set location [$inst getName] [inst_centre $driver]
+      dict set taps [$inst getName] 1
+    }
+  }
+}
+puts "Taps of port registers: [dict size $location]"
+
 # Each new cell goes to the centre of the cells it connects to, in rounds, so
 # that a chain of new cells settles between its old ends. A net of many pins
 # pulls only by its driver, or the cell would drift to the middle of the die.
 set wide_net_pins 16
-set location [dict create]
 for {set round 0} {$round < 8} {incr round} {
   foreach inst $new_cells {
+    if {[dict exists $taps [$inst getName]]} {
+      continue
+    }
     set x_sum 0
     set y_sum 0
     set count 0

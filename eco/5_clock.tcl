@@ -47,6 +47,12 @@ proc report_tree {title} {
 }
 
 report_tree "Clock tree before the ECO's flops join it"
+set arrivals_before [dict create]
+foreach clock {clk_pix clk_cfg} {
+  foreach scene {slow fast} {
+    dict set arrivals_before $clock $scene [register_arrivals $clock $scene]
+  }
+}
 
 # Leaf buffers of a clock that are not behind a clock gate, with their loads
 proc clock_leaves {clock} {
@@ -103,47 +109,64 @@ proc split_groups {flops limit} {
     [split_groups [lmap pair [lrange $keyed $half end] {lindex $pair 1}] $limit]]
 }
 
-# The new holding bits load on the same edge as the other 144, so they join
-# the holding register's own leaves. Each leaf takes three at most, because a
-# leaf that took all 32 ran 26 ps late.
+# The new holding bits load on the same edge as the other 144, so they hang
+# on the holding register's own branch: a new leaf fed from the same net as
+# the nearest of its leaves. Spread over its leaves instead, three bits to a
+# leaf, they ran up to 23 ps late and took the leaves' other flops with them.
 set holding_pattern {u_cfg_cdc.s_hold*}
-set holding_room 3
-set holding_leaves [dict create]
+set holding_leaves {}
 foreach inst [$block getInsts] {
   if {[string match $holding_pattern [string map {\\ {}} [$inst getName]]] && [$inst findITerm CLK] ne "NULL"
       && [[$inst findITerm CLK] getNet] ne "NULL"} {
-    dict set holding_leaves [driver_inst [[$inst findITerm CLK] getNet]] 0
+    lappend holding_leaves [driver_inst [[$inst findITerm CLK] getNet]]
   }
 }
+set holding_leaves [lsort -unique $holding_leaves]
 set leaf_flops [dict create]
+set holding_flops {}
 foreach {name clock} [dict get $edits clock] {
-  set flop [find_instance $name]
-  if {![string match $holding_pattern $name]} {
-    dict lappend leaf_flops $clock $flop
-    continue
+  if {[string match $holding_pattern $name]} {
+    lappend holding_flops [find_instance $name]
+  } else {
+    dict lappend leaf_flops $clock [find_instance $name]
   }
-  lassign [inst_centre $flop] x y
-  set nearest ""
-  dict for {leaf added} $holding_leaves {
-    if {$added < $holding_room && ($nearest eq "" || [distance_to $leaf $x $y] < [distance_to $nearest $x $y])} {
-      set nearest $leaf
-    }
-  }
-  if {$nearest eq ""} {
-    error "no holding register leaf has room for $name"
-  }
-  [$flop findITerm CLK] connect [[$nearest findITerm Y] getNet]
-  dict incr holding_leaves $nearest
 }
-puts "New holding bits on the holding register's leaves: [expr {[llength [dict get $edits clock]] / 2 - \
-  [tcl::mathop::+ 0 {*}[lmap {clock flops} $leaf_flops {llength $flops}]]}]"
+puts "New holding bits: [llength $holding_flops], on a branch of the holding register's [llength $holding_leaves] leaves"
+
+# New leaf buffer for a group of flops, a copy of a sibling leaf fed from the
+# sibling's branch and placed beside it, so that the branch's own wire barely
+# grows and only the new leaf drives the way to its flops
+proc add_leaf {group sibling} {
+  global leaf_count new_leaves
+  set name ${::env(ECO_PREFIX)}clock_leaf_$leaf_count
+  set master [$sibling getMaster]
+  set buffer [odb::dbInst_create $::block $master $name]
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  set sibling_net [[$sibling findITerm Y] getNet]
+  if {[$sibling_net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule [$sibling_net getNonDefaultRule]
+  }
+  [$buffer findITerm A] connect [[$sibling findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach flop $group {
+    [$flop findITerm CLK] connect $net
+  }
+  $buffer setLocation {*}[$sibling getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend new_leaves $buffer
+  incr leaf_count
+  return $buffer
+}
 
 # The other new flops get leaf buffers of their own, fed from the same net as
-# the ungated leaf whose driver is nearest. A port register's leaf that took them would run
+# the ungated leaf whose driver is nearest, one new leaf to a branch where the
+# tree has branches enough. A port register's leaf that took them would run
 # later than the rest of its group, while a new leaf adds only one pin to the
 # branch above.
 set leaf_count 0
 set new_leaves {}
+set used_parents [dict create]
 dict for {clock flops} $leaf_flops {
   set free [clock_leaves $clock]
   set loads [lsort -integer [lmap {leaf count} $free {set count}]]
@@ -159,28 +182,167 @@ dict for {clock flops} $leaf_flops {
     }
     set x [expr {$x / [llength $group]}]
     set y [expr {$y / [llength $group]}]
-    set sibling [lindex [lsort -integer -index 0 [lmap {leaf count} $free {
-      list [distance_to [driver_inst [[$leaf findITerm A] getNet]] $x $y] $leaf}]] 0 1]
-    set name ${::env(ECO_PREFIX)}clock_leaf_$leaf_count
-    set buffer [odb::dbInst_create $block [$sibling getMaster] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    set sibling_net [[$sibling findITerm Y] getNet]
-    if {[$sibling_net getNonDefaultRule] ne "NULL"} {
-      $net setNonDefaultRule [$sibling_net getNonDefaultRule]
+    set sibling ""
+    foreach pair [lsort -integer -index 0 [lmap {leaf count} $free {
+      list [distance_to [driver_inst [[$leaf findITerm A] getNet]] $x $y] $leaf}]] {
+      if {![dict exists $used_parents [[[lindex $pair 1] findITerm A] getNet]]} {
+        set sibling [lindex $pair 1]
+        break
+      }
     }
-    [$buffer findITerm A] connect [[$sibling findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    foreach flop $group {
-      [$flop findITerm CLK] connect $net
+    if {$sibling eq ""} {
+      set sibling [lindex [lsort -integer -index 0 [lmap {leaf count} $free {
+        list [distance_to [driver_inst [[$leaf findITerm A] getNet]] $x $y] $leaf}]] 0 1]
     }
-    set master [$buffer getMaster]
-    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    $buffer setPlacementStatus PLACED
-    lappend new_leaves $buffer
-    puts [format "%s: %d flops on %s, beside %s" $name [llength $group] $clock [$sibling getName]]
-    incr leaf_count
+    dict set used_parents [[$sibling findITerm A] getNet] 1
+    set buffer [add_leaf $group $sibling]
+    puts [format "%s: %d flops on %s, beside %s" [$buffer getName] [llength $group] $clock [$sibling getName]]
   }
+}
+
+set loads [lsort -integer [lmap {leaf count} [clock_leaves clk_pix] {set count}]]
+set holding_limit [lindex $loads [expr {[llength $loads] / 2}]]
+set fixed_leaves {}
+foreach group [split_groups $holding_flops $holding_limit] {
+  set x 0
+  set y 0
+  foreach flop $group {
+    lassign [inst_centre $flop] fx fy
+    incr x $fx
+    incr y $fy
+  }
+  set x [expr {$x / [llength $group]}]
+  set y [expr {$y / [llength $group]}]
+  set sibling [lindex [lsort -integer -index 0 [lmap leaf $holding_leaves {list [distance_to $leaf $x $y] $leaf}]] 0 1]
+  set buffer [add_leaf $group $sibling]
+  lappend fixed_leaves $buffer
+  puts [format "%s: %d holding bits, beside %s" [$buffer getName] [llength $group] [$sibling getName]]
+}
+
+# Largest move of a release 1.0 register's clock, at SS or FF
+proc old_shift {clock} {
+  set shift 0.0
+  foreach scene {slow fast} {
+    set arrivals [register_arrivals $clock $scene]
+    dict for {pin arrival} [dict get $::arrivals_before $clock $scene] {
+      set shift [expr {max($shift, abs([dict get $arrivals $pin] - $arrival))}]
+    }
+  }
+  return $shift
+}
+
+# Mean offset of a leaf's flops from the clock's mean arrival, at SS and FF
+proc leaf_offset {leaf clock} {
+  set offsets {}
+  foreach scene {slow fast} {
+    set arrivals [register_arrivals $clock $scene]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_full_name [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/CLK]]
+        lappend offsets [expr {[dict get $arrivals $pin] - $mean}]
+      }
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+}
+# Each new leaf is tried on the branches of the four nearest leaves and one
+# level above each, beside the branch's nearest sink and at its flops' centre,
+# and stays where neither its own flops nor any release 1.0 register ends up
+# far from where the tree had it, at SS or FF
+set leaf_clock [dict create]
+dict for {clock flops} $leaf_flops {
+  foreach flop $flops {
+    dict set leaf_clock [driver_inst [[$flop findITerm CLK] getNet]] $clock
+  }
+}
+# A branch that clocks registers itself (a leaf, or the net behind a port
+# register's delay buffer) is no candidate, and a branch takes one new leaf
+proc drives_buffers_only {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "A"} {
+      return 0
+    }
+  }
+  return 1
+}
+set used_branches [dict create]
+
+# Place of the branch's sink nearest to a point, other than the leaf itself
+proc nearest_sink_location {branch leaf x y} {
+  set best ""
+  foreach iterm [$branch getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && $inst ne $leaf} {
+      set d [distance_to $inst $x $y]
+      if {$best eq "" || $d < [lindex $best 0]} {
+        set best [list $d [$inst getLocation]]
+      }
+    }
+  }
+  return [lindex $best 1]
+}
+foreach leaf $new_leaves {
+  if {[lsearch -exact $fixed_leaves $leaf] >= 0} {
+    continue
+  }
+  set clock [dict get $leaf_clock $leaf]
+  set x 0
+  set y 0
+  set sinks [lmap iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  foreach flop $sinks {
+    lassign [inst_centre $flop] fx fy
+    incr x $fx
+    incr y $fy
+  }
+  set x [expr {$x / [llength $sinks]}]
+  set y [expr {$y / [llength $sinks]}]
+  set candidates {}
+  foreach pair [lsort -integer -index 0 [lmap {other count} [clock_leaves $clock] {
+    list [distance_to [driver_inst [[$other findITerm A] getNet]] $x $y] $other}]] {
+    set branch [[[lindex $pair 1] findITerm A] getNet]
+    set parent [driver_inst $branch]
+    foreach net [list $branch [expr {$parent ne "" && [$parent findITerm A] ne "NULL" ?
+        [[$parent findITerm A] getNet] : "NULL"}]] {
+      if {$net ne "NULL" && [lsearch -exact $candidates $net] < 0 && [drives_buffers_only $net]} {
+        lappend candidates $net
+      }
+    }
+    if {[llength $candidates] >= 8} {
+      break
+    }
+  }
+  set free_candidates [lmap net $candidates {expr {[dict exists $used_branches $net] ? [continue] : $net}}]
+  if {[llength $free_candidates]} {
+    set candidates $free_candidates
+  }
+  set input [$leaf findITerm A]
+  set best ""
+  set master [$leaf getMaster]
+  set centre [list [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]]
+  foreach branch [lsort -unique $candidates] {
+    foreach location [list [nearest_sink_location $branch $leaf $x $y] $centre] {
+      $input disconnect
+      $input connect $branch
+      $leaf setLocation {*}$location
+      estimate_parasitics -placement
+      set offset [leaf_offset $leaf $clock]
+      set cost [expr {max(abs($offset), [old_shift $clock])}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $branch $offset $location]
+      }
+    }
+  }
+  $input disconnect
+  $input connect [lindex $best 1]
+  $leaf setLocation {*}[lindex $best 3]
+  dict set used_branches [lindex $best 1] 1
+  puts [format "%s on %s: %+.1f ps from the mean, release 1.0 registers moved %.1f ps at most" [$leaf getName] \
+    [[lindex $best 1] getName] [lindex $best 2] [old_shift $clock]]
 }
 
 # Legalize the leaf buffers with every other cell locked
@@ -205,6 +367,16 @@ foreach {name clock} [dict get $edits clock] {
 }
 
 report_tree "Clock tree with the ECO's flops"
+foreach scene {slow fast} {
+  set arrivals [register_arrivals clk_pix $scene]
+  set shifts {}
+  dict for {pin arrival} [dict get $arrivals_before clk_pix $scene] {
+    lappend shifts [list [expr {[dict get $arrivals $pin] - $arrival}] $pin]
+  }
+  set shifts [lsort -real -index 0 $shifts]
+  puts [format "clk_pix registers of release 1.0 at %s moved %+.1f ps (%s) to %+.1f ps (%s)" $scene \
+    {*}[lindex $shifts 0] {*}[lindex $shifts end]]
+}
 puts "\nNew flops against the mean arrival of their clock"
 foreach scene {slow fast} {
   foreach clock {clk_pix clk_cfg} {

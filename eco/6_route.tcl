@@ -4,19 +4,7 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] .. flow 4_0_session.tcl]
 source [file join [file dirname [info script]] eco_session.tcl]
 
-# Nets and cells of release 1.0, as step 2 found them
-set start_pins [dict create]
-set start_cells [dict create]
-set file [open $::env(ECO_DIR)/start_snapshot.txt]
-while {[gets $file line] >= 0} {
-  set words [split $line " "]
-  if {[lindex $words 0] eq "net"} {
-    dict set start_pins [lindex $words 1] [lrange $words 2 end]
-  } else {
-    dict set start_cells [lindex $words 1] [list [lindex $words 2] [lrange $words 3 4]]
-  }
-}
-close $file
+lassign [read_snapshot $::env(ECO_DIR)/start_snapshot.txt] start_pins start_cells
 
 load_design 5_clock.odb
 set block [ord::get_db_block]
@@ -51,6 +39,11 @@ puts "Changed nets: [llength $changed]; new cells: [llength $new_cells]"
 foreach inst $old_cells {
   $inst setDoNotTouch 1
 }
+set taps [lmap inst $new_cells {expr {[string match $::env(ECO_PREFIX)tap_* [$inst getName]] ? $inst : [continue]}}]
+foreach inst $taps {
+  $inst setDoNotTouch 1
+}
+puts "Port register taps kept at their size: [llength $taps]"
 set changed_names [dict create]
 foreach net $changed {
   dict set changed_names [$net getName] 1
@@ -115,7 +108,7 @@ foreach inst $locked {
 foreach net $kept_nets {
   $net setDoNotTouch [dict get $touch_flags [$net getName]]
 }
-foreach inst $old_cells {
+foreach inst [concat $old_cells $taps] {
   $inst setDoNotTouch 0
 }
 check_placement -verbose

@@ -104,3 +104,20 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
+
+# Nets and cells of release 1.0 as step 2 wrote them: {net pins} and {cell {master location}}
+proc read_snapshot {path} {
+  set pins [dict create]
+  set cells [dict create]
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    set words [split $line " "]
+    if {[lindex $words 0] eq "net"} {
+      dict set pins [lindex $words 1] [lrange $words 2 end]
+    } else {
+      dict set cells [lindex $words 1] [list [lindex $words 2] [lrange $words 3 4]]
+    }
+  }
+  close $file
+  return [list $pins $cells]
+}

@@ -91,22 +91,23 @@ $(eval $(call eco_stage,3_place,$(ECO_BUILD)/2_cones.odb,3_place.odb))
 $(eval $(call eco_stage,4_scan,$(ECO_BUILD)/3_place.odb $(RELEASE_BUILD)/scan_chains.txt,4_scan.odb))
 $(eval $(call eco_stage,5_clock,$(ECO_BUILD)/4_scan.odb $(SDC),5_clock.odb))
 $(eval $(call eco_stage,6_route,$(ECO_BUILD)/5_clock.odb $(SDC),6_route.odb))
-$(eval $(call eco_stage,7_final,$(ECO_BUILD)/6_route.odb $(SDC),7_final.odb))
+$(eval $(call eco_stage,7_repair,$(ECO_BUILD)/6_route.odb $(SDC),7_repair.odb))
+$(eval $(call eco_stage,8_final,$(ECO_BUILD)/7_repair.odb $(SDC),8_final.odb))
 
 # GDS of the final database, and the design description for sign-off
-$(ECO_BUILD)/7_final.gds: $(ECO_BUILD)/7_final.odb $(GDS_SCRIPT)
-	@echo "eco1: 7_final.gds"
-	@/usr/bin/time -f "7_final.gds: %e s, %M KB" -o $(ECO_BUILD)/logs/7_final_gds.time \
-	  klayout -zz -r $(GDS_SCRIPT) -rd def_file=$(ECO_BUILD)/7_final.def -rd gds_file=$@ \
-	  -rd platform_dir=$(PLATFORM_DIR) > $(ECO_BUILD)/logs/7_final_gds.log 2>&1 \
-	  || { rm -f $@; tail -20 $(ECO_BUILD)/logs/7_final_gds.log; exit 1; }
-	@cat $(ECO_BUILD)/logs/7_final_gds.time
+$(ECO_BUILD)/8_final.gds: $(ECO_BUILD)/8_final.odb $(GDS_SCRIPT)
+	@echo "eco1: 8_final.gds"
+	@/usr/bin/time -f "8_final.gds: %e s, %M KB" -o $(ECO_BUILD)/logs/8_final_gds.time \
+	  klayout -zz -r $(GDS_SCRIPT) -rd def_file=$(ECO_BUILD)/8_final.def -rd gds_file=$@ \
+	  -rd platform_dir=$(PLATFORM_DIR) > $(ECO_BUILD)/logs/8_final_gds.log 2>&1 \
+	  || { rm -f $@; tail -20 $(ECO_BUILD)/logs/8_final_gds.log; exit 1; }
+	@cat $(ECO_BUILD)/logs/8_final_gds.time
 
 $(ECO_BUILD)/design.json: $(ECO_SRC)/.patched scripts/eco_design_json.py
 	python3 scripts/eco_design_json.py --copy $(ECO_SRC) --out $@
 
 .PHONY: eco1
-eco1: $(ECO_BUILD)/7_final.gds $(ECO_BUILD)/design.json
+eco1: $(ECO_BUILD)/8_final.gds $(ECO_BUILD)/design.json
 
 # The sign-off configuration's [frozen] table lists the cells that the edits remove. It is committed,
 # and this target writes it again from the current edit list.
@@ -122,10 +123,10 @@ eco1-check-frozen-config: $(ECO_EDITS) scripts/eco_frozen_config.py
 	diff $(ECO_FROZEN_CONFIG) $(ECO_BUILD)/frozen.toml
 
 # Hand-off views and the project's own checks, as for release 1.0, on the ECO database
-ECO_VIEW_VARS = BUILD=$(ECO_BUILD) VIEWS_DATABASE=$(ECO_BUILD)/7_final.odb CHAIN_FILE=$(ECO_BUILD)/scan_chains.txt \
-  RESET_X_NETLIST=$(ECO_BUILD)/7_final.v
+ECO_VIEW_VARS = BUILD=$(ECO_BUILD) VIEWS_DATABASE=$(ECO_BUILD)/8_final.odb CHAIN_FILE=$(ECO_BUILD)/scan_chains.txt \
+  RESET_X_NETLIST=$(ECO_BUILD)/8_final.v
 
-.PHONY: eco1-views eco1-checks eco1-equiv eco1-signoff
+.PHONY: eco1-views eco1-checks eco1-equiv eco1-signoff eco1-paths
 
 eco1-views: eco1
 	$(MAKE) views $(ECO_VIEW_VARS)
@@ -135,11 +136,11 @@ eco1-views: eco1
 eco1-checks: eco1-views
 	status=0; \
 	$(MAKE) -k checks $(ECO_VIEW_VARS) || status=1; \
-	cd $(ECO_SRC) && python3 scripts/check_reset_x_netlist.py --netlist $(abspath $(ECO_BUILD)/7_final.v) \
+	cd $(ECO_SRC) && python3 scripts/check_reset_x_netlist.py --netlist $(abspath $(ECO_BUILD)/8_final.v) \
 	  --chains $(abspath $(ECO_BUILD)/scan_chains.txt) --output $(abspath $(ECO_BUILD)/checks/reset_x_netlist) \
 	  || status=1; cd $(CURDIR); \
 	OUT_DIR=$(abspath $(ECO_BUILD)/checks/reset_x) $(ECO_SRC)/scripts/check_reset_x.sh || status=1; \
-	BUILD_DIR=$(ECO_BUILD) CHECK_DATABASE=$(ECO_BUILD)/7_final.odb $(PNR) scripts/check_floorplan.tcl \
+	BUILD_DIR=$(ECO_BUILD) CHECK_DATABASE=$(ECO_BUILD)/8_final.odb $(PNR) scripts/check_floorplan.tcl \
 	  > $(ECO_BUILD)/checks/floorplan.log 2>&1 || status=1; grep -E '^(PASS|FAIL)' $(ECO_BUILD)/checks/floorplan.log; \
 	if cmp -s $(RELEASE_BUILD)/views/$(DESIGN).lef $(ECO_BUILD)/views/$(DESIGN).lef; then \
 	  echo "LEF ABSTRACT PASS: equal to release 1.0's"; \
@@ -149,8 +150,14 @@ eco1-checks: eco1-views
 
 # The ECO netlist against the patched RTL, with the hints of its synthesis
 eco1-equiv: eco1
-	SYNTH=$(SYNTH) EQUIV=$(EQUIV) $(ECO_SRC)/tools/equiv.sh layout $(abspath $(ECO_BUILD)/7_final.v) \
+	SYNTH=$(SYNTH) EQUIV=$(EQUIV) $(ECO_SRC)/tools/equiv.sh layout $(abspath $(ECO_BUILD)/8_final.v) \
 	  $(abspath $(ECO_BUILD)/equiv) $(abspath $(ECO_BUILD)/stages) $(THREADS)
 
 eco1-signoff: eco1-views
 	signoff run signoff/$(ECO).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(ECO)
+
+# Paths that the ECO made or touched, for the run record
+eco1-paths: eco1
+	@BUILD_DIR=$(ECO_BUILD) ECO_DIR=$(ECO_BUILD) $(PNR) eco/report_paths.tcl > $(ECO_BUILD)/logs/report_paths.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/logs/report_paths.log; exit 1; }
+	@sed -n '/^MISR and frame signature/,$$p' $(ECO_BUILD)/logs/report_paths.log

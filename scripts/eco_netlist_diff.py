@@ -328,6 +328,7 @@ def main():
     parser.add_argument("--liberty", type=Path, nargs="+", required=True, help="one flavour's libraries")
     parser.add_argument("--scan-twins", default="DFFHQNx1:SDFHx1,DFFHQNx2:SDFHx2,DFFHQNx3:SDFHx3")
     parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--tap-buffer", default="BUFx2_ASAP7_75t_R", help="buffer behind a port register")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
@@ -477,6 +478,30 @@ def main():
         connections.append((name, pin, net))
         if name in layout.cells:
             reconnected.append((name, pin, layout.pins[name].get(pin)))
+
+    # A port register whose output gains loads feeds them through one small buffer of its own,
+    # which the repairs keep at its size, so that the port's clock-to-output sees a single small load
+    port_registers = {}
+    for net in port_paths:
+        driver = layout.driver.get(net)
+        if driver and driver[0] and layout.function(driver[0]) == "INV":
+            source_net = layout.pins[driver[0]]["A"]
+            source = layout.driver.get(source_net)
+            if source and source[0] and layout.is_register(source[0]):
+                port_registers[source_net] = source[0]
+    new_loads = defaultdict(list)
+    for index, (instance, pin, net) in enumerate(connections):
+        if net in port_registers and instance in cells and directions[cells[instance]].get(pin) != "OUTPUT":
+            new_loads[net].append(index)
+    for net, indices in sorted(new_loads.items()):
+        tap = new_name(f"tap_{port_registers[net]}")
+        cells[tap] = args.tap_buffer
+        nets.add(f"{tap}_net")
+        connections.append((tap, "A", net))
+        connections.append((tap, "Y", f"{tap}_net"))
+        for index in indices:
+            instance, pin, _ = connections[index]
+            connections[index] = (instance, pin, f"{tap}_net")
 
     # Old fan-in of the reconnected pins: what is left without loads goes
     loads = defaultdict(set)

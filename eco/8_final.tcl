@@ -1,10 +1,10 @@
-# ECO step 7: fill, connectivity and the views for sign-off
+# ECO step 8: fill, connectivity and the views for sign-off
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] .. flow 4_0_session.tcl]
 source [file join [file dirname [info script]] eco_session.tcl]
 
-load_design 6_route.odb
+load_design 7_repair.odb
 set block [ord::get_db_block]
 
 filler_placement $filler_cells
@@ -43,14 +43,14 @@ if {[llength $open_nets]} {
   error "[llength $open_nets] nets have no wires: [lrange $open_nets 0 9]"
 }
 
-write_db $::env(ECO_DIR)/7_final.odb
-write_def $::env(ECO_DIR)/7_final.def
-write_verilog -remove_cells $filler_cells $::env(ECO_DIR)/7_final.v
+write_db $::env(ECO_DIR)/8_final.odb
+write_def $::env(ECO_DIR)/8_final.def
+write_verilog -remove_cells $filler_cells $::env(ECO_DIR)/8_final.v
 
 # Timing on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(ECO_DIR)/7_final.spef
-read_spef $::env(ECO_DIR)/7_final.spef
+write_spef $::env(ECO_DIR)/8_final.spef
+read_spef $::env(ECO_DIR)/8_final.spef
 report_clock_latency -digits 1
 report_clock_skew -digits 1
 report_port_skew
