@@ -153,8 +153,14 @@ eco1-equiv: eco1
 	SYNTH=$(SYNTH) EQUIV=$(EQUIV) $(ECO_SRC)/tools/equiv.sh layout $(abspath $(ECO_BUILD)/8_final.v) \
 	  $(abspath $(ECO_BUILD)/equiv) $(abspath $(ECO_BUILD)/stages) $(THREADS)
 
+# The ECO's whole sign-off: its layout and views, the project's own checks, the equivalence proof and the
+# sign-off command. Every part runs even when an earlier one fails; the target fails if any did.
 eco1-signoff: eco1-views
-	signoff run signoff/$(ECO).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(ECO)
+	status=0; \
+	$(MAKE) eco1-checks || status=1; \
+	$(MAKE) eco1-equiv || status=1; \
+	signoff run signoff/$(ECO).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(ECO) || status=1; \
+	exit $$status
 
 # Paths that the ECO made or touched, for the run record
 eco1-paths: eco1
