@@ -166,4 +166,4 @@ eco1-signoff: eco1-views
 eco1-paths: eco1
 	@BUILD_DIR=$(ECO_BUILD) ECO_DIR=$(ECO_BUILD) $(PNR) eco/report_paths.tcl > $(ECO_BUILD)/logs/report_paths.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/logs/report_paths.log; exit 1; }
-	@sed -n '/^MISR and frame signature/,$$p' $(ECO_BUILD)/logs/report_paths.log
+	@sed -n '/^RGB outputs/,$$p' $(ECO_BUILD)/logs/report_paths.log
