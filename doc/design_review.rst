@@ -122,3 +122,66 @@ bench runs are those of ``tb/giraffine_dms_tb.sv``.
      - The port is four-phase: one request is one access, and a new request waits for ``cfg_ack`` low.
      - every run's control-port driver follows the four-phase rule; the reset runs issue a request in the
        first cycle after ``rst_cfg_n``
+
+Release 1.1 review
+------------------
+
+The plan for the release 1.1 ECO (the frame signature, design specification, Release 1.1 ECO) was reviewed
+the same way before the ECO was built. Each finding holds for the plan and carries its fix into the ECO's
+scripts. The bench runs are those of the patched testbench in ``eco/``, and the sign-off checks those of
+``signoff/giraffine_dms_eco1.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - New flops hung on the leaves of the RGB port registers nearly double those leaves' load, so the south
+       group runs 15 to 30 ps late against a 30 ps window, and new status-copy flops do the same to
+       ``cfg_rdata``.
+     - serious
+     - New leaf buffers, each placed where no release 1.0 register's clock moves by more than a few
+       picoseconds; insertion, skew and the port groups are measured at SS and FF before routing.
+     - ECO step 5's report; the clock-tree check on the ECO layout at every corner and mode; sign-off's
+       ``clocks`` check
+   * - E2
+     - With the new holding bits on a gated branch, a self-test that sends one frame and no beat after it
+       reads the old signature, because the branch never clocks again.
+     - serious
+     - The new holding bits hang on the holding register's own branch and use its load enable.
+     - ``pix_reset`` ends with exactly one frame after a pixel reset and a ``SIGNATURE`` read with no beat
+       after it; sign-off runs it on the RTL, the synthesized netlist and the ECO netlist
+   * - E3
+     - A MISR on the port registers' inputs puts the fold and update behind the output unit's logic in one
+       cycle, about 100 ps more at SS, which a frozen placement cannot absorb.
+     - serious
+     - The MISR reads the port registers' outputs, through one small buffer beside each register.
+     - the ECO run record's MISR and RGB output paths at SS; sign-off's ``slack``; the Liberty check on the
+       release 1.1 views
+   * - E4
+     - Copying cones by name takes release 1.0 names for new cells, and removing the ``cfg_rdata`` cone whole
+       removes ``cfg_addr`` decode gates that unchanged write enables share.
+     - serious
+     - Only ports, registers and macros match by name; copied cells and nets carry the prefix ``eco1_``; a
+       cell goes only when its whole fan-out lay in the replaced cones.
+     - the equivalence proof of the ECO netlist against the patched RTL (``make eco1-equiv``) and sign-off's
+       ``equiv``; every bench run on the ECO netlist
+   * - E5
+     - With a plain fold, flipping ``rgb_pix[0]`` and ``rgb_pix[32]`` in one beat leaves the signature as it
+       was.
+     - minor
+     - The middle word is folded at two adjacent columns and the top byte at two columns two apart.
+     - the model's self-test, which flips every pair of bits of three beats; every bench run checks each
+       frame's signature against the model; sign-off plants a fold without the rotation and the bench fails
+   * - E6
+     - 64 flops in one place stitched to the nearest chain lengthen it by 64 while the others stay.
+     - minor
+     - New flops go into the chains of their clock, each chain within a flop of the others; hold at FF in
+       shift is repaired and reported on the new links.
+     - the floorplan check's chain lengths; the scan-shift simulation through every chain of the ECO
+       netlist; the ECO path report's scan links at FF

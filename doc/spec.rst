@@ -567,3 +567,119 @@ typical-only views and 20 ps of uncertainty. The stripe-bus budgets are 270 ps i
 period, which leaves 138 ps for the neighbour's wire and skew. The west inputs carry a minimum input delay of
 -40 ps because the west neighbour's clock may lead ours by 60 ps and its clock-to-output takes back about
 20 ps, so the flow pads the west input paths for hold at FF.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds the frame signature of the interface specification (``SIGNATURE`` at 0x09, ``ID`` revision
+2). Release 1.0 was already signed off and handed over, and the chip's floorplan rests on its LEF abstract, so
+the change is made as a block owner changes a taped-out macro: as an ECO on the release 1.0 database. The
+release 1.0 RTL, testbench, model, constraints and layout scripts stay exactly as they are, and ``make
+signoff`` still builds and signs off release 1.0 as its run records say.
+
+What changed
+~~~~~~~~~~~~
+
+A new unit, ``dms_signature``, holds the 32-bit MISR and the frame signature on ``clk_pix``. It reads the
+outputs of the RGB port registers, so the fold and the state update have a whole cycle and the output
+unit's own paths are untouched. The frame signature joins the status vector, which grows from 144 to 176
+bits and crosses to ``clk_cfg`` on the existing status handshake. The register file decodes 0x09 and returns
+the copied signature, and ``ID`` reads 0x0D150002. Nothing else in the RTL changes, and the one-lane build
+takes the same change.
+
+The change lives in ``eco/`` as patches of the release 1.0 sources: RTL, model with its cases, testbench, and
+the reset check's bench. ``make eco1-src`` applies them to a copy in ``build/giraffine_dms_eco1/src``, from
+which the patched design is synthesized, simulated and signed off. The sign-off configuration of release 1.1
+is ``signoff/giraffine_dms_eco1.toml``, with the same locked limits as release 1.0.
+
+Frozen items
+~~~~~~~~~~~~
+
+The ECO keeps every port, pin shape, pin order and the outline, and no release 1.0 cell moves or changes
+size. The LEF abstract of release 1.1 is byte for byte that of release 1.0. Sign-off's frozen check compares
+the final layout with the release 1.0 final DEF and lists the 114 removed cells, which the edit list names,
+in ``signoff/giraffine_dms_eco1.frozen.toml``. That file is generated from the edit list by ``make
+eco1-frozen-config``, and CI compares it with a fresh copy.
+
+Method
+~~~~~~
+
+The ECO is a scripted stage of eight steps (``eco/``), each saving its database, so a step runs again only
+when its script or inputs change.
+
+1. The patched copy is synthesized with the frozen synthesis script and settings. That netlist is the
+   reference for the ECO's equivalence proof and sign-off's ``equiv`` check.
+2. ``scripts/eco_netlist_diff.py`` compares the release 1.0 and release 1.1 netlists and writes the edit
+   list. Registers, macros and ports are matched by name. Every other net is known by the logic that drives
+   it, evaluated on 32,768 random patterns with registers and ports as free inputs, because synthesis
+   numbers its cells afresh and restructured unrelated datapath cones this time. An endpoint whose logic
+   differs, or that reads a new register, is changed. Its new fan-in is copied into the layout netlist,
+   reusing any layout net that already carries the same logic and copying the rest under the prefix
+   ``eco1_``. A layout cell is removed only when its whole fan-out lay in the replaced cones, so the
+   ``cfg_addr`` decode gates shared with the write enables stay. The step reads the edit list into the
+   release 1.0 database.
+3. New cells go to the centre of the pins they connect to and are legalized with every release 1.0 cell
+   locked. A cell that reads a port register stands beside it.
+4. New flops are scan flops. Each goes into the link of a chain of its own clock where it lengthens the chain
+   least, while every chain of that clock stays within one flop of the others. The scan order view is
+   rewritten.
+5. The 32 new holding bits hang on a new leaf fed from the holding register's own branch and keep its load
+   enable, so they load on the same edge as the other 144. The MISR, frame signature and new status-copy
+   flops get new leaf buffers of their own. Each new leaf is tried on nearby branches and stays where no
+   release 1.0 register's clock moves by more than a few picoseconds, so no port register group moves.
+6. Setup and hold are repaired with every release 1.0 cell and unchanged net kept from the repair. Only the
+   changed nets lose their wires and are routed again.
+7. A last hold and setup repair runs on the routed database's own extracted wires.
+8. Rows are refilled, and the database, netlist, parasitics and GDS are written.
+
+Two findings of the first layout runs shaped steps 3 and 5. With the MISR reading the RGB registers'
+outputs directly, ``rgb_sof`` drove 22 new loads and its clock-to-output grew by 75 ps at SS. Each port
+register now feeds the signature through one ``BUFx2`` beside it, which the repairs leave at its size, so the
+port sees a single small load. With the new holding bits spread three to a leaf over the holding register's
+leaves, the leaves ran up to 23 ps late and took their other flops with them, so the bits got a leaf of
+their own on the same branch.
+
+Targets
+~~~~~~~
+
+The ECO's own targets come from the netlist difference before the first layout run. The difference adds
+841 cells and removes 114, and 1,308 nets gain or lose a pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+   * - MISR and frame signature, 64 flops and their fold
+     - 64 + 343
+   * - status holding register, 32 more bits and their load multiplexers
+     - 32 + 64
+   * - status copy, 32 more bits and their multiplexers
+     - 32 + 64
+   * - read multiplexer of ``cfg_rdata``, rebuilt (replaces 114 cells)
+     - 135
+   * - buffers behind the port registers that the new logic reads
+     - 107
+
+The plan's estimate of 130 flops and 240 other cells left out the rebuilt read multiplexer and the port
+register buffers, and the fold takes an inverter at each of its 72 pixel inputs. Sign-off's frozen figures
+must stay within these targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Reason
+   * - ``cells_added``
+     - at most 925
+     - 841 and a tenth for clock leaves and repair buffers
+   * - ``cells_removed``
+     - at most 114
+     - exactly the edit list
+   * - ``cells_moved``
+     - 0
+     - every release 1.0 cell keeps its place
+   * - ``nets_rerouted``
+     - at most 1,635
+     - 1,308 and a quarter for the router's work around the changed nets

@@ -167,3 +167,18 @@ eco1-paths: eco1
 	@BUILD_DIR=$(ECO_BUILD) ECO_DIR=$(ECO_BUILD) $(PNR) eco/report_paths.tcl > $(ECO_BUILD)/logs/report_paths.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/logs/report_paths.log; exit 1; }
 	@sed -n '/^RGB outputs/,$$p' $(ECO_BUILD)/logs/report_paths.log
+
+# The ECO's part of the README's test command: the patched copy's model, cases and bench runs at two
+# lanes and one, its sign-off bench and coverage, the ECO layout with its equivalence proof, and the
+# committed [frozen] table against the edit list
+.PHONY: eco1-ci
+eco1-ci:
+	$(MAKE) eco1-model-check eco1-bench-sim eco1-bench-one-lane
+	$(MAKE) $(ECO_BUILD)/design.json
+	signoff run signoff/$(ECO).toml --only design,bench,coverage -j $(THREADS) --out $(SIGNOFF_OUT)/$(ECO)_ci
+	$(MAKE) eco1 eco1-equiv eco1-check-frozen-config
+
+# The ECO layout, for the README
+doc/layout_eco1.png: $(ECO_BUILD)/8_final.odb flow/picture.tcl
+	PICTURE_DEF=$(ECO_BUILD)/8_final.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.45 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(ECO_BUILD)/logs/picture.log 2>&1

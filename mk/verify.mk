@@ -36,3 +36,4 @@ ci:
 	$(MAKE) final gds
 	$(MAKE) check-flow-route
 	$(MAKE) equiv-layout
+	$(MAKE) eco1-ci
