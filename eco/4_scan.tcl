@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] .. flow libraries.tcl]
 source [file join [file dirname [info script]] eco_session.tcl]
 
-read_db $::env(ECO_DIR)/3_place.odb
+read_db $::env(ECO_DIR)/3_place_cells.odb
 set block [ord::get_db_block]
 set edits [read_edits $::env(ECO_EDITS)]
 

@@ -87,8 +87,8 @@ $(ECO_BUILD)/$(3): $(ECO_BUILD)/$(1).stamp
 endef
 
 $(eval $(call eco_stage,2_cones,$(ECO_START) $(ECO_EDITS),2_cones.odb))
-$(eval $(call eco_stage,3_place,$(ECO_BUILD)/2_cones.odb,3_place.odb))
-$(eval $(call eco_stage,4_scan,$(ECO_BUILD)/3_place.odb $(RELEASE_BUILD)/scan_chains.txt,4_scan.odb))
+$(eval $(call eco_stage,3_place_cells,$(ECO_BUILD)/2_cones.odb,3_place_cells.odb))
+$(eval $(call eco_stage,4_scan,$(ECO_BUILD)/3_place_cells.odb $(RELEASE_BUILD)/scan_chains.txt,4_scan.odb))
 $(eval $(call eco_stage,5_clock,$(ECO_BUILD)/4_scan.odb $(SDC),5_clock.odb))
 $(eval $(call eco_stage,6_route,$(ECO_BUILD)/5_clock.odb $(SDC),6_route.odb))
 $(eval $(call eco_stage,7_repair,$(ECO_BUILD)/6_route.odb $(SDC),7_repair.odb))
@@ -123,8 +123,10 @@ eco1-check-frozen-config: $(ECO_EDITS) scripts/eco_frozen_config.py
 	diff $(ECO_FROZEN_CONFIG) $(ECO_BUILD)/frozen.toml
 
 # Hand-off views and the project's own checks, as for release 1.0, on the ECO database
-ECO_VIEW_VARS = BUILD=$(ECO_BUILD) VIEWS_DATABASE=$(ECO_BUILD)/8_final.odb CHAIN_FILE=$(ECO_BUILD)/scan_chains.txt \
-  RESET_X_NETLIST=$(ECO_BUILD)/8_final.v
+# Only the view and check folders move: the release 1.0 stage rules keep their own build folder.
+ECO_VIEW_VARS = VIEWS=$(ECO_BUILD)/views CHECKS=$(ECO_BUILD)/checks LOGS=$(ECO_BUILD)/logs \
+  MODEL_SDC=$(ECO_BUILD)/model/$(DESIGN).model.sdc VIEWS_DATABASE=$(ECO_BUILD)/8_final.odb \
+  CHAIN_FILE=$(ECO_BUILD)/scan_chains.txt RESET_X_NETLIST=$(ECO_BUILD)/8_final.v
 
 .PHONY: eco1-views eco1-checks eco1-equiv eco1-signoff eco1-paths
 
@@ -135,6 +137,7 @@ eco1-views: eco1
 # are the copy's, which know revision 2 and SIGNATURE. The LEF abstract must be release 1.0's.
 eco1-checks: eco1-views
 	status=0; \
+	$(MAKE) $(RELEASE_BUILD)/views/$(DESIGN).lef || status=1; \
 	$(MAKE) -k checks $(ECO_VIEW_VARS) || status=1; \
 	cd $(ECO_SRC) && python3 scripts/check_reset_x_netlist.py --netlist $(abspath $(ECO_BUILD)/8_final.v) \
 	  --chains $(abspath $(ECO_BUILD)/scan_chains.txt) --output $(abspath $(ECO_BUILD)/checks/reset_x_netlist) \

@@ -137,5 +137,5 @@ set distances [lsort -real $distances]
 puts [format "New cells placed: %d, legalizing moved them %.2f um at the median and %.2f um at most" \
   [llength $distances] [lindex $distances [expr {[llength $distances] / 2}]] [lindex $distances end]]
 
-write_db $::env(ECO_DIR)/3_place.odb
-write_def $::env(ECO_DIR)/3_place.def
+write_db $::env(ECO_DIR)/3_place_cells.odb
+write_def $::env(ECO_DIR)/3_place_cells.def
