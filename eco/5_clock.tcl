@@ -246,10 +246,11 @@ proc leaf_offset {leaf clock} {
   }
   return [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
 }
-# Each new leaf is tried on the branches of the four nearest leaves and one
+# Each new leaf is tried on the branches of the two nearest leaves and one
 # level above each, beside the branch's nearest sink and at its flops' centre,
 # and stays where neither its own flops nor any release 1.0 register ends up
-# far from where the tree had it, at SS or FF
+# far from where the tree had it, at SS or FF. The holding register's leaves
+# keep their branch and only try the two places.
 set leaf_clock [dict create]
 dict for {clock flops} $leaf_flops {
   foreach flop $flops {
@@ -285,11 +286,28 @@ proc nearest_sink_location {branch leaf x y} {
   }
   return [lindex $best 1]
 }
-foreach leaf $new_leaves {
-  if {[lsearch -exact $fixed_leaves $leaf] >= 0} {
-    continue
+# Clock slew at a leaf's flops, the largest of the corners loaded (SS)
+proc leaf_slew {leaf} {
+  set slew 0.0
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/CLK]
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
   }
-  set clock [dict get $leaf_clock $leaf]
+  return $slew
+}
+
+# Sign-off holds clock slew to 60 ps at TT, which is about 78 ps at SS here,
+# so a place where the leaf's flops see more than 70 ps at SS is refused. The
+# sibling's buffer and two larger ones are tried at every place.
+set leaf_slew_limit 70.0
+set leaf_masters {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+foreach leaf $new_leaves {
+  set clock clk_pix
+  if {[dict exists $leaf_clock $leaf]} {
+    set clock [dict get $leaf_clock $leaf]
+  }
   set x 0
   set y 0
   set sinks [lmap iterm [[[$leaf findITerm Y] getNet] getITerms] {
@@ -302,47 +320,63 @@ foreach leaf $new_leaves {
   set x [expr {$x / [llength $sinks]}]
   set y [expr {$y / [llength $sinks]}]
   set candidates {}
-  foreach pair [lsort -integer -index 0 [lmap {other count} [clock_leaves $clock] {
-    list [distance_to [driver_inst [[$other findITerm A] getNet]] $x $y] $other}]] {
-    set branch [[[lindex $pair 1] findITerm A] getNet]
-    set parent [driver_inst $branch]
-    foreach net [list $branch [expr {$parent ne "" && [$parent findITerm A] ne "NULL" ?
-        [[$parent findITerm A] getNet] : "NULL"}]] {
-      if {$net ne "NULL" && [lsearch -exact $candidates $net] < 0 && [drives_buffers_only $net]} {
-        lappend candidates $net
+  if {[lsearch -exact $fixed_leaves $leaf] >= 0} {
+    set candidates [list [[$leaf findITerm A] getNet]]
+  } else {
+    foreach pair [lsort -integer -index 0 [lmap {other count} [clock_leaves $clock] {
+      list [distance_to [driver_inst [[$other findITerm A] getNet]] $x $y] $other}]] {
+      set branch [[[lindex $pair 1] findITerm A] getNet]
+      set parent [driver_inst $branch]
+      foreach net [list $branch [expr {$parent ne "" && [$parent findITerm A] ne "NULL" ?
+          [[$parent findITerm A] getNet] : "NULL"}]] {
+        if {$net ne "NULL" && [lsearch -exact $candidates $net] < 0 && [drives_buffers_only $net]} {
+          lappend candidates $net
+        }
+      }
+      if {[llength $candidates] >= 4} {
+        break
       }
     }
-    if {[llength $candidates] >= 8} {
-      break
+    set free_candidates [lmap net $candidates {expr {[dict exists $used_branches $net] ? [continue] : $net}}]
+    if {[llength $free_candidates]} {
+      set candidates $free_candidates
     }
-  }
-  set free_candidates [lmap net $candidates {expr {[dict exists $used_branches $net] ? [continue] : $net}}]
-  if {[llength $free_candidates]} {
-    set candidates $free_candidates
   }
   set input [$leaf findITerm A]
   set best ""
-  set master [$leaf getMaster]
-  set centre [list [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]]
-  foreach branch [lsort -unique $candidates] {
-    foreach location [list [nearest_sink_location $branch $leaf $x $y] $centre] {
-      $input disconnect
-      $input connect $branch
-      $leaf setLocation {*}$location
-      estimate_parasitics -placement
-      set offset [leaf_offset $leaf $clock]
-      set cost [expr {max(abs($offset), [old_shift $clock])}]
-      if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $branch $offset $location]
+  foreach master_name [concat [[$leaf getMaster] getName] $leaf_masters] {
+    set master [[ord::get_db] findMaster $master_name]
+    $leaf swapMaster $master
+    set centre [list [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]]
+    foreach branch [lsort -unique $candidates] {
+      foreach location [list [nearest_sink_location $branch $leaf $x $y] $centre] {
+        $input disconnect
+        $input connect $branch
+        $leaf setLocation {*}$location
+        estimate_parasitics -placement
+        if {[leaf_slew $leaf] > $leaf_slew_limit} {
+          continue
+        }
+        set offset [leaf_offset $leaf $clock]
+        set cost [expr {max(abs($offset), [old_shift $clock])}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $branch $offset $location $master]
+        }
       }
     }
   }
+  if {$best eq ""} {
+    error "[$leaf getName]: every place gives its flops more than $leaf_slew_limit ps of clock slew"
+  }
+  $leaf swapMaster [lindex $best 4]
   $input disconnect
   $input connect [lindex $best 1]
   $leaf setLocation {*}[lindex $best 3]
   dict set used_branches [lindex $best 1] 1
-  puts [format "%s on %s: %+.1f ps from the mean, release 1.0 registers moved %.1f ps at most" [$leaf getName] \
-    [[lindex $best 1] getName] [lindex $best 2] [old_shift $clock]]
+  estimate_parasitics -placement
+  puts [format "%s (%s) on %s: %+.1f ps from the mean, slew %.1f ps, release 1.0 registers moved %.1f ps at most" \
+    [$leaf getName] [[lindex $best 4] getName] [[lindex $best 1] getName] [lindex $best 2] [leaf_slew $leaf] \
+    [old_shift $clock]]
 }
 
 # Legalize the leaf buffers with every other cell locked

@@ -58,8 +58,8 @@ global_route -start_incremental
 if {$hold_slack < $hold_margin_routed} {
   repair_timing -hold -hold_margin $hold_margin_routed
 }
-if {$setup_slack < 0} {
-  repair_timing -setup
+if {$setup_slack < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
 }
 
 foreach net $kept_nets {
