@@ -454,6 +454,41 @@ netlist and SPEF in a fresh timing session and compares worst setup and hold, an
 own constraints on its layout. In signoff-5 all 404 ports agreed within 0.001 ps in both modes at all three
 corners.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the frame signature of the interface specification and is an ECO on the release 1.0
+layout, so it drops into the same floorplan: the LEF abstract is byte for byte that of release 1.0, and
+ports, pins, supplies and outline are unchanged. ``make eco1-views`` builds its hand-off set into
+``build/giraffine_dms_eco1/views/``, with the same file names as release 1.0. Use the release 1.1 Liberty,
+netlist, SPEF, SDC and scan order with the release 1.1 GDS, never mixed with release 1.0's.
+
+The views differ from release 1.0's in these points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change
+   * - Liberty
+     - The RGB registers feed the signature through a buffer each, so the RGB outputs' clock-to-output
+       grows, by at most 40.1 ps at SS, 27.6 ps at TT and 19.7 ps at FF (``rgb_sof``). An output that feeds no
+       buffer (``rgb_eol``) moves by 6.3 ps at SS with the clock tree. On the block's own extraction the
+       RGB outputs keep 87.7 ps of setup against their 340 ps budget at SS, against 104.5 ps in release 1.0.
+   * - Netlist
+     - 128 more flops (MISR, frame signature, 32 status holding and 32 status copy bits), 841 cells added
+       and 114 removed in all.
+   * - Scan chains
+     - The new flops are spread over the chains of their clock: 259 flops on ``clk_cfg`` (227 before) and
+       786 or 787 on each ``clk_pix`` chain (780 or 781 before). A tester's shift count grows to 787.
+   * - SDC
+     - Written from the release 1.1 layout. The constraints themselves are those of release 1.0.
+
+At bring-up, step 3 above reads 0x0D150002 from ``ID`` in release 1.1. A self-test then sends a frame, waits two
+round trips of the status handshake after ``rgb_eof`` (about 60 ns, the age limit of a status read in the
+interface specification), and reads ``SIGNATURE`` (0x09), which the reference model gives for that frame. Before the first frame after a
+pixel reset the register reads 0, and a frame that was restarted or cut by a reset leaves it unchanged.
+
 What was not checked
 --------------------
 
