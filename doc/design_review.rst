@@ -145,8 +145,8 @@ scripts. The bench runs are those of the patched testbench in ``eco/``, and the 
        group runs 15 to 30 ps late against a 30 ps window, and new status-copy flops do the same to
        ``cfg_rdata``.
      - serious
-     - New leaf buffers, each placed where no release 1.0 register's clock moves by more than a few
-       picoseconds; insertion, skew and the port groups are measured at SS and FF before routing.
+     - New leaf buffers, never on a port register's leaf, each placed to move its flops and the release 1.0
+       registers least; insertion, skew and the port groups are measured at SS and FF before routing.
      - ECO step 5's report; the clock-tree check on the ECO layout at every corner and mode; sign-off's
        ``clocks`` check
    * - E2

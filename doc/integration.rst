@@ -472,9 +472,10 @@ The views differ from release 1.0's in these points:
      - Change
    * - Liberty
      - The RGB registers feed the signature through a buffer each, so the RGB outputs' clock-to-output
-       grows, by at most 40.1 ps at SS, 27.6 ps at TT and 19.7 ps at FF (``rgb_sof``). An output that feeds no
-       buffer (``rgb_eol``) moves by 6.3 ps at SS with the clock tree. On the block's own extraction the
-       RGB outputs keep 87.7 ps of setup against their 340 ps budget at SS, against 104.5 ps in release 1.0.
+       grows, by at most 21.8 ps at SS, 14.7 ps at TT and 10.5 ps at FF (``rgb_pix[64]``). An output that
+       feeds no buffer (``rgb_eol``) moves by 8.4 ps at SS with the clock tree. On the block's own extraction
+       the RGB outputs keep 85.7 ps of setup against their 340 ps budget at SS, against 104.5 ps in release
+       1.0.
    * - Netlist
      - 128 more flops (MISR, frame signature, 32 status holding and 32 status copy bits), 841 cells added
        and 114 removed in all.

@@ -623,21 +623,28 @@ when its script or inputs change.
 4. New flops are scan flops. Each goes into the link of a chain of its own clock where it lengthens the chain
    least, while every chain of that clock stays within one flop of the others. The scan order view is
    rewritten.
-5. The 32 new holding bits hang on a new leaf fed from the holding register's own branch and keep its load
-   enable, so they load on the same edge as the other 144. The MISR, frame signature and new status-copy
-   flops get new leaf buffers of their own. Each new leaf is tried on nearby branches and stays where no
-   release 1.0 register's clock moves by more than a few picoseconds, so no port register group moves.
+5. The 32 new holding bits hang on two new leaves fed from the holding register's own branch and keep its
+   load enable, so they load on the same edge as the other 144. The MISR, frame signature and new
+   status-copy flops get new leaf buffers of their own. Each new leaf is tried with its sibling's buffer and
+   two larger ones, on nearby branches, beside the branch and at its flops, and stays where its flops and
+   the release 1.0 registers move least from the tree's arrivals at SS and FF while its flops see at most 70
+   ps of clock slew at SS. No port register group moves, and a new leaf never hangs on a port register's
+   leaf.
 6. Setup and hold are repaired with every release 1.0 cell and unchanged net kept from the repair. Only the
    changed nets lose their wires and are routed again.
-7. A last hold and setup repair runs on the routed database's own extracted wires.
+7. A last repair runs on the routed database's own extracted wires, to 3 ps of hold and 10 ps of setup, on
+   the changed nets alone.
 8. Rows are refilled, and the database, netlist, parasitics and GDS are written.
 
-Two findings of the first layout runs shaped steps 3 and 5. With the MISR reading the RGB registers'
-outputs directly, ``rgb_sof`` drove 22 new loads and its clock-to-output grew by 75 ps at SS. Each port
-register now feeds the signature through one ``BUFx2`` beside it, which the repairs leave at its size, so the
-port sees a single small load. With the new holding bits spread three to a leaf over the holding register's
-leaves, the leaves ran up to 23 ps late and took their other flops with them, so the bits got a leaf of
-their own on the same branch.
+Three findings of the first layout runs shaped steps 3 and 5. With the MISR reading the RGB registers'
+outputs directly, ``rgb_sof`` drove 22 new loads, and where one inverter took all the loads the repair grew
+it to an ``INVx13`` on ``rgb_valid``, whose clock-to-output then grew by 75 ps at SS. Each port register now
+feeds the signature through one ``BUFx2`` beside it, which the repairs leave at its size. With the new
+holding bits spread three to a leaf over the holding register's leaves, the leaves ran up to 23 ps late and
+took their other flops with them, so the bits got leaves of their own on the same branch. A new leaf placed
+at the centre of its flops stretched its branch and moved the west port registers by 13 ps, and one placed
+beside its branch with its sibling's small buffer gave its flops 72 ps of clock slew at TT, over sign-off's
+60 ps, hence the search over places and buffers.
 
 Targets
 ~~~~~~~
