@@ -107,3 +107,12 @@ and the fix.
      - 0
      - 0 router, 0 DRC deck
      - 8,406
+   * - eco1-1
+     - ``b8a18e9``
+     - release 1.1 ECO, whole sign-off of ``giraffine_dms_eco1`` from a clean checkout, recorded, SIGNOFF PASS
+     - +19.5
+     - 0
+     - +8.4
+     - 0
+     - 0 router, 0 DRC deck
+     - 8,514

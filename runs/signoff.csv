@@ -16,3 +16,20 @@ giraffine_dms,setup_slack_ns,0.021495
 giraffine_dms,synth_cells,48160
 giraffine_dms,timed_endpoints,50034
 giraffine_dms,wire_length_um,333257
+giraffine_dms_eco1,bench_extra_latency_cycles,52
+giraffine_dms_eco1,bench_lanes,2
+giraffine_dms_eco1,bench_pixels_per_cycle,2
+giraffine_dms_eco1,cell_area_um2,8514.46
+giraffine_dms_eco1,core_area_um2,33034.8
+giraffine_dms_eco1,die_area_um2,35292.9
+giraffine_dms_eco1,excepted_endpoints,776
+giraffine_dms_eco1,exceptions,26
+giraffine_dms_eco1,hold_slack_ns,0.008396
+giraffine_dms_eco1,max_delays_ns,5.678
+giraffine_dms_eco1,period_ns,0.678
+giraffine_dms_eco1,pixels_per_lane_cycle,1
+giraffine_dms_eco1,power_mw,124.04
+giraffine_dms_eco1,setup_slack_ns,0.019499
+giraffine_dms_eco1,synth_cells,48620
+giraffine_dms_eco1,timed_endpoints,50546
+giraffine_dms_eco1,wire_length_um,358483
