@@ -83,9 +83,9 @@ Paths that the ECO made or touched, on the block's own extraction (``make eco1-p
    * - clock skew, sign-off (own check at SS)
      - 23.0 ps
      - 34.4 ps (35.4 ps)
-   * - port-register spread, sign-off
+   * - port registers from their mean (own check at SS)
      - 6.3 ps
-     - 10.9 ps
+     - 7.3 ps (sign-off's port skew 10.9 ps)
    * - mutants caught
      - 29 of 30, 19 of 20
      - 29 of 30, 19 of 20
