@@ -13,9 +13,12 @@ The picture is the routed macro (132.84 x 265.68 um) drawn by `make doc/layout.p
 stand on the south edge, the stripe bus crosses the north band from west to east, and the RGB pins are on
 the south edge under the east channel.
 
-**Signed off.** `make signoff` at commit `4c8989c`, from a clean checkout with an empty build folder and an
-empty pending list (run signoff-5), passed every one of the project's own checks, and the sign-off command
-ended with SIGNOFF PASS, with three planted review faults caught. Its figures are recorded in
+**Signed off.** Release 1.0: `make signoff` at commit `4c8989c`, from a clean checkout with an empty build
+folder and an empty pending list (run signoff-5), passed every one of the project's own checks, and the
+sign-off command ended with SIGNOFF PASS, with three planted review faults caught. Release 1.1, which adds a
+frame signature as an ECO on the release 1.0 layout: `make eco1-signoff` at commit `b8a18e9` from a clean
+checkout (run eco1-1) passed every own check and the equivalence proof, and `signoff/giraffine_dms_eco1.toml`
+ended with SIGNOFF PASS (30 checks), with four planted faults caught. Both runs' figures are recorded in
 `runs/signoff.csv`.
 
 ## Release 1.0
@@ -32,7 +35,44 @@ integration notes say how to place, connect, time and bring up a row of four ins
 are under Status below, and the known weaknesses at the end. Figures that rest on the kit's typical-only SRAM
 views or on the specification's SRAM power estimates are estimates.
 
+## Release 1.1
+
+Release 1.1 adds the frame signature of the interface specification: `SIGNATURE` (0x09) returns a 32-bit MISR
+of the RGB beats of the last frame that reached `rgb_eof`, and `ID` reads 0x0D150002. It was made as an ECO
+on the release 1.0 database, so the release 1.0 RTL, testbench, model, constraints and layout scripts are
+unchanged and `make signoff` still builds and signs off release 1.0. The change is a set of patches in
+`eco/`, which `make eco1-src` applies to a copy in `build/giraffine_dms_eco1/src`, and a scripted stage of
+eight steps (`eco/*.tcl`, `make eco1`) that copies the changed logic into the release 1.0 database, places,
+stitches, clocks, repairs and routes it with every release 1.0 cell kept in place. The design
+specification's section Release 1.1 ECO gives the method and the ECO's own targets, and runs/eco1-1.rst the
+record.
+
+| Release 1.1 (eco1-1) | Target | Measured |
+|---|---|---|
+| Ports, pins, pin order, outline, placement of release 1.0 | unchanged | 0 changes (sign-off `frozen`) |
+| LEF abstract | equal to release 1.0's | byte for byte equal |
+| Cells added, removed, moved | at most 925, 114, 0 | 913, 114, 0 |
+| Nets rerouted | at most 1,635 | 1,532 |
+| ECO netlist against the patched RTL | proved equal | proved (equivalence checker and sign-off's `equiv`) |
+| Setup at SS / hold at FF | 0 ps | +19.5 ps / +8.4 ps |
+| Clock skew at SS (registers) / port registers from their mean | 60 ps / 30 ps | 35.4 ps / 7.3 ps |
+| RGB clock-to-output change in the SS Liberty | carried in the views | at most +21.8 ps (`rgb_pix[64]`) |
+| Mutants caught, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 19 of 20; 100% lines, 186 of 187 branches |
+| One-lane build of the patch | its simulator runs pass | 12 of 12 (`make eco1-bench-one-lane`) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks passed, 4 not applicable) |
+
+![Release 1.1 layout](doc/layout_eco1.png)
+
+The picture is the release 1.1 layout, drawn by `make doc/layout_eco1.png`. It looks like release 1.0's: the
+ECO's 913 cells went into free sites of the same rows.
+
+The release 1.1 hand-off set is built by `make eco1-views` into `build/giraffine_dms_eco1/views/`, with the
+same file names as release 1.0's. The integration notes (section Release 1.1) say what changed in it. No
+release run (`signoff run --release`) has been made on release 1.1.
+
 ## Targets and results
+
+The figures below are those of release 1.0. Release 1.1's are in its section above and in runs/eco1-1.rst.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -86,6 +126,17 @@ Closed:
   mode, SLVT share, stripe-bus pin offsets, netlist pin order, Liberty against STA, the hand-off SDC against
   the block's constraints, and an abutted pair with 60 ps of skew.
 
+Closed for release 1.1:
+- the interface specification's frame signature (register map, the MISR bit for bit with a worked example,
+  reads around frames and resets, the concurrent read), the design specification's ECO section with the
+  ECO's own targets, and the review rows E1 to E6;
+- the patches in `eco/`: RTL, the model with its cases and a self-test that flips every bit pair of a beat,
+  the testbench (every run checks `SIGNATURE` after each frame, with runs for one frame after a pixel reset,
+  reads during a frame, a restart, a pixel reset mid-frame and configuration resets across the status
+  transfer), and the reset check's bench;
+- the ECO stage and its sign-off configuration with the `[frozen]` table, the release 1.1 views and every own
+  check on them, the equivalence proof, and `make eco1-bench-sim` and `make eco1-bench-one-lane`.
+
 Open: nothing is listed in `signoff/pending`. The known weaknesses below stand.
 
 RTL: the RTL was frozen at commit `db9b364`. One change followed, at `09da0cf`, on a failing test of the
@@ -101,8 +152,10 @@ The test command is `make ci`, which `.ci/run` calls. It checks the model and th
 sign-off's lock, design, bench, coverage and mutant checks, the four-state reset check and the simulator runs
 at two lanes and at one, builds the layout at full size through detailed routing to GDS, holds the placed and
 routed databases to the flow checks and the floorplan targets, runs sign-off's early check on the placed
-design, and proves the last layout netlist equal to the RTL. It took 11 minutes on the 15-core machine from a
-clean checkout.
+design, and proves the last layout netlist equal to the RTL. For release 1.1 it then checks the patched
+copy's model and cases, runs its bench at two lanes and at one and sign-off's design, bench and coverage
+checks on it, builds the ECO layout, proves it equal to the patched RTL, and compares the committed
+`[frozen]` table with the edit list.
 
 | Command | Does |
 |---|---|
@@ -113,6 +166,12 @@ clean checkout.
 | `make equiv`, `make equiv-layout` | prove the synthesized or the last layout netlist equal to the RTL |
 | `make signoff` | every stage through the ECO, the views, the project's own checks and the whole sign-off (about 31 minutes) |
 | `signoff run signoff/giraffine_dms.toml` | the sign-off command alone, on the built layout |
+| `make eco1-src`, `eco1-synth`, `eco1-diff` | release 1.1: the patched copy, its synthesis, and the netlist difference with the edit list |
+| `make eco1` | the ECO steps on the release 1.0 database, to `build/giraffine_dms_eco1/8_final.gds` |
+| `make eco1-views`, `eco1-checks`, `eco1-equiv`, `eco1-paths` | the release 1.1 views, own checks, equivalence proof, and the report of the paths the ECO touched |
+| `make eco1-model-check`, `eco1-bench-sim`, `eco1-bench-one-lane` | the patched model, cases and bench runs |
+| `make eco1-signoff` | views, own checks, equivalence proof and the whole sign-off of release 1.1 (about 34 minutes) |
+| `make eco1-frozen-config`, `doc/layout_eco1.png` | rewrite the generated `[frozen]` table and the release 1.1 picture |
 
 A stage is redone when the checksum of its inputs changes, so a kept build folder stays valid across a new
 checkout. Runs repeat exactly at the pinned thread count (`THREADS` in `tools/tools.mk`). The project needs
@@ -135,12 +194,26 @@ versions and the step each one runs.
 - Hold at FF closes with +9.0 ps, a thin margin against the 8 ps uncertainty already in it.
 - The latest SRAM clock arrives 3.5 ps before the registers' mean at TT and FF, close to the late edge of its
   window.
+- Release 1.1: the ECO's clock leaves raise the register skew at SS from 23.0 to 35.4 ps (own check; sign-off
+  34.4 ps). The port register groups stay within 7.3 ps of their mean, but the new flops run up to about
+  10 ps off the mean and the search over leaf places moved some release 1.0 registers' clocks by up to
+  10 ps at SS at placement.
+- Release 1.1: the MISR paths keep 11.0 ps of setup at SS on the block's own extraction, and the RGB outputs
+  85.7 ps, against 104.5 ps in release 1.0.
+- Release 1.1: the edit list puts a buffer behind every port register that the new logic reads, the 32
+  `cfg_rdata` registers included, whose only new load is their own hold multiplexer; 32 of the 107 buffers
+  are not needed there.
+- Release 1.1: the patched testbench no longer reports `cfg_ack` falling under a held request when a
+  configuration reset came within the last three `clk_cfg` edges, since that reset clears the acknowledge.
+  A wrong variant of the RTL whose new holding bits use another load enable passes sign-off's bench and is
+  caught only by the bound holding-register check of `make eco1-bench-sim`.
+- Release 1.1 has had no release run (`signoff run --release`), and its one-lane build is not laid out.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | design specification, interface specification, integration notes, design review, the README picture |
+| `doc/` | design specification, interface specification, integration notes, design review, the layout pictures |
 | `rtl/` | Verilog, one module per file; `giraffine_dms` is the top |
 | `model/` | the bit-exact Python reference model |
 | `tb/` | the top-level testbench and the SRAM simulation models |
@@ -150,5 +223,6 @@ versions and the step each one runs.
 | `scripts/` | the project's own checks and the view writers |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | the run table and the records of runs that decided something |
-| `mk/` | make rules for the later stages, the checks and CI |
+| `mk/` | make rules for the later stages, the checks, the release 1.1 ECO and CI |
+| `eco/` | release 1.1: patches of the release 1.0 sources, the ECO steps, and the faults planted in the patched copy |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
