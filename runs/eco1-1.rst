@@ -32,6 +32,22 @@ shift pattern on the ECO netlist (both with ``ID`` revision 2 and ``SIGNATURE`` 
 scan targets, and the committed ``[frozen]`` table against the edit list. The equivalence checker proved the
 ECO netlist equal to the patched RTL in 21 s.
 
+The clock step measures the tree at SS and FF on placement estimates before routing, before the new flops
+join it and after (``build/giraffine_dms_eco1/logs/5_clock.log``):
+
+.. code-block:: text
+
+   before  Clock clk_pix at slow: mean arrival 270.4 ps, skew 24.5 ps over 11707 registers
+           Port registers south    76, offsets +5.0 to +6.5 ps at SS, +7.4 to +9.1 ps at FF
+           Clock clk_cfg at slow: mean arrival 83.8 ps, skew 1.0 ps over 227 registers; port registers 94, offsets -0.5 to +0.5 ps
+   after   Clock clk_pix at slow: mean arrival 270.7 ps, skew 37.5 ps over 11803 registers
+           Clock clk_pix at fast: mean arrival 165.5 ps, skew 23.4 ps over 11803 registers
+           Port registers west    108, offsets -0.9 to +13.1 ps at SS, +1.0 to +14.2 ps at FF
+           Port registers south    76, offsets +5.8 to +7.3 ps at SS, +7.7 to +9.4 ps at FF
+           Clock clk_cfg at slow: mean arrival 86.0 ps, skew 2.1 ps over 259 registers; port registers 94, offsets -0.5 to +0.5 ps
+           clk_pix registers of release 1.0 at slow moved +0.0 ps to +9.8 ps (u_s1_join.out_pair[35])
+           eco1_clock_leaf_5 (BUFx4_ASAP7_75t_L) on clknet_5_1_0_clk_pix: -8.6 ps from the mean, slew 45.7 ps
+
 What the ECO did
 ----------------
 
