@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
 """Netlist difference of a functional ECO, and the edits that bring it into the layout.
 
-Registers, macros and ports are matched by name; every other net is known by the logic that drives
-it, up to registers, macros and ports, with drive strength, threshold flavour, buffers and inverter
-pairs left out. An endpoint (register or macro input, output port) whose logic differs between the
-old and new synthesized netlists is changed. For each changed endpoint the new netlist's fan-in is
-rebuilt in the layout netlist: a net whose logic the layout already has is reused, any other gets a
-copy of its driver under the prefix. The layout's cells that then drive nothing, and lay in the old
-fan-in of a changed endpoint, are the ones the ECO removes.
+Registers, macros and ports are matched by name; every other net is known by the logic that drives it, as
+its value on random patterns with registers, macros and ports as free inputs. An endpoint (register or
+macro input) whose logic differs between the old and new synthesized netlists, or that reads a new
+register, is changed. For each changed endpoint the new netlist's fan-in is rebuilt in the layout netlist:
+a net whose logic the layout already has is reused, any other gets a copy of its driver under the prefix.
+The layout's cells that then drive nothing, and lay in the old fan-in of a changed endpoint, are the ones
+the ECO removes. The result rests on the equivalence proof of the finished layout.
 """
 
 import argparse
@@ -20,7 +20,6 @@ from collections import defaultdict
 from pathlib import Path
 
 CELL_PATTERN = re.compile(r"^(.*?)(x\d+p?\d*f?|xp\d+)_ASAP7_75t_(R|L|SL)$")
-SYMMETRIC = re.compile(r"^(AND|OR|NAND|NOR|XOR|XNOR|MAJ|MAJI)\d*$")
 BUFFERS = re.compile(r"^(BUF|HB\d)$")
 CLOCK_PINS = {"CLK"}
 SCAN_PINS = {"SI", "SE"}
