@@ -628,8 +628,8 @@ when its script or inputs change.
    status-copy flops get new leaf buffers of their own. Each new leaf is tried with its sibling's buffer and
    two larger ones, on nearby branches, beside the branch and at its flops, and stays where its flops and
    the release 1.0 registers move least from the tree's arrivals at SS and FF while its flops see at most 70
-   ps of clock slew at SS. No port register group moves, and a new leaf never hangs on a port register's
-   leaf.
+   ps of clock slew at SS. In eco1-1 no port register group moved by more than 1.2 ps at placement, and a
+   new leaf never hangs on a port register's leaf.
 6. Setup and hold are repaired with every release 1.0 cell and unchanged net kept from the repair. Only the
    changed nets lose their wires and are routed again.
 7. A last repair runs on the routed database's own extracted wires, to 3 ps of hold and 10 ps of setup, on
