@@ -137,7 +137,6 @@ eco1-views: eco1
 # are the copy's, which know revision 2 and SIGNATURE. The LEF abstract must be release 1.0's.
 eco1-checks: eco1-views
 	status=0; \
-	$(MAKE) $(RELEASE_BUILD)/views/$(DESIGN).lef || status=1; \
 	$(MAKE) -k checks $(ECO_VIEW_VARS) || status=1; \
 	cd $(ECO_SRC) && python3 scripts/check_reset_x_netlist.py --netlist $(abspath $(ECO_BUILD)/8_final.v) \
 	  --chains $(abspath $(ECO_BUILD)/scan_chains.txt) --output $(abspath $(ECO_BUILD)/checks/reset_x_netlist) \
@@ -145,11 +144,18 @@ eco1-checks: eco1-views
 	OUT_DIR=$(abspath $(ECO_BUILD)/checks/reset_x) $(ECO_SRC)/scripts/check_reset_x.sh || status=1; \
 	BUILD_DIR=$(ECO_BUILD) CHECK_DATABASE=$(ECO_BUILD)/8_final.odb $(PNR) scripts/check_floorplan.tcl \
 	  > $(ECO_BUILD)/checks/floorplan.log 2>&1 || status=1; grep -E '^(PASS|FAIL)' $(ECO_BUILD)/checks/floorplan.log; \
-	if cmp -s $(RELEASE_BUILD)/views/$(DESIGN).lef $(ECO_BUILD)/views/$(DESIGN).lef; then \
-	  echo "LEF ABSTRACT PASS: equal to release 1.0's"; \
-	else echo "LEF ABSTRACT FAIL: differs from $(RELEASE_BUILD)/views/$(DESIGN).lef"; status=1; fi; \
+	$(MAKE) eco1-check-lef || status=1; \
 	$(MAKE) eco1-check-frozen-config || status=1; \
 	exit $$status
+
+# The release 1.1 LEF abstract must be release 1.0's, byte for byte
+RELEASE_LEF ?= $(RELEASE_BUILD)/views/$(DESIGN).lef
+
+.PHONY: eco1-check-lef
+eco1-check-lef: $(RELEASE_LEF) $(ECO_BUILD)/views/$(DESIGN).lef
+	@if cmp -s $(RELEASE_LEF) $(ECO_BUILD)/views/$(DESIGN).lef; then \
+	  echo "LEF ABSTRACT PASS: equal to $(RELEASE_LEF)"; \
+	else echo "LEF ABSTRACT FAIL: differs from $(RELEASE_LEF)"; exit 1; fi
 
 # The ECO netlist against the patched RTL, with the hints of its synthesis
 eco1-equiv: eco1

@@ -155,7 +155,8 @@ routed databases to the flow checks and the floorplan targets, runs sign-off's e
 design, and proves the last layout netlist equal to the RTL. For release 1.1 it then checks the patched
 copy's model and cases, runs its bench at two lanes and at one and sign-off's design, bench and coverage
 checks on it, builds the ECO layout, proves it equal to the patched RTL, and compares the committed
-`[frozen]` table with the edit list.
+`[frozen]` table with the edit list. It took 20 minutes on the 15-core machine from a clean checkout, with an
+empty home folder.
 
 | Command | Does |
 |---|---|
