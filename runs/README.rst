@@ -116,3 +116,12 @@ and the fix.
      - 0
      - 0 router, 0 DRC deck
      - 8,514
+   * - release-1.1
+     - ``b8a18e9`` (layout of eco1-1)
+     - release 1.1 bars, SIGNOFF PASS
+     - +19.5
+     - 0
+     - +8.4
+     - 0
+     - 0 router, 0 DRC deck
+     - 8,514

@@ -18,8 +18,8 @@ folder and an empty pending list (run signoff-5), passed every one of the projec
 sign-off command ended with SIGNOFF PASS, with three planted review faults caught. Release 1.1, which adds a
 frame signature as an ECO on the release 1.0 layout: `make eco1-signoff` at commit `b8a18e9` from a clean
 checkout (run eco1-1) passed every own check and the equivalence proof, and `signoff/giraffine_dms_eco1.toml`
-ended with SIGNOFF PASS (30 checks), with four planted faults caught. Both runs' figures are recorded in
-`runs/signoff.csv`.
+ended with SIGNOFF PASS (30 checks), with four planted faults caught, and its release run on that layout
+(release-1.1) passed every release bar. Both releases' figures are recorded in `runs/signoff.csv`.
 
 ## Release 1.0
 
@@ -67,8 +67,9 @@ The picture is the release 1.1 layout, drawn by `make doc/layout_eco1.png`. It l
 ECO's 913 cells went into free sites of the same rows.
 
 The release 1.1 hand-off set is built by `make eco1-views` into `build/giraffine_dms_eco1/views/`, with the
-same file names as release 1.0's. The integration notes (section Release 1.1) say what changed in it. No
-release run (`signoff run --release`) has been made on release 1.1.
+same file names as release 1.0's. The integration notes (section Release 1.1) say what changed in it.
+`signoff run signoff/giraffine_dms_eco1.toml --release` on the eco1-1 layout (run release-1.1) passed every
+release bar with nothing open and the record compared: SIGNOFF PASS, 31 checks passed and 3 not applicable.
 
 ## Targets and results
 
@@ -208,7 +209,7 @@ versions and the step each one runs.
   configuration reset came within the last three `clk_cfg` edges, since that reset clears the acknowledge.
   A wrong variant of the RTL whose new holding bits use another load enable passes sign-off's bench and is
   caught only by the bound holding-register check of `make eco1-bench-sim`.
-- Release 1.1 has had no release run (`signoff run --release`), and its one-lane build is not laid out.
+- Release 1.1's one-lane build passes its simulator runs but is not laid out.
 
 ## Layout of the repository
 
