@@ -37,15 +37,25 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1
 # which leaves room for the layout's timing repair.
 set_layout_estimate -figures {leak_price 0.15}
 
-# Design
-read_rtl -top giraffine_dms [lsort [glob rtl/*.v]]
+# Design. A speed grade is chosen by a define, which sets the top's parameter for the grade.
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend defines -define $define
+  }
+}
+read_rtl -top giraffine_dms {*}$defines [lsort [glob rtl/*.v]]
 
 # Registers keep their names, values and polarity, so that sign-off can pair them with the RTL.
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_sdc -read_dir /opt/signoff constraints/giraffine_dms.func.sdc
+set sdc_file constraints/giraffine_dms.func.sdc
+if {[info exists ::env(SYNTH_SDC)]} {
+  set sdc_file $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # The clock gates are instantiated by hand and stay as written, also where one is open all the time.
 set_dont_touch [get_cells -hierarchical -filter {ref_name == ICGx1_ASAP7_75t_R} *]
