@@ -37,14 +37,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1
 # which leaves room for the layout's timing repair.
 set_layout_estimate -figures {leak_price 0.15}
 
-# Design. A speed grade is chosen by a define, which sets the top's parameter for the grade.
-set defines {}
-if {[info exists ::env(SYNTH_DEFINES)]} {
-  foreach define $::env(SYNTH_DEFINES) {
-    lappend defines -define $define
-  }
-}
-read_rtl -top giraffine_dms {*}$defines [lsort [glob rtl/*.v]]
+# Design
+read_rtl -top giraffine_dms [lsort [glob rtl/*.v]]
 
 # Registers keep their names, values and polarity, so that sign-off can pair them with the RTL.
 set_register_policy keep
