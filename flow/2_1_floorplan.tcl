@@ -55,9 +55,13 @@ foreach lib [$db getLibs] {
 }
 set site_width [ord::dbu_to_microns [$site_object getWidth]]
 set row_height [ord::dbu_to_microns [$site_object getHeight]]
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set width_sites [expr {5 * round(sqrt($core_area / $core_aspect_ratio) / $site_width / 5)}]
-set core_width [expr {$width_sites * $site_width}]
+if {[info exists fixed_core_width]} {
+  set core_width $fixed_core_width
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+  set width_sites [expr {5 * round(sqrt($core_area / $core_aspect_ratio) / $site_width / 5)}]
+  set core_width [expr {$width_sites * $site_width}]
+}
 set core_height [expr {$core_aspect_ratio * $core_width}]
 if {abs(round($core_height / $row_height) * $row_height - $core_height) > 1e-6} {
   error "a core $core_width um wide is no whole number of rows tall"
@@ -77,6 +81,9 @@ puts [format "Synthesized cells with scan flops: %.1f um2 (%d flops), macros: %.
   $cell_area $flop_count $macro_area]
 puts [format "Core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f%%" \
   $core_width $core_height $die_width $die_height $utilization]
+if {[info exists utilization_ceiling] && $utilization > $utilization_ceiling} {
+  error [format "utilization %.2f%% is over the ceiling of %.2f%%" $utilization $utilization_ceiling]
+}
 
 # Scan flop swap. SDFH has the same QN as DFFHQN, so the function keeps its
 # polarity. Its extra pins rule out swapMaster, so each flop is made anew

@@ -58,7 +58,16 @@ proc is_gated {buffer} {
   return 0
 }
 
-# Leaf buffers of ungated registers, with the clock pins that they drive
+# Net at the root of a clock buffer's branch
+proc root_net {buffer} {
+  set net [[$buffer findITerm A] getNet]
+  while {[set driver [net_driver $net]] ne ""} {
+    set net [[$driver findITerm A] getNet]
+  }
+  return [$net getName]
+}
+
+# Leaf buffers of ungated pixel-clock registers, with the clock pins that they drive
 set leaf_sinks {}
 foreach net [$block getNets] {
   set leaf ""
@@ -70,7 +79,8 @@ foreach net [$block getNets] {
       lappend sinks $iterm
     }
   }
-  if {$leaf eq "" || [llength $sinks] == 0 || [[$leaf getMaster] getName] ni $clock_buffers || [is_gated $leaf]} {
+  if {$leaf eq "" || [llength $sinks] == 0 || [[$leaf getMaster] getName] ni $clock_buffers || [is_gated $leaf]
+      || [root_net $leaf] ne "clk_pix"} {
     continue
   }
   foreach sink $sinks {

@@ -112,3 +112,8 @@ set scan_output_buffer BUFx2_ASAP7_75t_R
 set place_density 0.60
 # Setup margin of the repair at placement, in ps
 set place_setup_margin 5
+
+# A speed grade's own settings, which override the ones above
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}

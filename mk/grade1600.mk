@@ -1,0 +1,43 @@
+# Release 2.0: the 1.6 GHz grade, a new implementation of release 1.1's sources
+
+GRADE := giraffine_dms_1600
+GRADE_BUILD := build/$(GRADE)
+GRADE_SDC := constraints/$(GRADE).func.sdc
+GRADE_SHIFT_SDC := constraints/$(GRADE).shift.sdc
+GRADE_SETTINGS_FILE := flow/grade_1600.tcl
+
+# Synthesis of release 1.1's sources, the patched copy, at the grade's period
+$(GRADE_BUILD)/synth.stamp: $(ECO_SRC)/.patched FORCE
+	@mkdir -p $(GRADE_BUILD)
+	@sha256sum $(SYNTH_SCRIPT) tools/tools.mk $(GRADE_SDC) $(wildcard $(ECO_SRC)/rtl/*.v) \
+	  | sed 's| $(ECO_SRC)/| |' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(GRADE_BUILD)/synth.v: $(GRADE_BUILD)/synth.stamp
+	@mkdir -p $(GRADE_BUILD)/logs
+	@echo "grade: synthesis"
+	@cd $(ECO_SRC) && SYNTH_SDC=$(abspath $(GRADE_SDC)) \
+	  $(SYNTH) $(abspath $(SYNTH_SCRIPT)) $(abspath $(GRADE_BUILD)) $(THREADS) > $(abspath $(GRADE_BUILD))/logs/synth.log 2>&1 \
+	  || { rm -f $(abspath $@); tail -20 $(abspath $(GRADE_BUILD))/logs/synth.log; exit 1; }
+
+# The release 1.0 stage rules, run in the grade's folder with its netlist, constraints and settings
+GRADE_LAYOUT_VARS = BUILD=$(GRADE_BUILD) NETLIST=$(GRADE_BUILD)/synth.v SDC=$(GRADE_SDC) \
+  GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) FLOW_COMMON="$(FLOW_COMMON) $(GRADE_SETTINGS_FILE)"
+GRADE_REPORT_ENV = BUILD_DIR=$(GRADE_BUILD) NETLIST=$(GRADE_BUILD)/synth.v SDC_FILE=$(GRADE_SDC) \
+  GRADE_SETTINGS=$(GRADE_SETTINGS_FILE)
+
+.PHONY: grade-synth grade-place grade-trial grade-layout
+
+grade-synth: $(GRADE_BUILD)/synth.v
+
+grade-place: $(GRADE_BUILD)/synth.v
+	$(MAKE) place $(GRADE_LAYOUT_VARS)
+
+# The trial's unit report: worst path of each unit at placement, and on the routed layout
+grade-trial: grade-place
+	$(GRADE_REPORT_ENV) REPORT_DATABASE=$(GRADE_BUILD)/3_place.odb $(PNR) scripts/report_units.tcl \
+	  > $(GRADE_BUILD)/logs/units_3_place.log 2>&1 || { tail -20 $(GRADE_BUILD)/logs/units_3_place.log; exit 1; }
+	python3 scripts/path_makeup.py $(GRADE_BUILD)/logs/units_3_place.log
+
+grade-layout: $(GRADE_BUILD)/synth.v
+	$(MAKE) eco $(GRADE_LAYOUT_VARS)
