@@ -21,11 +21,11 @@ HOLD_CHECK = ROOT / "tb" / "dms_cfg_cdc_hold_check.sv"
 ONE_LANE_FILE = ROOT / "tb" / "giraffine_dms_one_lane.sv"
 
 
-def goal(limits, figure, bound):
+def goal(limits, figure, bound, path):
     for entry in limits.get("goal", []):
         if entry.get("figure") == figure and bound in entry:
             return float(entry[bound])
-    raise ValueError(f"{LIMITS.relative_to(ROOT)} has no {bound} for {figure}")
+    raise ValueError(f"{path} has no {bound} for {figure}")
 
 
 def run_name(plusargs):
@@ -42,12 +42,13 @@ def bench_verdict(status, text):
     return f"no BENCH PASS (exit {status})"
 
 
-def generate_cases(lanes, out):
+def generate_cases(lanes, out, two_lane_cases, period):
     if lanes == 2:
-        return ROOT / "tests" / "cases"
+        return two_lane_cases
     cases = out / "cases"
     generator = subprocess.run([sys.executable, str(ROOT / "tests" / "gen_cases.py"), "--lanes", str(lanes),
-                                "--out", str(cases)], cwd=ROOT, capture_output=True, text=True)
+                                "--period-ns", str(period), "--out", str(cases)],
+                               cwd=ROOT, capture_output=True, text=True)
     (out / "gen_cases.log").write_text(generator.stdout + generator.stderr)
     if generator.returncode != 0:
         raise ValueError(f"the case generator failed (exit {generator.returncode}), see {out / 'gen_cases.log'}")
@@ -86,6 +87,10 @@ def main():
     parser.add_argument("--lanes", type=int, choices=(1, 2), required=True)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--rtl", type=Path, default=ROOT / "rtl", help="another copy of the RTL folder")
+    parser.add_argument("--period-ns", type=float, help="clk_pix period in place of design.json's")
+    parser.add_argument("--cases", type=Path, default=ROOT / "tests" / "cases",
+                        help="the two-lane cases; one lane generates its own at the period")
+    parser.add_argument("--limits", type=Path, default=LIMITS, help="the limits whose goals the figures must meet")
     parser.add_argument("--max-extra-latency", type=float, help="in place of the specification's goal")
     parser.add_argument("--min-pixels-per-lane-cycle", type=float, help="in place of the specification's goal")
     parser.add_argument("--misses", default="", help="runs listed as known misses, which must still fail")
@@ -94,13 +99,13 @@ def main():
 
     design = json.loads((ROOT / "design.json").read_text())
     config = tomllib.loads(CONFIG.read_text())
-    limits = tomllib.loads(LIMITS.read_text())
+    limits = tomllib.loads(args.limits.read_text())
     max_extra = args.max_extra_latency
     if max_extra is None:
-        max_extra = goal(limits, "bench_extra_latency_cycles", "max")
+        max_extra = goal(limits, "bench_extra_latency_cycles", "max", args.limits)
     min_rate = args.min_pixels_per_lane_cycle
     if min_rate is None:
-        min_rate = goal(limits, "pixels_per_lane_cycle", "min")
+        min_rate = goal(limits, "pixels_per_lane_cycle", "min", args.limits)
     runs = design["bench"]["plusargs"]
     misses = set(args.misses.split())
     unknown = misses - {run_name(plusargs) for plusargs in runs}
@@ -111,7 +116,10 @@ def main():
     out = args.out.resolve()
     logs = out / "runs"
     logs.mkdir(parents=True, exist_ok=True)
-    cases = generate_cases(args.lanes, out)
+    period = args.period_ns if args.period_ns is not None else design["clocks"][0]["period_ns"]
+    cases = generate_cases(args.lanes, out, args.cases.resolve(), period)
+    if not cases.is_dir():
+        raise ValueError(f"no case folder {cases}")
     models = [model for macro in config.get("macro", []) for model in macro.get("model", [])]
     files = [args.rtl.resolve() / Path(name).relative_to("rtl") for name in design["files"]]
     files += [ROOT / name for name in [*models, *design["bench"]["files"]]]
@@ -122,7 +130,6 @@ def main():
         tops.append(ONE_LANE_TOP)
     file_list = out / "files.f"
     file_list.write_text("".join(f"{path.resolve()}\n" for path in files))
-    period = design["clocks"][0]["period_ns"]
 
     failures = []
     figures = {}

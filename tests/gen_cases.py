@@ -17,13 +17,23 @@ from dms_model import (  # noqa: E402
     REG_LINES, REG_ERRORS, RESYNC, encode_op, encode_entry, write_hex,
 )
 
-# clk_pix cycles per clk_cfg cycle, and the bench's wait after a control-port op
-CFG_RATIO = 4.0 / 0.678
+# Clock periods, and the bench's wait after a control-port op
+PIX_PERIOD_NS = 0.678
+CFG_PERIOD_NS = 4.0
 OP_WAIT = 64
 
-# Shortest resets: the pixel reset needs 32 clk_pix and 6 clk_cfg cycles (35.4 clk_pix)
-PIXEL_RESET_CYCLES = 36
-CONFIG_RESET_CYCLES = 4
+
+def reset_lengths(period_ns):
+    """Shortest pixel and configuration resets at a clk_pix period, by the bench's rule"""
+    # The pixel reset spans 32 clk_pix and 6 clk_cfg cycles (36 clk_pix at 0.678 ns, 39 at 0.625 ns),
+    # the configuration reset 4 clk_cfg and 8 clk_pix cycles.
+    pixel = 32
+    while pixel * period_ns < 6 * CFG_PERIOD_NS:
+        pixel += 1
+    config = 4
+    while config * CFG_PERIOD_NS < 8 * period_ns:
+        config += 1
+    return pixel, config
 
 
 # Image content
@@ -128,7 +138,7 @@ def make_image(height, rng, variant):
 # Case builder
 
 class Case:
-    def __init__(self, name, lanes, seed):
+    def __init__(self, name, lanes, seed, period_ns):
         self.name = name
         self.model = BlockModel(lanes)
         self.rng = random.Random(seed)
@@ -137,6 +147,8 @@ class Case:
         self.frame_gap = self.model.flush_cycles + 64
         self.op_cycles = 0.0
         self.variant = seed
+        self.cfg_ratio = CFG_PERIOD_NS / period_ns
+        self.pixel_reset_cycles, self.config_reset_cycles = reset_lengths(period_ns)
 
     def _apply(self, op):
         self.ops.append(self.model.apply(op))
@@ -171,11 +183,11 @@ class Case:
 
     def write(self, addr, data):
         self._apply(Op(OP_WRITE, addr=addr, data=data))
-        self.op_cycles += (OP_WAIT + 4) * CFG_RATIO
+        self.op_cycles += (OP_WAIT + 4) * self.cfg_ratio
 
     def read(self, addr):
         self._apply(Op(OP_READ, addr=addr))
-        self.op_cycles += (OP_WAIT + 4) * CFG_RATIO
+        self.op_cycles += (OP_WAIT + 4) * self.cfg_ratio
 
     def commit_height(self, height):
         self.write(REG_HEIGHT, height)
@@ -183,11 +195,11 @@ class Case:
 
     def pixel_reset(self, cycles):
         self._apply(Op(OP_PIXRST, count=cycles))
-        self.op_cycles += cycles + OP_WAIT * CFG_RATIO
+        self.op_cycles += cycles + OP_WAIT * self.cfg_ratio
 
     def config_reset(self, cycles):
         self._apply(Op(OP_CFGRST, count=cycles))
-        self.op_cycles += (cycles + OP_WAIT) * CFG_RATIO
+        self.op_cycles += (cycles + OP_WAIT) * self.cfg_ratio
 
     def finish(self, folder):
         for addr in STATUS_REGISTERS:
@@ -358,7 +370,7 @@ def pix_reset(case):
     cut = 6 * ROW_BEATS + 100
     case.send(first[:cut])
     case.idle(2 * DRAIN_CYCLES)
-    case.pixel_reset(PIXEL_RESET_CYCLES)
+    case.pixel_reset(case.pixel_reset_cycles)
     case.read(REG_STATUS)
     case.read(REG_FRAMES)
     case.send(first[cut:])
@@ -373,7 +385,7 @@ def pix_reset(case):
 
     # Reset between frames
     case.idle(2 * DRAIN_CYCLES)
-    case.pixel_reset(3 * PIXEL_RESET_CYCLES)
+    case.pixel_reset(3 * case.pixel_reset_cycles)
     case.read(REG_FRAMES)
     case.read(REG_STATUS)
     case.send(case.frame_beats(case.image(7)))
@@ -391,7 +403,7 @@ def cfg_reset(case):
     # Reset in row 3; the frame keeps its height
     beats = case.frame_beats(case.image(6))
     case.send(beats[:3 * ROW_BEATS])
-    case.config_reset(CONFIG_RESET_CYCLES)
+    case.config_reset(case.config_reset_cycles)
     case.read(REG_HEIGHT)
     case.read(REG_COMMITTED)
     case.read(REG_STATUS)
@@ -434,8 +446,10 @@ CASES = (
 )
 
 
-def write_readme(folder, lanes):
+def write_readme(folder, lanes, period_ns):
     build = 'two processing lanes' if lanes == 2 else 'one processing lane'
+    if period_ns != PIX_PERIOD_NS:
+        build += f' at a clk_pix period of {period_ns:g} ns'
     lines = [
         'Test cases',
         '==========',
@@ -460,14 +474,19 @@ def write_readme(folder, lanes):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--lanes', type=int, choices=(1, 2), default=2)
-    parser.add_argument('--out', type=Path, help='output folder (default tests/cases, two lanes only)')
+    parser.add_argument('--period-ns', type=float, default=PIX_PERIOD_NS,
+                        help=f'clk_pix period of the bench runs (default {PIX_PERIOD_NS})')
+    parser.add_argument('--out', type=Path,
+                        help='output folder (default tests/cases, two lanes at the default period only)')
     parser.add_argument('cases', nargs='*', help='cases to generate (default all)')
     args = parser.parse_args()
 
+    if args.period_ns <= 0:
+        parser.error('--period-ns must be positive')
     out = args.out
     if out is None:
-        if args.lanes != 2:
-            parser.error('--out is needed for one lane')
+        if args.lanes != 2 or args.period_ns != PIX_PERIOD_NS:
+            parser.error('--out is needed for one lane or another period')
         out = Path(__file__).resolve().parent / 'cases'
     names = [name for name, _, _, _ in CASES]
     for name in args.cases:
@@ -479,11 +498,11 @@ def main():
     for name, build, seed, _ in CASES:
         if args.cases and name not in args.cases:
             continue
-        case = Case(name, args.lanes, seed)
+        case = Case(name, args.lanes, seed, args.period_ns)
         build(case)
         beats, entries, cycles = case.finish(out / name)
         print(f'{name:14} {beats:7} {entries:9} {cycles:8}')
-    write_readme(out, args.lanes)
+    write_readme(out, args.lanes, args.period_ns)
     print(f'{time.time() - start:.1f} s')
 
 
