@@ -189,3 +189,65 @@ proc report_port_skew {{clock clk_pix}} {
   puts [format "Largest port register offset of %s: %.1f ps" $clock $worst]
   return $worst
 }
+
+# Hold cells on the west inputs' paths are taken a size down, last first, while
+# the port register keeps the given hold slack. update is the command that
+# times the changed cell's wires again.
+proc trim_west_hold {keep update} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set sizes {HB4xp67 HB3xp67 HB2xp67 HB1xp67}
+  set trimmed 0
+  foreach bterm [$block getBTerms] {
+    if {![string match sbi_* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+
+    # The single fan-out chain from the pin to the port register
+    set chain {}
+    set net [$bterm getNet]
+    set register ""
+    while {$register eq ""} {
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend sinks $iterm
+        }
+      }
+      if {[llength $sinks] != 1} {
+        break
+      }
+      set inst [[lindex $sinks 0] getInst]
+      if {[$inst findITerm SI] ne "NULL"} {
+        set register $inst
+      } else {
+        if {[string match HB* [[$inst getMaster] getName]]} {
+          lappend chain $inst
+        }
+        set net [[$inst findITerm Y] getNet]
+      }
+    }
+    if {$register eq "" || [llength $chain] == 0} {
+      continue
+    }
+
+    set data_pin [get_pins [string map {\\ {}} [$register getName]]/D]
+    foreach cell [lreverse $chain] {
+      set master [$cell getMaster]
+      regexp {^(HB\dxp67)(_ASAP7_75t_\w+)$} [$master getName] -> size suffix
+      foreach smaller [lrange $sizes [expr {[lsearch $sizes $size] + 1}] end] {
+        set candidate [$db findMaster $smaller$suffix]
+        $cell swapMaster $candidate
+        eval $update
+        if {[get_property $data_pin slack_min] < $keep} {
+          $cell swapMaster $master
+          eval $update
+          break
+        }
+        set master $candidate
+        incr trimmed
+      }
+    }
+  }
+  puts "West input hold cells taken a size down: $trimmed"
+}

@@ -158,6 +158,42 @@ for {set round 0} {$round < 3} {incr round} {
   }
   estimate_parasitics -placement
 }
+
+# A grade with a narrower SRAM window: an SRAM clock that runs earlier than the
+# window's aim at SS gets a delay buffer ahead of its own buffer, one a round,
+# as long as it stays earlier than the registers' mean at FF.
+if {[info exists sram_clock_aim]} {
+  for {set round 0} {$round < 4} {incr round} {
+    set delayed 0
+    foreach {buffer pin} $sram_buffers {
+      set lead_slow [expr {[dict get $registers_mean slow] - [clock_arrival $pin slow clk_pix]}]
+      set lead_fast [expr {[dict get $registers_mean fast] - [clock_arrival $pin fast clk_pix]}]
+      if {$lead_slow <= $sram_clock_aim || $lead_fast < $sram_delay_room_fast} {
+        continue
+      }
+      set input [$buffer findITerm A]
+      set tap_net [$input getNet]
+      set index [llength [$block getInsts]]
+      set delay [odb::dbInst_create $block [$db findMaster $sram_delay_cell] sram_clock_delay_$index]
+      set net [odb::dbNet_create $block sram_clock_delay_net_$index]
+      $net setSigType CLOCK
+      [$delay findITerm A] connect $tap_net
+      [$delay findITerm Y] connect $net
+      $input disconnect
+      $input connect $net
+      $delay setLocation {*}[$buffer getLocation]
+      $delay setPlacementStatus PLACED
+      incr delayed
+      puts [format "%s leads by %.1f ps (SS), %.1f ps (FF): delay buffer added" [get_full_name $pin] \
+        $lead_slow $lead_fast]
+    }
+    puts "SRAM clocks delayed: $delayed"
+    if {$delayed == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}
 detailed_placement
 global_connect
 
@@ -208,6 +244,12 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_design
 repair_timing -hold -hold_margin $hold_margin
+
+# A grade whose abutted pair is short of setup: each west input keeps only the
+# hold padding that FF needs
+if {[info exists west_hold_keep]} {
+  trim_west_hold $west_hold_keep {estimate_parasitics -placement}
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

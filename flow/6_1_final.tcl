@@ -39,6 +39,9 @@ write_verilog -remove_cells $filler_cells $build_dir/6_final.v
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 read_spef $build_dir/6_final.spef
+if {[info exists port_reference_on_wires]} {
+  read_sdc $sdc_file
+}
 report_clock_latency -digits 1
 report_clock_skew -digits 1
 report_port_skew

@@ -24,6 +24,11 @@ if {$signoff_parasitics ne ""} {
   write_spef $build_dir/7_eco_before.spef
   read_spef $build_dir/7_eco_before.spef
 }
+
+# A grade times its port paths from the mean arrival on these wires
+if {[info exists port_reference_on_wires]} {
+  read_sdc $sdc_file
+}
 report_corners
 
 # What is left to repair
@@ -58,8 +63,17 @@ if {$limit_violations > 0} {
 if {$setup_slack < 0} {
   repair_timing -setup
 }
-if {$hold_slack < 0} {
+if {[info exists eco_hold_margin]} {
+  if {$hold_slack < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
+} elseif {$hold_slack < 0} {
   repair_timing -hold -hold_margin $hold_margin_routed
+}
+
+# A grade also trims the west inputs' hold padding on these wires
+if {[info exists west_hold_keep_routed]} {
+  trim_west_hold $west_hold_keep_routed {}
 }
 
 # Only new and resized cells are legalized. Any other cell that a repair

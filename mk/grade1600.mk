@@ -41,3 +41,21 @@ grade-trial: grade-place
 
 grade-layout: $(GRADE_BUILD)/synth.v
 	$(MAKE) eco $(GRADE_LAYOUT_VARS)
+
+# Equivalence with release 1.1's RTL at each stage that release 1.0 proves, and the final netlist,
+# with the hints of the grade's synthesis. The copy's script reads the copy's RTL.
+GRADE_EQUIV = SYNTH=$(SYNTH) EQUIV=$(EQUIV) $(ECO_SRC)/tools/equiv.sh
+
+.PHONY: grade-equiv grade-equiv-synth
+
+grade-equiv-synth: $(GRADE_BUILD)/synth.v
+	$(GRADE_EQUIV) synth $(abspath $<) $(abspath $(GRADE_BUILD))/equiv/synth $(abspath $(GRADE_BUILD))/stages $(THREADS)
+
+grade-equiv: grade-layout
+	status=0; \
+	$(MAKE) grade-equiv-synth || status=1; \
+	for stage in 3_place 6_final 7_eco; do \
+	  $(GRADE_EQUIV) layout $(abspath $(GRADE_BUILD))/$$stage.v $(abspath $(GRADE_BUILD))/equiv/$$stage \
+	    $(abspath $(GRADE_BUILD))/stages $(THREADS) || status=1; \
+	done; \
+	exit $$status
