@@ -52,8 +52,12 @@ $(eval $(call stage,3_1_global,$(BUILD)/2_floorplan.odb $(SDC),3_1_global.odb))
 $(eval $(call stage,3_2_scan,$(BUILD)/3_1_global.odb,3_2_scan.odb))
 $(eval $(call stage,3_3_place,$(BUILD)/3_2_scan.odb $(SDC),3_place.odb))
 
+# Utilization ceiling in percent of a build on release 1.0's fixed core. Empty holds the outline to
+# the target utilization that sized it.
+UTILIZATION_CEILING ?=
+
 check-floorplan: $(BUILD)/3_place.odb
-	CHECK_DATABASE=$< $(PNR) scripts/check_floorplan.tcl
+	CHECK_DATABASE=$< CHECK_UTILIZATION_CEILING=$(UTILIZATION_CEILING) $(PNR) scripts/check_floorplan.tcl
 
 picture: $(BUILD)/3_place.odb
 	PICTURE_DEF=$(BUILD)/3_place.def PICTURE_PNG=$(abspath $(BUILD))/3_place.png \

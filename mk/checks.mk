@@ -14,6 +14,10 @@ MODEL_CORNERS := ss tt ff
 MODELS := $(foreach corner,$(MODEL_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 LAYOUT_SCRIPTS := scripts/open_layout.tcl $(FLOW_COMMON)
 
+# The build's own constraints of a mode, named after its functional ones. The checks take their
+# clock periods from them.
+mode_sdc = $(or $(patsubst %.func.sdc,%.$(1).sdc,$(filter %.func.sdc,$(SDC))),$(error SDC $(SDC) is not named NAME.func.sdc))
+
 .PHONY: views checks check-lef-pins check-clock-tree check-vt-share check-liberty-sta \
   check-abutment scan-shift check-reset-x-netlist check-pin-order check-handoff-sdc
 
@@ -61,12 +65,12 @@ $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS_DATABASE) $(SPEF_VIEW) $(MODEL_SDC) scripts/wr
 # Constraints with the port budgets as plain numbers, one session a mode and corner
 # handoff_sdc(mode, corner)
 define handoff_sdc
-$(VIEWS)/$(DESIGN).$(1).$(2).sdc: $(VIEWS_DATABASE) $(SPEF_VIEW) constraints/$(DESIGN).$(1).sdc \
+$(VIEWS)/$(DESIGN).$(1).$(2).sdc: $(VIEWS_DATABASE) $(SPEF_VIEW) $(call mode_sdc,$(1)) \
   scripts/write_handoff_sdc.tcl $(LAYOUT_SCRIPTS)
 	@mkdir -p $(LOGS)
 	@echo "views: constraints $(1) $(2)"
 	@LAYOUT_CORNER=$$$$(echo $(2) | tr a-z A-Z) LAYOUT_DATABASE=$$< LAYOUT_SPEF=$(SPEF_VIEW) \
-	  LAYOUT_SDC=constraints/$(DESIGN).$(1).sdc VIEW_MODE=$(1) VIEW_SDC=$$@ VIEW_RUN="$(HANDOFF_RUN)" \
+	  LAYOUT_SDC=$(call mode_sdc,$(1)) VIEW_MODE=$(1) VIEW_SDC=$$@ VIEW_RUN="$(HANDOFF_RUN)" \
 	  $(PNR) scripts/write_handoff_sdc.tcl > $(LOGS)/views_sdc_$(1)_$(2).log 2>&1 \
 	  || { rm -f $$@; tail -20 $(LOGS)/views_sdc_$(1)_$(2).log; exit 1; }
 endef
@@ -91,7 +95,7 @@ SRAM_CLOCK_WINDOW ?= -120 0
 
 check-clock-tree: $(VIEWS_DATABASE) $(SPEF_VIEW)
 	@PNR="$(PNR)" python3 scripts/check_clock_tree.py --database $< --spef $(SPEF_VIEW) \
-	  $(foreach mode,func shift,--mode $(mode) constraints/$(DESIGN).$(mode).sdc) \
+	  $(foreach mode,func shift,--mode $(mode) $(call mode_sdc,$(mode))) \
 	  --sram-window $(SRAM_CLOCK_WINDOW) --output $(CHECKS)/clock_tree
 
 check-pin-order: $(NETLIST_VIEW) doc/interface.rst
@@ -100,7 +104,7 @@ check-pin-order: $(NETLIST_VIEW) doc/interface.rst
 # Each hand-off SDC on the hand-off netlist against the block's own constraints on its layout
 check-handoff-sdc: $(VIEWS_DATABASE) $(SPEF_VIEW) $(NETLIST_VIEW) $(SDC_VIEWS)
 	@PNR="$(PNR)" python3 scripts/check_handoff_sdc.py --database $< --spef $(SPEF_VIEW) --netlist $(NETLIST_VIEW) \
-	  --constraints constraints/$(DESIGN).MODE.sdc $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(MODEL_CORNERS), \
+	  --constraints $(call mode_sdc,MODE) $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(MODEL_CORNERS), \
 	    --mode $(mode) $$(echo $(corner) | tr a-z A-Z) $(VIEWS)/$(DESIGN).$(mode).$(corner).sdc)) \
 	  --output $(CHECKS)/handoff_sdc
 
@@ -114,16 +118,17 @@ check-liberty-sta: $(VIEWS_DATABASE) $(SPEF_VIEW) $(MODEL_SDC) $(NETLIST_VIEW) $
 
 check-abutment: $(NETLIST_VIEW) $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
 	@mkdir -p $(CHECKS)/abutment
-	@CHECK_NETLIST=$(NETLIST_VIEW) CHECK_OUTPUT_DIR=$(CHECKS)/abutment \
+	@CHECK_NETLIST=$(NETLIST_VIEW) CHECK_SDC=$(call mode_sdc,func) CHECK_OUTPUT_DIR=$(CHECKS)/abutment \
 	  CHECK_MODELS="SS $(VIEWS)/$(DESIGN)_ss.lib FF $(VIEWS)/$(DESIGN)_ff.lib" \
 	  $(PNR) scripts/check_abutment.tcl > $(CHECKS)/abutment/abutment.log 2>&1; \
 	  status=$$?; grep -E '^(Abutment at|ABUTMENT)' $(CHECKS)/abutment/abutment.log \
 	  || { echo "ABUTMENT FAIL: no verdict, see $(CHECKS)/abutment/abutment.log"; exit 1; }; exit $$status
 
 scan-shift: $(NETLIST_VIEW) $(CHAIN_FILE)
-	@python3 scripts/scan_shift.py --netlist $(NETLIST_VIEW) --chains $(CHAIN_FILE) --output $(CHECKS)/scan_shift
+	@python3 scripts/scan_shift.py --netlist $(NETLIST_VIEW) --chains $(CHAIN_FILE) --sdc $(call mode_sdc,shift) \
+	  --output $(CHECKS)/scan_shift
 
 # The reset check again on the stitched netlist, after a scan shift pattern
 check-reset-x-netlist: $(RESET_X_NETLIST) $(CHAIN_FILE)
 	@python3 scripts/check_reset_x_netlist.py --netlist $(RESET_X_NETLIST) --chains $(CHAIN_FILE) \
-	  --output $(CHECKS)/reset_x_netlist
+	  --func-sdc $(call mode_sdc,func) --shift-sdc $(call mode_sdc,shift) --output $(CHECKS)/reset_x_netlist

@@ -139,10 +139,13 @@ eco1-checks: eco1-views
 	status=0; \
 	$(MAKE) -k checks $(ECO_VIEW_VARS) || status=1; \
 	cd $(ECO_SRC) && python3 scripts/check_reset_x_netlist.py --netlist $(abspath $(ECO_BUILD)/8_final.v) \
-	  --chains $(abspath $(ECO_BUILD)/scan_chains.txt) --output $(abspath $(ECO_BUILD)/checks/reset_x_netlist) \
+	  --chains $(abspath $(ECO_BUILD)/scan_chains.txt) --func-sdc $(abspath $(call mode_sdc,func)) \
+	  --shift-sdc $(abspath $(call mode_sdc,shift)) --output $(abspath $(ECO_BUILD)/checks/reset_x_netlist) \
 	  || status=1; cd $(CURDIR); \
-	OUT_DIR=$(abspath $(ECO_BUILD)/checks/reset_x) $(ECO_SRC)/scripts/check_reset_x.sh || status=1; \
-	BUILD_DIR=$(ECO_BUILD) CHECK_DATABASE=$(ECO_BUILD)/8_final.odb $(PNR) scripts/check_floorplan.tcl \
+	FUNC_SDC=$(abspath $(call mode_sdc,func)) SHIFT_SDC=$(abspath $(call mode_sdc,shift)) \
+	  OUT_DIR=$(abspath $(ECO_BUILD)/checks/reset_x) $(ECO_SRC)/scripts/check_reset_x.sh || status=1; \
+	BUILD_DIR=$(ECO_BUILD) CHECK_DATABASE=$(ECO_BUILD)/8_final.odb CHECK_UTILIZATION_CEILING=$(UTILIZATION_CEILING) \
+	  $(PNR) scripts/check_floorplan.tcl \
 	  > $(ECO_BUILD)/checks/floorplan.log 2>&1 || status=1; grep -E '^(PASS|FAIL)' $(ECO_BUILD)/checks/floorplan.log; \
 	$(MAKE) eco1-check-lef || status=1; \
 	$(MAKE) eco1-check-frozen-config || status=1; \

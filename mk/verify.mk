@@ -19,7 +19,7 @@ mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(THREADS) --out $(SIGNOFF_OUT)/mutants
 
 check-reset-x:
-	scripts/check_reset_x.sh
+	FUNC_SDC=$(call mode_sdc,func) SHIFT_SDC=$(call mode_sdc,shift) scripts/check_reset_x.sh
 
 early: $(BUILD)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out $(SIGNOFF_OUT)/early

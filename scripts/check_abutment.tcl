@@ -2,9 +2,10 @@
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
-# The specification's pixel clock with its uncertainty and the sign-off
-# derates, and the skew that the chip may leave between two instances
-set period 678
+# The pixel clock's period from the build's functional constraints, with the
+# specification's uncertainty, the sign-off derates and the skew that the chip
+# may leave between two instances
+set period [exec python3 [file join [file dirname [info script]] clock_period.py] $::env(CHECK_SDC)]
 set setup_uncertainty 20
 set hold_uncertainty 8
 set derate 0.05
@@ -110,8 +111,8 @@ proc worst_text {worst check} {
   }
   return [format "%.1f ps at %s" {*}[dict get $worst $check]]
 }
-set figure [format "worst setup slack %s, worst hold slack %s, %d ps skew either way, %d of %d stripe bus bits timed" \
-  [worst_text $worst max] [worst_text $worst min] $skew $timed [llength [get_pins u_east/sbi_*]]]
+set figure [format "worst setup slack %s, worst hold slack %s, %d ps skew either way, %d of %d stripe bus bits timed, period %g ps" \
+  [worst_text $worst max] [worst_text $worst min] $skew $timed [llength [get_pins u_east/sbi_*]] $period]
 if {$failed} {
   puts "ABUTMENT FAIL: $figure"
   exit 1

@@ -3,7 +3,6 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 # Targets of the specification and the architecture
-set utilization_pct 63.0
 set utilization_tolerance_pct 0.5
 set aspect_ratio 2.0
 set top_signal_layer M7
@@ -49,11 +48,40 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 
+# A build with a utilization ceiling (make's UTILIZATION_CEILING, in percent) keeps release 1.0's
+# core as the fixed figure of its settings, and its die with the same margins. Without one, the
+# outline was sized from the target utilization, which the utilization must then meet.
+set ceiling ""
+if {[info exists ::env(CHECK_UTILIZATION_CEILING)]} {
+  set ceiling [string trim $::env(CHECK_UTILIZATION_CEILING)]
+}
+if {$ceiling ne "" && ![string is double -strict $ceiling]} {
+  error "utilization ceiling '$ceiling' is not a number"
+}
+if {[info exists utilization_ceiling] && ($ceiling eq "" || $ceiling != $utilization_ceiling)} {
+  check 0 utilization "the settings give a ceiling of $utilization_ceiling%, the check [expr {$ceiling eq "" ? "none" : "$ceiling%"}]"
+}
+
 # Outline
 check [expr {abs($core_height / $core_width - $aspect_ratio) < 0.01}] outline \
   [format "core %.3f x %.3f um" $core_width $core_height]
 check [expr {abs(double([$die dy]) / [$die dx] - $aspect_ratio) < 0.01}] outline \
   [format "die %.3f x %.3f um" [um [$die dx]] [um [$die dy]]]
+if {$ceiling ne ""} {
+  if {[info exists fixed_core_width]} {
+    set fixed_core_height [expr {$core_aspect_ratio * $fixed_core_width}]
+    set fixed_die_width [expr {$fixed_core_width + 2 * $core_margin_x}]
+    set fixed_die_height [expr {$fixed_core_height + 2 * $core_margin_y}]
+    check [expr {abs($core_width - $fixed_core_width) < 1e-6 && abs($core_height - $fixed_core_height) < 1e-6}] \
+      outline [format "core %.3f x %.3f um against the fixed %.3f x %.3f um" \
+        $core_width $core_height $fixed_core_width $fixed_core_height]
+    check [expr {abs([um [$die dx]] - $fixed_die_width) < 1e-6 && abs([um [$die dy]] - $fixed_die_height) < 1e-6}] \
+      outline [format "die %.3f x %.3f um against the fixed %.3f x %.3f um" \
+        [um [$die dx]] [um [$die dy]] $fixed_die_width $fixed_die_height]
+  } else {
+    check 0 outline "a utilization ceiling without a fixed_core_width in the settings"
+  }
+}
 
 # Utilization: cells of the synthesized netlist, each flop as its scan twin,
 # and the macros, over the core
@@ -78,9 +106,15 @@ dict for {master_name count} $masters {
   set synthesized_area [expr {$synthesized_area + $count * [area_of $master]}]
 }
 set utilization [expr {100.0 * $synthesized_area / ($core_width * $core_height)}]
-check [expr {abs($utilization - $utilization_pct) <= $utilization_tolerance_pct}] utilization \
-  [format "%.2f%% of synthesized cells with scan flops and macros (target %.1f%%)" \
-    $utilization $utilization_pct]
+if {$ceiling eq ""} {
+  set utilization_pct [expr {100.0 * $target_utilization}]
+  check [expr {abs($utilization - $utilization_pct) <= $utilization_tolerance_pct}] utilization \
+    [format "%.2f%% of synthesized cells with scan flops and macros (target %.1f%%)" \
+      $utilization $utilization_pct]
+} else {
+  check [expr {$utilization <= $ceiling}] utilization \
+    [format "%.2f%% of synthesized cells with scan flops and macros (ceiling %.1f%%)" $utilization $ceiling]
+}
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set placed_area [expr {$placed_area + [area_of [$inst getMaster]]}]

@@ -3,14 +3,17 @@
 
 module check_reset_x;
 
-  localparam real PIX_PERIOD = 0.678;
-  localparam real CFG_PERIOD = 4.0;
-  localparam int  PIX_RESET_CYCLES = 36;
-  localparam int  CFG_RESET_CYCLES = 4;
   localparam int  ROW_BEATS = 512;
   localparam int  HEIGHT = 3;
   localparam int  FLUSH_CYCLES = 2560;
-  localparam real SHIFT_PERIOD = 5.0;
+
+  // Clock periods in ns from the constraints of the build (+pix_period_ns, +cfg_period_ns and
+  // +shift_period_ns), and the minimum reset lengths that follow from them as in the testbench
+  real pix_period = 0.0;
+  real cfg_period = 0.0;
+  real shift_period = 0.0;
+  int  pix_reset_cycles = 32;
+  int  cfg_reset_cycles = 4;
 
   logic        clk_pix = 1'b0;
   logic        clk_cfg = 1'b0;
@@ -76,6 +79,20 @@ module check_reset_x;
   bit          functional = 1'b0;
 
   initial begin
+    if (!$value$plusargs("pix_period_ns=%f", pix_period) || !$value$plusargs("cfg_period_ns=%f", cfg_period) ||
+        !$value$plusargs("shift_period_ns=%f", shift_period) || pix_period <= 0.0 || cfg_period <= 0.0 ||
+        shift_period <= 0.0) begin
+      $display("RESET X FAIL: no clock periods (+pix_period_ns, +cfg_period_ns, +shift_period_ns)");
+      $fatal(1, "clock periods missing");
+    end
+    while (real'(pix_reset_cycles) * pix_period < 6.0 * cfg_period) begin
+      pix_reset_cycles++;
+    end
+    while (real'(cfg_reset_cycles) * cfg_period < 8.0 * pix_period) begin
+      cfg_reset_cycles++;
+    end
+    $display("clk_pix %.3f ns, clk_cfg %.3f ns, shift %.3f ns, resets %0d clk_pix and %0d clk_cfg cycles",
+             pix_period, cfg_period, shift_period, pix_reset_cycles, cfg_reset_cycles);
     void'($value$plusargs("shift_cycles=%d", shift_cycles));
     void'($value$plusargs("pattern_seed=%h", pattern));
     if (shift_cycles > 0) begin
@@ -85,10 +102,10 @@ module check_reset_x;
         pattern = pattern ^ (pattern >> 17);
         pattern = pattern ^ (pattern << 5);
         scan_in = pattern[15:0];
-        #(SHIFT_PERIOD / 2.0);
+        #(shift_period / 2.0);
         clk_pix = 1'b1;
         clk_cfg = 1'b1;
-        #(SHIFT_PERIOD / 2.0);
+        #(shift_period / 2.0);
         clk_pix = 1'b0;
         clk_cfg = 1'b0;
       end
@@ -96,14 +113,14 @@ module check_reset_x;
         flag($sformatf("scan_out %b after %0d shift cycles, so the pattern did not load", scan_out, shift_cycles));
       end
       scan_en = 1'b0;
-      $display("shifted %0d cycles at %.1f ns, scan_en low at %.3f ns", shift_cycles, SHIFT_PERIOD, $realtime);
+      $display("shifted %0d cycles at %.1f ns, scan_en low at %.3f ns", shift_cycles, shift_period, $realtime);
     end
     functional = 1'b1;
     fork
-      forever #(PIX_PERIOD / 2.0) clk_pix = ~clk_pix;
+      forever #(pix_period / 2.0) clk_pix = ~clk_pix;
       begin
         #1.3;
-        forever #(CFG_PERIOD / 2.0) clk_cfg = ~clk_cfg;
+        forever #(cfg_period / 2.0) clk_cfg = ~clk_cfg;
       end
     join
   end
@@ -200,7 +217,7 @@ module check_reset_x;
     // Both resets at their minimum lengths, with every input but the clocks unknown meanwhile
     fork
       begin
-        repeat (PIX_RESET_CYCLES) @(posedge clk_pix);
+        repeat (pix_reset_cycles) @(posedge clk_pix);
         @(negedge clk_pix);
         rst_pix_n = 1'b1;
         bus_known = 1'b1;
@@ -218,7 +235,7 @@ module check_reset_x;
         join
       end
       begin
-        repeat (CFG_RESET_CYCLES) @(negedge clk_cfg);
+        repeat (cfg_reset_cycles) @(negedge clk_cfg);
         rst_cfg_n = 1'b1;
         cfg_req = 1'b0;
         cfg_write = 1'b0;

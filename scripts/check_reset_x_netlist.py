@@ -7,6 +7,7 @@ import re
 import sys
 from pathlib import Path
 
+from clock_period import clock_period
 from netlist_sim import ROOT, SRAM_MODELS, prepare, simulate
 
 
@@ -14,6 +15,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True, help="chain order file of the scan stitching")
+    parser.add_argument("--func-sdc", required=True, help="constraints of the functional mode")
+    parser.add_argument("--shift-sdc", required=True, help="constraints of the shift mode")
     parser.add_argument("--output", required=True)
     parser.add_argument("--seed", default="9e3779b9", help="nonzero 32-bit hex seed of the shift pattern")
     parser.add_argument("--kit-models", default=os.path.join(
@@ -24,8 +27,11 @@ def main():
     try:
         if not 0 < int(args.seed, 16) < 1 << 32:
             raise ValueError(f"seed {args.seed} is not a nonzero 32-bit hex number")
+        periods = [f"+pix_period_ns={clock_period(args.func_sdc, 'clk_pix') / 1000.0!r}",
+                   f"+cfg_period_ns={clock_period(args.func_sdc, 'clk_cfg') / 1000.0!r}",
+                   f"+shift_period_ns={clock_period(args.shift_sdc, 'clk_pix') / 1000.0!r}"]
         chains = prepare(args.netlist, args.chains, args.kit_models, output)
-    except ValueError as error:
+    except (OSError, ValueError) as error:
         print(f"RESET X FAIL: {error}")
         return 1
 
@@ -36,7 +42,8 @@ def main():
     files = [output / "cells.v", *SRAM_MODELS, Path(args.netlist), ROOT / "scripts" / "check_reset_x.sv"]
     log = output / "check_reset_x.log"
     status, text = simulate("sim_four_state.sh", "check_reset_x", files, log,
-                            f"+shift_cycles={longest}", f"+pattern_seed={args.seed}", environment=environment)
+                            f"+shift_cycles={longest}", f"+pattern_seed={args.seed}", *periods,
+                            environment=environment)
 
     verdicts = re.findall(r"^RESET X (?:PASS|FAIL).*$", text, re.M)
     for line in re.findall(r"^fault at .*$", text, re.M)[:5]:

@@ -7,6 +7,7 @@ import re
 import sys
 from pathlib import Path
 
+from clock_period import clock_period
 from netlist_sim import ROOT, SRAM_MODELS, prepare, simulate
 
 
@@ -14,6 +15,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True, help="chain order file of the scan stitching")
+    parser.add_argument("--sdc", required=True, help="constraints of the shift mode, for the shift period")
     parser.add_argument("--output", required=True)
     parser.add_argument("--kit-models", default=os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell"))
@@ -21,17 +23,19 @@ def main():
 
     output = Path(args.output)
     try:
+        period = clock_period(args.sdc) / 1000.0
         chains = prepare(args.netlist, args.chains, args.kit_models, output)
-    except ValueError as error:
+    except (OSError, ValueError) as error:
         print(f"SCAN SHIFT FAIL: {error}")
         return 1
 
     lengths = ", ".join(str(chain["length"]) for chain in chains)
     (output / "scan_shift_chains.sv").write_text(
-        "// Chain lengths, as the scan stitching wrote them\n"
+        "// Chain lengths, as the scan stitching wrote them, and the shift period of the constraints in ns\n"
         "package scan_shift_chains;\n"
         f"  localparam int CHAINS = {len(chains)};\n"
         f"  localparam int LENGTHS [CHAINS] = '{{{lengths}}};\n"
+        f"  localparam real SHIFT_PERIOD = {period!r};\n"
         "endpackage\n")
     files = [output / "cells.v", *SRAM_MODELS, Path(args.netlist),
              output / "scan_shift_chains.sv", ROOT / "scripts" / "scan_shift.sv"]

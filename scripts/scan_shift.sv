@@ -4,7 +4,6 @@
 module scan_shift;
   import scan_shift_chains::*;
 
-  localparam real SHIFT_PERIOD = 5.0;
   localparam int  CHECKED_BITS = 256;
 
   logic                clk = 1'b0;
