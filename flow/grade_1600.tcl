@@ -23,7 +23,7 @@ set west_hold_keep 15.0
 # take from a reference register. Chosen before extraction, that register can
 # sit off the mean of the extracted tree, so the final stages choose it again.
 set port_reference_on_wires 1
-set west_hold_keep_routed 8.0
-# Hold on extracted wires is repaired to a margin, since the west inputs' trim
-# left one port register at +1.4 ps
-set eco_hold_margin 6.0
+set west_hold_keep_routed 10.0
+# Hold on extracted wires is repaired to a margin over the 8 ps uncertainty,
+# since the west inputs' trim at the tree left one port register at +1.4 ps
+set eco_hold_margin 9.0

@@ -59,3 +59,15 @@ grade-equiv: grade-layout
 	    $(abspath $(GRADE_BUILD))/stages $(THREADS) || status=1; \
 	done; \
 	exit $$status
+
+# The grade's part of the README's test command: its cases, bench runs at two lanes and one, sign-off's
+# design, bench and coverage checks in its configuration, synthesis with its proof, and the layout to
+# placement with the placed netlist's proof
+.PHONY: grade-ci
+grade-ci:
+	$(MAKE) grade-model-check grade-bench-sim grade-bench-one-lane
+	$(MAKE) $(GRADE_BUILD)/design.json
+	signoff run signoff/$(GRADE).toml --only design,bench,coverage -j $(THREADS) --out $(SIGNOFF_OUT)/$(GRADE)_ci
+	$(MAKE) grade-equiv-synth grade-place
+	$(GRADE_EQUIV) layout $(abspath $(GRADE_BUILD))/3_place.v $(abspath $(GRADE_BUILD))/equiv/3_place \
+	  $(abspath $(GRADE_BUILD))/stages $(THREADS)

@@ -48,3 +48,19 @@ grade-check-lef: $(RELEASE_LEF) $(GRADE_BUILD)/views/$(DESIGN).lef
 grade-handoff: grade-layout
 	$(MAKE) grade-views
 	$(MAKE) grade-checks
+
+# The grade's whole sign-off: its layout and views, the project's own checks, the equivalence proofs
+# and the sign-off command. Every part runs even when an earlier one fails; the target fails if any did.
+.PHONY: grade-signoff
+grade-signoff: grade-layout
+	$(MAKE) grade-views $(GRADE_BUILD)/design.json
+	status=0; \
+	$(MAKE) grade-checks || status=1; \
+	$(MAKE) grade-equiv || status=1; \
+	signoff run signoff/$(GRADE).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(GRADE) || status=1; \
+	exit $$status
+
+# The grade's layout, for the README
+doc/layout_1600.png: $(GRADE_BUILD)/7_eco.odb flow/picture.tcl
+	PICTURE_DEF=$(GRADE_BUILD)/7_eco.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.45 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(GRADE_BUILD)/logs/picture.log 2>&1

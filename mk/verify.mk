@@ -37,3 +37,4 @@ ci:
 	$(MAKE) check-flow-route
 	$(MAKE) equiv-layout
 	$(MAKE) eco1-ci
+	$(MAKE) grade-ci
