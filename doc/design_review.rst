@@ -185,3 +185,69 @@ scripts. The bench runs are those of the patched testbench in ``eco/``, and the 
        shift is repaired and reported on the new links.
      - the floorplan check's chain lengths; the scan-shift simulation through every chain of the ECO
        netlist; the ECO path report's scan links at FF
+
+1.6 GHz grade review
+--------------------
+
+The plan for the 1.6 GHz grade (design specification, section 1.6 GHz grade) was reviewed the same way
+before the grade was built, against release 1.0's measured figures and the grade's limits. Each finding holds
+for the plan and carries its fix into the grade's specification, limits, scripts or checks. The runs named
+below are the grade's whole sign-off with its own checks (grade-1) and the rebuild of releases 1.0 and 1.1
+after the grade's changes to the shared scripts (repro-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The abutted pair took about 576 ps in release 1.0 (+22.2 ps at 678 ps), which is -31 ps at 625 ps, and
+       block timing passes a pair of up to 670 ps while the pair check has 678 ps written into it.
+     - serious
+     - The pair is a closure target of its own. The west inputs' hold cells are taken down in size to what
+       FF needs, on the tree and again on extracted wires. Every own check takes the period from the
+       grade's configuration.
+     - the pair check at 625 ps in ``make grade-checks``, on the grade's SS and FF Liberty views (grade-1);
+       on release 1.0's layout it fails with -30.8 ps
+   * - G2
+     - An SRAM clock up to 120 ps early leaves a write path about 380 ps at 625 ps, and release 1.0's longest
+       routed write path into an RGB macro took 400 ps.
+     - serious
+     - The grade's SRAM window is 0 to 95 ps before the registers' mean, derived in the design specification
+       from the write paths and the read data's hold at SS. The clock-tree step delays SRAM clocks that lead
+       by more than 65 ps at placement, and the clock-tree check takes the grade's window.
+     - the clock-tree check with the grade's window of -95 ps to 0 ps, and sign-off's slack on the SRAM pins
+       (grade-1)
+   * - G3
+     - The locked testbench requires 39 pixel cycles of pixel reset at 625 ps, and release 1.1's
+       ``pix_reset`` case holds ``rst_pix_n`` for 36, so the bench, gate simulation and mutants fail at two
+       lanes and one.
+     - serious
+     - The grade has its own case set, generated from the unchanged model at 625 ps, and its runs read it. The
+       bench stays as it is.
+     - the grade's case set in every bench run of its configuration, and release 1.1's 36-cycle pixel reset
+       planted in it as a fault, which ``pix_reset`` catches (grade-1, sign-off's ``faults``)
+   * - G4
+     - Release 1.0's floorplan sizes the core from the netlist at 62.93%, and 68 um2 more cells make the die
+       133.11 x 266.22 um and move every pin, while one stage in ``dms_rb`` adds about 670 flops.
+     - serious
+     - The grade's floorplan takes release 1.0's die and core as fixed figures, and its check holds the
+       outline and a utilization ceiling that the design specification sets from the grade's netlist.
+     - the floorplan check with the fixed core and the ceiling, and the comparison of the grade's LEF
+       abstract with release 1.0's (``make grade-check-lef``), both in ``make grade-checks`` (grade-1)
+   * - G5
+     - The GDS writer stamps the time into the file, so a byte comparison of two builds of an unchanged
+       release 1.0 fails.
+     - minor
+     - The comparison covers the synthesized netlists and the final DEFs. GDS is left out because it
+       carries a time stamp.
+     - repro-1, which compares the checksums of the synthesized netlists and final DEFs of releases 1.0
+       and 1.1 with those built before the grade's changes
+
+The first draft of the grade's limits scaled the stripe-bus and RGB budgets with the period, to 250 and
+313 ps. The specification gives them as 270 and 340 ps in absolute time, and a smaller delay outside the
+block would hand the block more of its cycle, so the limits keep 270 and 340 ps.

@@ -490,6 +490,32 @@ round trips of the status handshake after ``rgb_eof`` (about 60 ns, the age limi
 interface specification), and reads ``SIGNATURE`` (0x09), which the reference model gives for that frame. Before the first frame after a
 pixel reset the register reads 0, and a frame that was restarted or cut by a reset leaves it unchanged.
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.6 GHz grade, release 1.1's RTL synthesized and laid out anew for a ``clk_pix`` of
+625 ps. It keeps release 1.0's die, pins on the same layers and offsets (the M9 supply straps among them),
+pin order and LEF abstract, and ``make grade-check-lef`` compares the grade's abstract with release 1.0's.
+The register map is release 1.1's and ``ID`` reads 0x0D150002, so software cannot tell releases 1.1 and 2.0
+apart. The latency is release 1.1's, 52 cycles beyond five lines with two lanes and 58 with one.
+
+The chip swaps the grade in by replacing the macro's views and timing again at 625 ps. Nothing moves in the
+floorplan. ``make grade-handoff`` lays the grade out, builds its views into ``build/giraffine_dms_1600/views/``
+and runs its own checks. The Liberty models, netlist, SPEF, SDC for each mode and corner, GDS and scan order
+are new. They keep release 1.0's file, library and cell names, so a chip session loads one release's set and
+never mixes them.
+
+For the chip's timing, the grade differs in these points:
+
+* ``clk_pix`` runs at 625 ps. The stripe-bus, RGB and control-port budgets of section Port timing stay in
+  absolute time, and the ``clk_pix`` pins of neighbours must still lie within 60 ps of each other.
+* ``rst_pix_n``, ``scan_in[15:1]`` and ``scan_out[15:1]`` have half the new period, 312.5 ps.
+* The six ``clk_cfg`` cycles of the minimum pixel reset are 39 ``clk_pix`` cycles at 625 ps, against 36 at
+  678 ps. Step 2 of the bring-up already asks for them.
+* The pair check in ``make grade-checks`` times the abutted pair at 625 ps on the grade's models.
+
+The grade's power at SS will be given in the README once it is measured.
+
 What was not checked
 --------------------
 

@@ -7,7 +7,8 @@ the design specification.
 
 It holds for releases 1.0 and 1.1. Release 1.1 is an ECO on the 1.0 layout that adds a signature of each
 output frame, readable in register 0x09, and raises the revision in ``ID``. Ports, pins, clocks and modes are
-the same in both releases.
+the same in both releases. Release 2.0, the 1.6 GHz grade, has release 1.1's registers and a faster pixel
+clock, and the last section says what that changes.
 
 Ports
 -----
@@ -29,7 +30,7 @@ All inputs other than the clocks are sampled on the rising edge of the clock in 
      - 1
      - north
      - 
-     - pixel clock, 678 ps
+     - pixel clock, 678 ps (625 ps in release 2.0)
    * - ``rst_pix_n``
      - in
      - 1
@@ -186,8 +187,8 @@ acknowledged like any other.
      - ``ID``
      - RO
      - 31:0
-     - 0x0D150001 (1.0), 0x0D150002 (1.1)
-     - block identifier and revision (revision 2 is release 1.1)
+     - 0x0D150001 (1.0), 0x0D150002 (1.1 and 2.0)
+     - block identifier and revision (revision 2 is release 1.1 and the 1.6 GHz grade)
    * - 0x01
      - ``HEIGHT``
      - RW
@@ -241,7 +242,7 @@ acknowledged like any other.
      - RO
      - 31:0
      - 0
-     - signature of the last frame that reached ``rgb_eof`` (release 1.1 only)
+     - signature of the last frame that reached ``rgb_eof`` (releases 1.1 and 2.0)
 
 In release 1.0 address 0x09 is unmapped and reads 0. The counters are 16 bits, saturate at 65,535 and are
 cleared only by the pixel reset. Registers 0x04 to 0x08 read a copy that the status handshake refreshes about
@@ -393,3 +394,68 @@ Scan
 In shift mode ``scan_en`` is 1 and both clocks run at 5 ns. Chain 0 holds the ``clk_cfg`` registers and
 chains 1 to 15 the ``clk_pix`` registers. The SRAM chip enables are held low while ``scan_en`` is 1. The chain
 order is written by the layout flow next to the netlist.
+
+1.6 GHz grade
+-------------
+
+Release 2.0 is the 1.6 GHz grade of the macro. Its ports, pins, register map, frame signature and reset
+behaviour are those of release 1.1, and ``ID`` reads 0x0D150002 as in release 1.1. Software drives both
+releases the same way, and ``ID`` does not tell them apart.
+
+Only the pixel clock changes, to 625 ps. Every port budget stays in absolute time, so each port path inside
+the block keeps less of the cycle. The table gives the delay outside the block, against the registers' mean
+clock arrival, and the time left inside it after the 20 ps setup uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the block, maximum / minimum (ps)
+     - Left inside at 678 ps
+     - Left inside at 625 ps
+   * - ``sbi_*``
+     - ``clk_pix``
+     - 270 / -40
+     - 388 ps
+     - 335 ps
+   * - ``sbo_*``
+     - ``clk_pix``
+     - 270 / 0
+     - 388 ps
+     - 335 ps
+   * - ``rgb_*``
+     - ``clk_pix``
+     - 340 / 0
+     - 318 ps
+     - 265 ps
+   * - ``rst_pix_n``, ``scan_in[15:1]``, ``scan_out[15:1]``
+     - ``clk_pix``
+     - half the period (339 at 678 ps, 312.5 at 625 ps) / 0
+     - 319 ps
+     - 292.5 ps
+   * - ``cfg_*``
+     - ``clk_cfg``, 4.0 ns
+     - 1,800 / 0
+     - 2,180 ps
+     - 2,180 ps
+   * - ``rst_cfg_n``, ``scan_in[0]``, ``scan_out[0]``
+     - ``clk_cfg``, 4.0 ns
+     - 2,000 / 0
+     - 1,980 ps
+     - 1,980 ps
+
+Across an abutment the two stripe-bus budgets together leave 85 ps of the period for the neighbour's wire,
+the 60 ps of skew between instances and the uncertainty, against 138 ps at 678 ps. Scan shift stays at 5 ns
+on both clocks.
+
+Everything counted in cycles keeps its count, so it takes less time. The latency beyond five lines is release
+1.1's, 52 cycles with two lanes and 58 with one, against the limit of 64 cycles (design specification, section
+Latency). With two lanes the flush still lasts 2,560 cycles (1.60 us instead of 1.74 us), and the source must
+still leave 2,624 cycles between the last beat of a frame and the next ``sof``. The minimum reset lengths are
+the same in cycles of each clock. For ``rst_pix_n`` the six ``clk_cfg`` cycles (24 ns) are the longer part at
+both periods, 39 ``clk_pix`` cycles at 625 ps against 36 at 678 ps. A row of four instances with two lanes
+takes 12.8 Gpx/s.
+
+The grade has hand-off views of its own. Its Liberty models carry its own clock-to-output, setup and hold
+figures, so the stripe bus and the RGB outputs must be timed with release 2.0's models.

@@ -5,7 +5,8 @@ Giraffine-DMS is the Bayer demosaicing stage of the camera ISP, hardened as one 
 places four times in a row, one instance per vertical stripe of 1,024 columns. An instance takes 12-bit RGGB
 pixels of its stripe from the west, interpolates full 12-bit RGB for the 1,008 output columns and sends them
 south. It runs at 1.475 GHz (678 ps) at SS, 0.63 V, 100 C and processes two pixels per cycle, so four
-instances give 11.8 Gpx/s.
+instances give 11.8 Gpx/s. Release 2.0 is a second speed grade of the same macro at 1.6 GHz, described in the
+last section.
 
 This document fixes the algorithm bit for bit, the framing of the stream, the line buffers, clocks, resets and
 modes, and the floorplan. Ports and registers are in the interface specification, and the targets are the
@@ -690,3 +691,287 @@ must stay within these targets:
    * - ``nets_rerouted``
      - at most 1,635
      - 1,308 and a quarter for the router's work around the changed nets
+
+1.6 GHz grade
+-------------
+
+The chip's next camera mode needs more than the 11.8 Gpx/s that a row of four instances gives at 678 ps.
+Release 2.0 is therefore a second speed grade of the macro at 1.6 GHz (625 ps), at which the row gives
+12.8 Gpx/s. It has release 1.1's function and register map, ``ID`` 0x0D150002 included, and release 1.0's
+cell name, outline and pins, so the chip swaps the macro's views without moving anything in its floorplan.
+Releases 1.0 and 1.1 stay as they are and keep building from the same checkout, and their synthesized
+netlists and final DEFs must stay byte for byte as they were.
+
+The grade is a new implementation from synthesis to GDS, not an ECO, because 53 ps of a 678 ps cycle cannot
+be found by editing a finished layout. Release 1.0 met 678 ps with +21.5 ps at SS, so its layout would miss
+625 ps by about 32 ps. The grade's sign-off configuration is ``signoff/giraffine_dms_1600.toml``, which
+includes the grade's locked limits, and it builds in ``build/giraffine_dms_1600/``.
+
+Targets
+~~~~~~~
+
+Everything that the specification fixes in cycles, layers or absolute time stays as it is, the port budgets
+included. Only the pixel clock changes, so every port path keeps less of its cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Releases 1.0 and 1.1
+     - 1.6 GHz grade
+   * - ``clk_pix`` period, setup and hold uncertainty
+     - 678 ps, 20 ps and 8 ps
+     - 625 ps, 20 ps and 8 ps
+   * - ``clk_cfg``, asynchronous to ``clk_pix``
+     - 4.0 ns
+     - 4.0 ns
+   * - stripe bus, ``sbi_*`` input and ``sbo_*`` output delay
+     - 270 ps, with a minimum of -40 ps on ``sbi_*``
+     - the same
+   * - RGB output delay, ``rgb_*``
+     - 340 ps
+     - the same
+   * - control port, ``cfg_*``, on ``clk_cfg``
+     - 1.8 ns
+     - the same
+   * - scan shift, both clocks
+     - 5 ns
+     - the same
+   * - insertion delay, skew over the registers, port registers around their mean
+     - 380 ps, 60 ps, 30 ps
+     - the same
+   * - SRAM clock arrival before the registers' mean
+     - 0 to 120 ps
+     - 0 to 95 ps (derived below)
+   * - SLVT share of cells
+     - at most 25%
+     - the same, with the flow planning for less than 20% (below)
+   * - static IR drop per rail, with the SRAM power estimates
+     - 2%, with 2.0 mW per 256x64 and 3.5 mW per 256x128
+     - 2%, with the estimates scaled to the clock (2.0 x 678 / 625 = 2.17 mW and 3.5 x 678 / 625 = 3.80 mW)
+   * - outline
+     - die of 132.84 x 265.68 um
+     - the same die, with the same pins on the same layers and offsets
+   * - signal and supply layers
+     - M1 to M7, M8 and M9
+     - the same
+   * - latency beyond five lines
+     - at most 64 cycles
+     - the same, at two lanes and at one
+   * - throughput
+     - one pixel per lane per cycle
+     - the same
+   * - stripe-bus crossing
+     - two cycles, one register at each edge
+     - the same
+   * - Liberty at SS, TT and FF against STA of the routed macro
+     - within 10 ps
+     - the same
+   * - abutted pair with 60 ps of skew between instances
+     - setup and hold met (+22.2 ps and +63.9 ps in release 1.0)
+     - setup and hold met at 625 ps
+   * - standard cells
+     - at most 96,000, twice the planned 48,160
+     - the same
+
+Each port path keeps 53 ps less than at 678 ps. The two stripe-bus budgets together leave 85 ps of the
+period for the neighbour's wire, the 60 ps of skew between instances and the uncertainty, against 138 ps. The
+RGB outputs kept 104.5 ps of setup in release 1.0, which leaves them about 51 ps at 625 ps.
+
+Pipeline stages and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan allowed one more pipeline register on each normalization path that missed 625 ps at placement by
+more than about 5% of the period (31 ps). The register would go where the logic is widest, between the
+reciprocal and the multiply or inside the widest adder tree, and the paths that meet it (the other operand,
+the valid and marker bits, the window position) would take the same delay. Release 1.0 leaves 12 cycles of
+latency to spare at two lanes and 6 at one lane, so the stages could add at most six cycles between
+``sbi_*`` and ``rgb_*``.
+
+The trial (grade-trial-1) synthesized release 1.1's sources at 625 ps and laid them out on the fixed core with
+release 1.0's stage scripts. After placement and its repair every unit met 625 ps, and on the routed layout
+the three datapath units kept +12.7 to +17.8 ps at SS. Their worst paths were the first stage behind the
+window, an adder chain fed by a window column, and not the normalization after the reciprocal. No path met
+the rule, so the grade has no added stage. Its RTL is release 1.1's as it stands, with no parameter, and it
+is synthesized from the same patched copy that release 1.1 builds from.
+
+The latency is therefore release 1.1's, made up as in section Latency. The bench measures it at 0.625 ns in
+``make grade-bench-sim`` and ``make grade-bench-one-lane``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Latency beyond five lines
+     - Two lanes
+     - One lane
+   * - release 1.1 and the grade
+     - 52 cycles
+     - 58 cycles
+   * - limit
+     - 64 cycles
+     - 64 cycles
+   * - margin
+     - 12 cycles
+     - 6 cycles
+
+SRAM clock window
+~~~~~~~~~~~~~~~~~
+
+Release 1.0's window of 0 to 120 ps before the registers' mean (section SRAM clock arrival) took its early
+edge from the read data's hold at SS, and there the write paths still had 32 ps to spare. At 625 ps the write
+paths lose 53 ps and set the early edge instead. The terms are those of release 1.0's derivation: ``d`` is
+the SRAM clock arrival less the registers' mean, a register lies within 30 ps of the mean, and 5% on-chip
+variation on both clock paths costs 10% of the mean insertion (26 ps at SS, 16 ps at FF).
+
+The kit's Liberty views of ``fakeram_256x64`` and ``fakeram_256x128`` give the same figures for every slew
+and load: 50 ps of setup and 50 ps of hold on every input, and 218 ps from the clock to the read data. The
+functional constraints derate the SRAM arcs by 10%, so the read data changes 196 ps after the SRAM clock at
+the earliest and settles 240 ps after it at the latest. The longest routed write path of release 1.0 took
+400 ps from its register's clock edge to the pin of an RGB macro (90 ps of clock-to-output and 310 ps of
+buffered wire).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check at 625 ps
+     - Corner
+     - Condition
+     - Bound on ``d``
+   * - SRAM inputs, setup, on the longest write path
+     - SS
+     - ``30 + 26 + 400 + 50 + 20 <= 625 + d``
+     - at least -99 ps
+   * - read data into the read register, hold
+     - SS
+     - ``d + 196 >= 30 + 8 + 8 + 26``
+     - at least -124 ps
+   * - read data into the read register, hold
+     - FF
+     - ``d + 196 >= 30 + 8 + 8 + 16``
+     - at least -134 ps
+   * - read data into the read register, setup
+     - SS
+     - ``d + 240 + 36 + 20 + 26 + 30 <= 625``
+     - at most +273 ps
+   * - SRAM inputs, hold, from a flop at the mean through one gate (78 ps at FF)
+     - FF
+     - ``d + 50 + 8 + 16 <= 78``
+     - at most +4 ps
+
+The write path therefore lets the SRAM clock lead the registers' mean by at most ``625 - 20 - 50 - 30 - 26 -
+400 = 99`` ps. We round that in to 95 ps, which leaves 4 ps for the grade's own write wires, so the grade's
+window is -95 ps to 0 ps at SS, TT and FF alike. The late edge stays at the mean for the same reason as in
+release 1.0, the SRAM inputs' 50 ps hold. The read data's hold at SS, which bounded release 1.0's window at
+-124 ps, now lies 29 ps outside it, so the grade's window still keeps the read data's hold at SS.
+
+At -95 ps a write path keeps ``625 - 20 - 50 - 95 - 30 - 26 = 404`` ps for clock-to-output, gates and wire.
+That is 4 ps over release 1.0's longest path, so the long write wires into the RGB macros are on the closure
+list. The sums are worst cases. Release 1.0's worst SRAM input kept +125.2 ps of setup at SS in signoff-5,
+which would be about +72 ps at 625 ps on the same layout. Like release 1.0's, these bounds rest on the
+macros' typical-only views and are estimates.
+
+Release 1.0's tree put its earliest SRAM clock at -98.0 ps at SS, and with the same settings at 625 ps the
+trial's tree put three SRAM clocks 98 to 107 ps ahead of the mean (grade-trial-1), all outside the grade's
+window. The grade's clock-tree step therefore delays the earliest SRAM clocks. Once the SRAM clock buffers
+are hung and raised as in release 1.0, an SRAM clock that leads the registers' mean at SS by more than 65 ps
+on placement wires gets a ``BUFx2`` delay buffer in front of its own buffer, for up to four rounds. A clock
+is delayed only while it still leads the mean at FF by 15 ps or more, which keeps it clear of the late edge,
+where the SRAM inputs' 50 ps hold would take padding. The aim is 65 ps and not 95 ps because routing moved the
+SRAM clocks up to 20 ps earlier than placement estimated. In intermediate layouts of the grade, an aim of
+75 ps left the earliest SRAM clock at -94.4 ps at SS, 0.6 ps inside the window, and the aim of 65 ps left it
+at -77.4 ps at SS, with the latest at -10.4 ps at FF. Both were read by the clock-tree check with the grade's
+window of -95 ps to 0 ps, and sign-off's slack on the SRAM pins judges the final layout.
+
+The clock-tree step hangs each SRAM clock buffer from the leaf of the nearest register of ``clk_pix`` only.
+Before the grade it took the nearest register of either clock, and in the grade's netlist the register
+nearest one of the green SRAMs was on ``clk_cfg``. Releases 1.0 and 1.1 build to the same netlists and final
+DEFs with the fix, checksum for checksum.
+
+Voltage thresholds
+~~~~~~~~~~~~~~~~~~
+
+The flow plans for under 20% of the cells in SLVT. The other five points of the specification's 25% are
+kept for hold repair and for ECOs on the routed layout, which can only swap or add cells. Release 1.0 used
+9.43% (signoff-5) and release 1.1 9.57% (eco1-1). Leakage grows with the share, and the phone's leakage
+budget is why the share is capped. Release 1.0 leaked 2.25 mW of its 123.7 mW at SS, and the grade's power
+at SS is reported beside those figures.
+
+Outline
+~~~~~~~
+
+The grade keeps release 1.0's outline as fixed figures. The die is 132.84 x 265.68 um and the core 128.52 x
+257.04 um, with margins of 2.16 um and 4.32 um, and the pins keep their layers and offsets. The outline is not
+sized from the grade's netlist, as release 1.0's was. Release 1.0's floorplan script divides the area of cells
+and macros by 63% and rounds the core's width to a multiple of five sites, so that the height at two to one is
+a whole number of rows. Its 8,148 um2 of cells and 12,640 um2 of macros filled 62.93% of the core that it
+chose. Another 68 um2, about 185 scan flops, would take the width to the next step, a die of 133.11 x 266.22
+um (35,437 um2, outside the die-area goal), and every pin would move with it. The outline was fixed while the
+plan still allowed pipeline stages, and one stage on ``dms_rb``'s stage-6 registers alone would have added
+about 670 flops at two lanes.
+
+Utilization is counted as in section Floorplan, with every flop as the scan flop that replaces it. The
+grade's netlist has 50,726 cells (the 14 SRAMs included) and 12,062 flops. Its 8,456.5 um2 of cells and the
+12,640.3 um2 of macros fill 63.86% of the 33,034.8 um2 core. That is beyond the next step of release 1.0's
+rule, so the rule would have moved the die even without a stage. The ceiling is 66%, which allows
+``0.66 x 33,034.8 - 12,640.3 = 9,163`` um2 of cells, about 700 um2 more than the grade's netlist. That is
+about 2,400 scan flops at 0.29 um2 each, kept for later ECOs on the grade. The floorplan stage stops on a
+netlist over the ceiling, and the grade's floorplan check holds the fixed core, the die and the ceiling on
+the finished layout.
+
+The macros stand in release 1.0's four columns.
+
+Abutted pair
+~~~~~~~~~~~~
+
+Across an abutment, the east clock-to-output of one instance and the west input path of the next must fit
+one period less 20 ps of uncertainty and 60 ps of skew between instances. Release 1.0's pair check gave
++22.2 ps at SS, so the two paths together take ``678 - 20 - 60 - 22.2 = 575.8`` ps, about 576 ps (504.3 ps
+from the west instance's clock pin to ``sbo_pix[43]`` and 71.5 ps of setup at the east instance's
+``sbi_pix[43]`` in the SS Liberty). At 625 ps the same paths give ``625 - 20 - 60 - 576 = -31`` ps. Block
+timing does not bound the pair, because each side's 270 ps budget leaves it ``625 - 270 - 20 = 335`` ps, so
+block timing passes a pair of up to 670 ps. The pair is a closure target of its own, and the pair check takes
+the period from the grade's configuration.
+
+The port registers already sit close to their pins, and the trial's worst west path had 1 ps of wire
+(grade-trial-1), so the time has to come from the west inputs' hold padding. The -40 ps minimum input delay
+calls for it at FF, and it costs the pair its setup at SS. In the trial, ``sbi_pix[66]`` spent 220 ps of its
+263 ps at SS in two ``HB4`` hold cells, which take 72 ps at FF, where the path still kept 27.5 ps of hold. A
+hold cell is about three times slower at SS than at FF, so each picosecond of hold given back at FF returns
+about three at SS. The west inputs are also the block's own worst paths at 625 ps, so the same cut serves
+block timing.
+
+The flow trims the padding twice:
+
+* On the tree, after the hold repair at FF, the hold cells on each ``sbi_*`` path are taken a size down
+  (``HB4`` to ``HB3`` to ``HB2`` to ``HB1``), the cell nearest the register first. A swap stands only while
+  the port register keeps 15 ps of hold slack at FF on placement wires. Otherwise it is undone and the trim
+  moves on to the next cell of the path.
+* In the ECO stage, on extracted wires, hold is first repaired to a margin of 9 ps, because routing can take
+  a trimmed path below its margin. The same trim then runs again while each port register keeps 10 ps at
+  FF.
+
+The final and ECO stages read the constraints again after extraction, so that the port budgets count from
+the mean arrival of the extracted tree. The constraints take that mean from a reference register, and one
+chosen on placement wires can sit off the mean once the wires are extracted.
+
+On an intermediate layout of the grade, the pair check gave +29.5 ps of setup at SS and +59.0 ps of hold at
+FF, at 625 ps. On release 1.0's layout at 625 ps it fails with -30.8 ps, close to the estimate above.
+
+Verification
+~~~~~~~~~~~~
+
+The model is unchanged, and the grade's outputs, signatures included, must match the release 1.1 model bit
+for bit. The testbench is release 1.1's and is not edited for the grade. It runs at ``+period_ns=0.625`` and
+derives the minimum pixel reset from the period. Six ``clk_cfg`` cycles are 39 pixel cycles at 625 ps against
+36 at 678 ps, and the bench fails a case that holds ``rst_pix_n`` for less, so the grade has its own case set
+(``tests/cases_1600``), generated by release 1.1's model at the grade's period. It differs from release 1.1's
+set only in the reset lengths of ``pix_reset``. Sign-off plants release 1.1's 36-cycle pixel reset in the
+grade's cases as a fault, which ``pix_reset`` must catch. Coverage and mutants run on release 1.1's sources in
+the grade's configuration at two lanes, and the one-lane build must pass the simulator runs within 64 cycles
+beyond five lines.
+
+The grade's synthesized, placed, final and ECO netlists (``synth.v``, ``3_place.v``, ``6_final.v`` and
+``7_eco.v``) are each proved equal to release 1.1's RTL by ``make grade-equiv``. Each own check of release
+1.0 runs on the grade's layout and views and takes the period, the SRAM window and the utilization ceiling
+from the grade's configuration, because a check with 678 ps written into it would pass the grade's abutted
+pair unseen.

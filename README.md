@@ -192,7 +192,6 @@ versions and the step each one runs.
 - The SRAM views are abstract; overwrite on write is an assumption that the project's own SRAM models make.
 - The one-lane build runs only through the bench in the simulator, not through sign-off's bench, coverage and
   mutant checks, and it is synthesized but not laid out.
-- Sign-off's DRC deck samples 76 of the die's 378 windows; other windows were not checked by it.
 - Hold at FF closes with +9.0 ps, a thin margin against the 8 ps uncertainty already in it.
 - The latest SRAM clock arrives 3.5 ps before the registers' mean at TT and FF, close to the late edge of its
   window.
@@ -210,6 +209,45 @@ versions and the step each one runs.
   A wrong variant of the RTL whose new holding bits use another load enable passes sign-off's bench and is
   caught only by the bound holding-register check of `make eco1-bench-sim`.
 - Release 1.1's one-lane build passes its simulator runs but is not laid out.
+
+## What sign-off leaves out
+
+Sign-off passes a check with a note where it left part of the check out or rested on an estimate. The table
+lists every such note in the reports of both releases, with what in this project covers the gap. Both runs of
+a release gave the same notes, except the record note, which only the recorded run has. Figures are from the
+sign-off reports unless the last column names another source.
+
+| Check and note | Release 1.0 (signoff-5, release-1) | Release 1.1 (eco1-1, release-1.1) | Covered by |
+|---|---|---|---|
+| `rtl`: not a full proof, some compare points rest on 20,000 random cycles | 1,287 of 37,325 points, all registers: 168 in `dms_green` (`product_*_s9`, `weighted_*_s6`, `rounded_s7`), 1,073 in `dms_rb` (the slots' `*_s6`, the `*_s8` to `*_s10` sums, `weight_sum_s6`) and 46 in `dms_refine` (`*_s1`) | 1,274 of 37,709: 167 in `dms_green`, 1,068 in `dms_rb`, 39 in `dms_refine` | `make equiv-layout` (1.0) and `make eco1-equiv` (1.1). Each proves its netlist equal to its RTL with nothing left undecided and no random simulation: all 1,577 compare points, among them the 217 outputs and the 1,306 SRAM input pins. Registers are not paired one to one in it, so these registers are proved through the outputs and SRAM pins that they feed, not each on its own. The proof holds `scan_en` at 0 and lets the RTL start in whatever state matches. `make ci` ran both at commit `9867a11` on netlists identical to those of signoff-5 and eco1-1. |
+| `rtl`, `equiv`: compared only with `scan_en` at 0, and the 16 `scan_out` outputs not compared | as noted | as noted | The scan shift simulation through all 16 chains (4,658 bits at 5 ns in signoff-5, every chain of the ECO netlist in eco1-1) and the four-state check after a shift pattern. The layout proofs hold `scan_en` at 0 too. |
+| `crossings`: the `shift` mode only shifts scan chains and was not searched | as noted | as noted | The floorplan check holds that no chain mixes clocks, and the scan shift simulation runs both clocks. |
+| `crossings`: an input that the SDC times against a clock is taken as synchronous | every input but the clocks | the same | Nothing in the block. The interface specification makes each input synchronous to its clock, resets included, and the integration notes ask the chip for it. |
+| `crossings`: structure only, with Gray coding, pulse widths and the data's stability left to the bench | 162 crossings | 194 crossings | No crossing uses Gray code or pulses. The holding registers' stability is checked by the bound checks of `make bench-sim` and `make bench-one-lane` (`make eco1-bench-sim` in 1.1) and the bench's reset sweeps. |
+| `mutants`: set aside by rule, without proof, and redrawn | 9 | 9 | Nothing. Each changes only an idle SRAM pin, an unused read, the order of words, or scan mode. |
+| `mutants`: survivor 3, `c_hold` loaded on edges other than the request's | survived | survived | The bound holding-register checks of `make bench-sim`, `make bench-one-lane` and `make eco1-bench-sim`, which catch it in every run. |
+| `mutants`: survivor 100, the green buffer's read flag reset to 1 | survived | survived | Nothing. The word that it loads from an idle SRAM is read again before any pair uses it. |
+| `frozen`: placement changes allowed by `frozen.except` | not applicable | 114 | The 114 are the cells that the edit list removes. CI compares the committed `[frozen]` table with the edit list, and `make eco1-equiv` proves the function. |
+| `routing`: nets with a non-default rule held to the LEF's spacing, not to the rule's | 29 clock nets with the tree's double spacing (final DEF) | 29 | Only the router, which kept the rule on all but 29 um of wire near pins (route log). Nothing checks it after routing. |
+| `antenna`: the kit has no antenna rules | not applicable | not applicable | Nothing. |
+| `power`: activity from a run without cell delays, so glitch power is left out | 123.7 mW at SS without glitches | 124.0 mW | Nothing. |
+| `power`: SRAM power is only what Liberty and the estimates state, so power and IR drop are estimates | 91.9 mW of the 123.7 mW | 91.9 mW of the 124.0 mW | The specification's estimates of 2.0 mW for each 256x64 and 3.5 mW for each 256x128 SRAM. Nothing measures them. |
+| `ir`: static, with ideal supplies at the 12 M9 straps of each net | VDD 0.59%, VSS 0.92% | VDD 0.59%, VSS 0.92% | Nothing in the block. Dynamic drop and the chip's grid down to the straps are the chip's, and the integration notes give it what is left of the 2%. |
+| `drc`, `lvs`: the SRAMs are black boxes, taken as their LEF pins | 14 macros | 14 macros | Nothing. The kit has no layout of them. |
+| `drc`: the deck ran on 76 of the die's 378 windows | 302 windows not checked | 302 windows not checked | In part. Sign-off's `routing` check holds every wire of the whole die to the technology LEF's rules, but the deck's own rules were not run on the other 302 windows, since no run drew them (`--seed`). |
+| `drc`: markers in 13 rules that stock blocks break too are not judged | 70,565 markers | 71,912 markers | Nothing. |
+| `lvs`: no LVS deck for ASAP7, so metal and vias are traced to the cells' pins and no device is extracted | as noted | as noted | Sign-off holds each cell's layout to the library's. No device is compared. |
+| `corners`: one set of RC rules serves the slow and the fast corner | 49.80 pF of wire at SS, TT and FF alike | 54.11 pF | Nothing. Setup at SS and hold at FF rest on the same extraction. |
+| `slack`: paths that touch the SRAMs are estimates, since their views are typical only | SRAM inputs +125.2 ps setup at SS and +20.4 ps hold at FF, read data +58.2 ps hold at SS | +125.6, +20.4 and +57.9 ps | The functional constraints derate the SRAM arcs by 10%, twice the cells' 5%, and the SRAM clock window of the design specification bounds both sides. The figures are still estimates. |
+| `electrical`: neither Liberty nor the SDC limits fanout | as noted | as noted | Nothing. |
+| `rebuilt`: no committed view is listed | not applicable | not applicable | No view is committed. The own checks hold the built views: Liberty against STA (0.5 ps in both), the hand-off SDC (within 0.001 ps), LEF pin offsets and pin order, and release 1.1's LEF equals release 1.0's byte for byte. |
+| `record`: figures written to `runs/signoff.csv`, not compared | 17 figures (signoff-5) | 17 figures (eco1-1) | The release runs compared all 19 recorded figures within their bounds (release-1, release-1.1). |
+
+The other notes leave nothing out: the listed constant outputs (27, lane 3 of `sbo`) and unread inputs (18,
+`cfg_wdata[31:14]`) of `structure`, which the interface specification fixes, and `levels` and release 1.0's
+`frozen`, which have nothing to judge in a design of one level that freezes nothing.
+
+The 1.6 GHz grade's notes join this table once its sign-off (grade-1) has run.
 
 ## Layout of the repository
 
