@@ -125,3 +125,30 @@ and the fix.
      - 0
      - 0 router, 0 DRC deck
      - 8,514
+   * - grade-trial-1
+     - ``153e516`` (flow), release 1.1's sources at 625 ps
+     - 1.6 GHz grade trial: placement and a routed layout with release 1.0's clock settings, unit report
+     - +5.1 (flow report; datapath units +12.7 to +17.8)
+     - 0
+     - +9.7 (flow report)
+     - 0
+     - 0 router
+     - 21,425 with macros (flow report)
+   * - repro-1
+     - ``ec4cff3``
+     - releases 1.0 and 1.1 rebuilt from a clean clone, synthesized netlists and final DEFs equal by checksum
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - grade-1
+     - ``b91fb2d``
+     - 1.6 GHz grade, whole sign-off of ``giraffine_dms_1600`` from a clean checkout, recorded, SIGNOFF PASS
+     - +15.8
+     - 0
+     - +8.1
+     - 0
+     - 0 router, 0 DRC deck
+     - 8,682
