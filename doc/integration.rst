@@ -514,7 +514,9 @@ For the chip's timing, the grade differs in these points:
   678 ps. Step 2 of the bring-up already asks for them.
 * The pair check in ``make grade-checks`` times the abutted pair at 625 ps on the grade's models.
 
-The grade's power at SS will be given in the README once it is measured.
+The grade's power at SS is 134.6 mW, 2.36 mW of it leakage, with the SRAM estimates scaled to 625 ps (grade-1),
+against 123.7 mW for release 1.0. Its static drop is 0.64% on VDD and 1.00% on VSS, which leaves the chip's grid
+1.36% and 1.00% of the 2% down to the M9 straps (section Power, with release 1.0's figures).
 
 What was not checked
 --------------------

@@ -39,6 +39,10 @@ ceiling (66%):
 The four netlists (synthesis, placement, final, ECO) were each proved equal to release 1.1's RTL with
 ``scan_en`` held at 0.
 
+Two of the grade's own checks were seen to fail on bad inputs before this run: the pair check at 625 ps on
+release 1.0's layout (``ABUTMENT FAIL: worst setup slack -30.8 ps at SS``), and the LEF abstract comparison on
+a copy with ``sbi_pix[5]`` moved up one pitch and on one with ``rgb_eof`` moved from M5 to M4.
+
 Closure
 -------
 
@@ -50,7 +54,7 @@ grade's settings file turns on, so that releases 1.0 and 1.1 rebuild byte for by
   that against the -40 ps minimum input delay. The clock-tree stage now takes each hold cell on a west input
   a size down, last first, while the port register keeps 15 ps of hold on placement wires, and the ECO stage
   does the same on extracted wires keeping 10 ps. The worst west input went from +5.1 ps (trial) to +23.8 ps
-  of setup on the flow's extraction, and the abutted pair from an estimated -31 ps to +9.5 ps.
+  of setup on the flow's extraction, and the abutted pair from -70.8 ps on the trial's layout to +9.5 ps.
 * Three SRAM clocks ran 98 to 107 ps ahead of the registers' mean at SS, outside the grade's window. An SRAM
   clock that leads by more than 65 ps at placement now gets a BUFx2 ahead of its own buffer; routing moves
   the clocks up to 20 ps earlier than placement estimates, which an aim of 75 ps showed (-94.4 ps routed).

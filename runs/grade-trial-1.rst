@@ -118,7 +118,15 @@ placement by more than 5% of the period (31 ps); after the placement's repair no
 the paths that set the block's slack are the west input's hold padding, the window's fan-out into
 the first stage of each unit, and the SRAM clocks, which no stage inside a unit shortens. The grade
 therefore takes release 1.1's RTL as it is, with release 1.1's latency, and the work goes to the
-clock tree (the SRAM window) and to the abutted pair (the west input's padding).
+clock tree (the SRAM window) and to the abutted pair (the west input's padding, below).
 
-Not checked in this trial: hold at FF by unit, the abutted pair itself (the pair check ran later on
-the grade's own layout), and sign-off's timing.
+The abutted pair was timed afterwards on the trial's own views (``make check-abutment`` with the trial's
+folders and the grade's constraints): it failed by far more than the plan's estimate of -31 ps, because of
+the west input's padding.
+
+.. code-block:: text
+
+   ABUTMENT FAIL: worst setup slack -70.8 ps at SS, worst hold slack 55.2 ps at FF, 60 ps skew either way,
+   81 of 108 stripe bus bits timed, period 625 ps
+
+Not checked in this trial: hold at FF by unit, and sign-off's timing.
