@@ -16,6 +16,23 @@ giraffine_dms,setup_slack_ns,0.021495
 giraffine_dms,synth_cells,48160
 giraffine_dms,timed_endpoints,50034
 giraffine_dms,wire_length_um,333257
+giraffine_dms_1600,bench_extra_latency_cycles,52
+giraffine_dms_1600,bench_lanes,2
+giraffine_dms_1600,bench_pixels_per_cycle,2
+giraffine_dms_1600,cell_area_um2,8682.01
+giraffine_dms_1600,core_area_um2,33034.8
+giraffine_dms_1600,die_area_um2,35292.9
+giraffine_dms_1600,excepted_endpoints,776
+giraffine_dms_1600,exceptions,26
+giraffine_dms_1600,hold_slack_ns,0.0081
+giraffine_dms_1600,max_delays_ns,5.625
+giraffine_dms_1600,period_ns,0.625
+giraffine_dms_1600,pixels_per_lane_cycle,1
+giraffine_dms_1600,power_mw,134.561
+giraffine_dms_1600,setup_slack_ns,0.015832
+giraffine_dms_1600,synth_cells,50712
+giraffine_dms_1600,timed_endpoints,50546
+giraffine_dms_1600,wire_length_um,361747
 giraffine_dms_eco1,bench_extra_latency_cycles,52
 giraffine_dms_eco1,bench_lanes,2
 giraffine_dms_eco1,bench_pixels_per_cycle,2
