@@ -5,7 +5,9 @@ grade-1: the 1.6 GHz grade, recorded SIGNOFF PASS from a clean checkout
 and an empty home folder: release 1.1's copy of the sources, its synthesis at 625 ps, every layout stage to the
 ECO and its GDS in ``build/giraffine_dms_1600/``, the hand-off views, every own check, the equivalence proofs
 at synthesis, placement, the final stage and the ECO stage, and the whole sign-off of
-``signoff/giraffine_dms_1600.toml`` with ``signoff/pending`` empty.
+``signoff/giraffine_dms_1600.toml`` with ``signoff/pending`` empty. It took 47 minutes on 8 threads, release
+1.0's layout and views included, which the LEF comparison needs. The final DEF and synthesized netlist are
+byte for byte those of the same flow run in the working folder before.
 
 .. code-block:: text
 

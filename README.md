@@ -250,7 +250,7 @@ placement, whose netlist it proves too. The grade's clock tree, routing and ECO 
 | `make grade-model-check`, `grade-bench-sim`, `grade-bench-one-lane` | the grade's cases and bench runs at 625 ps, at two lanes and at one |
 | `make grade-views`, `grade-checks`, `grade-check-lef`, `grade-equiv` | the grade's hand-off set, own checks, LEF abstract comparison and equivalence proofs |
 | `make grade-handoff` | the grade's layout, hand-off set and own checks |
-| `make grade-signoff` | layout, views, own checks, proofs and the whole sign-off of the grade (about 40 minutes) |
+| `make grade-signoff` | layout, views, own checks, proofs and the whole sign-off of the grade (47 minutes from a clean checkout, with release 1.0's layout for the LEF comparison) |
 | `make doc/layout_1600.png` | the grade's picture |
 
 A stage is redone when the checksum of its inputs changes, so a kept build folder stays valid across a new
@@ -330,6 +330,7 @@ sign-off reports unless the last column names another source.
 | `slack`: paths that touch the SRAMs are estimates, since their views are typical only | SRAM inputs +125.2 ps setup at SS and +20.4 ps hold at FF, read data +58.2 ps hold at SS | +125.6, +20.4 and +57.9 ps | SRAM inputs +88.9 ps setup at SS and +22.3 ps hold at FF, read data +68.8 ps hold at SS (flow extraction) | The functional constraints derate the SRAM arcs by 10%, twice the cells' 5%, and the SRAM clock window of the design specification bounds both sides. The figures are still estimates. |
 | `electrical`: neither Liberty nor the SDC limits fanout | as noted | as noted | as noted | Nothing. |
 | `rebuilt`: no committed view is listed | not applicable | not applicable | not applicable | No view is committed. The own checks hold the built views: Liberty against STA (0.5 ps in both), the hand-off SDC (within 0.001 ps), LEF pin offsets and pin order, and release 1.1's LEF equals release 1.0's byte for byte. |
+| `faults`: the project's copies lack built files over 1 MB, since the project is over 3 GB | not noted | not noted | 153 files left out (grade-1) | Nothing is needed. The five faults are patches of the sources or the cases, rebuilt and caught by the bench in each copy. |
 | `record`: figures written to `runs/signoff.csv`, not compared | 17 figures (signoff-5) | 17 figures (eco1-1) | grade-1's figures | The release runs compared all 19 recorded figures within their bounds (release-1, release-1.1). |
 
 The other notes leave nothing out: the listed constant outputs (27, lane 3 of `sbo`) and unread inputs (18,
