@@ -152,3 +152,12 @@ and the fix.
      - 0
      - 0 router, 0 DRC deck
      - 8,682
+   * - grade-release
+     - ``b91fb2d`` (layout of grade-1)
+     - 1.6 GHz grade release bars, SIGNOFF PASS, record 19 of 19
+     - +15.8
+     - 0
+     - +8.1
+     - 0
+     - 0 router, 0 DRC deck
+     - 8,682

@@ -160,3 +160,15 @@ random cycles; the layout proofs of ``make grade-equiv`` settle every compare po
 
 Not checked: the one-lane build of the grade is run in the simulator only and not laid out; sign-off's DRC
 deck sampled its windows as for the releases before.
+
+Release run
+-----------
+
+``signoff run signoff/giraffine_dms_1600.toml --release`` on the same layout, in the same clone after the
+record was written (run grade-release, 33 minutes):
+
+.. code-block:: text
+
+   PASS  faults       5 of 5 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS giraffine_dms_1600: 30 passed; not applicable: frozen, antenna, rebuilt, levels

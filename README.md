@@ -22,7 +22,8 @@ checkout (run eco1-1) passed every own check and the equivalence proof, and `sig
 ended with SIGNOFF PASS (30 checks), with four planted faults caught, and its release run on that layout
 (release-1.1) passed every release bar. Release 2.0, the 1.6 GHz grade: `make grade-signoff` at commit
 `b91fb2d` from a clean checkout (run grade-1) passed every own check and the equivalence proofs, and
-`signoff/giraffine_dms_1600.toml` ended with SIGNOFF PASS, with five planted faults caught. The three
+`signoff/giraffine_dms_1600.toml` ended with SIGNOFF PASS, with five planted faults caught, and its release
+run (grade-release) passed every release bar. The three
 releases' figures are recorded in `runs/signoff.csv`.
 
 ## Release 1.0
@@ -97,7 +98,10 @@ final DEFs (runs/repro-1.rst).
 
 `make grade-signoff SIGNOFF_FLAGS=--record` at commit `b91fb2d`, from a clean checkout with an empty build folder
 and an empty home folder (run grade-1), passed every own check and the four equivalence proofs, and sign-off
-ended with SIGNOFF PASS. The release run on that layout is grade-release (below).
+ended with SIGNOFF PASS. `signoff run signoff/giraffine_dms_1600.toml --release` on that layout (run
+grade-release, at the same commit with the recorded figures) passed every release bar with nothing open and
+the record compared: SIGNOFF PASS, 30 checks passed and 4 not applicable, release true, 19 of 19 recorded
+figures within their bounds. The records are runs/grade-trial-1.rst, runs/grade-1.rst and runs/repro-1.rst.
 
 | Release 2.0 (grade-1) | Target | Measured |
 |---|---|---|
@@ -331,7 +335,7 @@ sign-off reports unless the last column names another source.
 | `electrical`: neither Liberty nor the SDC limits fanout | as noted | as noted | as noted | Nothing. |
 | `rebuilt`: no committed view is listed | not applicable | not applicable | not applicable | No view is committed. The own checks hold the built views: Liberty against STA (0.5 ps in both), the hand-off SDC (within 0.001 ps), LEF pin offsets and pin order, and release 1.1's LEF equals release 1.0's byte for byte. |
 | `faults`: the project's copies lack built files over 1 MB, since the project is over 3 GB | not noted | not noted | 153 files left out (grade-1) | Nothing is needed. The five faults are patches of the sources or the cases, rebuilt and caught by the bench in each copy. |
-| `record`: figures written to `runs/signoff.csv`, not compared | 17 figures (signoff-5) | 17 figures (eco1-1) | grade-1's figures | The release runs compared all 19 recorded figures within their bounds (release-1, release-1.1). |
+| `record`: figures written to `runs/signoff.csv`, not compared | 17 figures (signoff-5) | 17 figures (eco1-1) | 17 figures (grade-1) | The release runs compared all 19 recorded figures within their bounds (release-1, release-1.1). |
 
 The other notes leave nothing out: the listed constant outputs (27, lane 3 of `sbo`) and unread inputs (18,
 `cfg_wdata[31:14]`) of `structure`, which the interface specification fixes, and `levels` and release 1.0's
