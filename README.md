@@ -335,7 +335,7 @@ sign-off reports unless the last column names another source.
 | `electrical`: neither Liberty nor the SDC limits fanout | as noted | as noted | as noted | Nothing. |
 | `rebuilt`: no committed view is listed | not applicable | not applicable | not applicable | No view is committed. The own checks hold the built views: Liberty against STA (0.5 ps in both), the hand-off SDC (within 0.001 ps), LEF pin offsets and pin order, and release 1.1's LEF equals release 1.0's byte for byte. |
 | `faults`: the project's copies lack built files over 1 MB, since the project is over 3 GB | not noted | not noted | 153 files left out (grade-1) | Nothing is needed. The five faults are patches of the sources or the cases, rebuilt and caught by the bench in each copy. |
-| `record`: figures written to `runs/signoff.csv`, not compared | 17 figures (signoff-5) | 17 figures (eco1-1) | 17 figures (grade-1) | The release runs compared all 19 recorded figures within their bounds (release-1, release-1.1). |
+| `record`: figures written to `runs/signoff.csv`, not compared | 17 figures (signoff-5) | 17 figures (eco1-1) | 17 figures (grade-1) | The release runs compared all 19 recorded figures within their bounds (release-1, release-1.1, grade-release). |
 
 The other notes leave nothing out: the listed constant outputs (27, lane 3 of `sbo`) and unread inputs (18,
 `cfg_wdata[31:14]`) of `structure`, which the interface specification fixes, and `levels` and release 1.0's
