@@ -232,7 +232,9 @@ checks on it, builds the ECO layout, proves it equal to the patched RTL, and com
 runs the bench at two lanes and at one at 625 ps and sign-off's design, bench and coverage checks in the
 grade's configuration, synthesizes the grade and proves its netlist, and lays the grade out through
 placement, whose netlist it proves too. The grade's clock tree, routing and ECO stage are left to
-`make grade-signoff`, to keep CI near its 30 minutes.
+`make grade-signoff`, to keep CI near its 30 minutes: `.ci/run` took 26 minutes on the 15-core machine from a
+clean checkout at commit `9298767`, with an empty home folder, and the grade's remaining stages with their
+proofs would add about 4.
 
 | Command | Does |
 |---|---|
