@@ -52,8 +52,15 @@ foreach column $macro_columns {
   lappend column_heights $height
 }
 set columns_width [tcl::mathop::+ {*}$column_widths]
-set channel_count [expr {[llength $macro_columns] - 1}]
-set channel_width [expr {($core_right - $core_left - $columns_width) / $channel_count}]
+# A column listed in macro_back_to_back stands against the one west of it, with
+# no channel between, where neither faces the other with its pins
+if {![info exists macro_back_to_back]} {
+  set macro_back_to_back {}
+}
+set site_width [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+set channel_count [expr {[llength $macro_columns] - 1 - [llength $macro_back_to_back]}]
+set channel_width [expr {($core_right - $core_left - $columns_width - \
+  [llength $macro_back_to_back] * ($macro_abut_gap + $site_width)) / $channel_count}]
 set north_band [expr {$core_top - $core_bottom - [tcl::mathfunc::max {*}$column_heights]}]
 puts [format "Channels %.3f um wide, north band %.3f um tall" $channel_width $north_band]
 if {$channel_width < $channel_min_width} {
@@ -67,7 +74,6 @@ if {$north_band < $north_band_min_height} {
 
 # Columns stand on the south edge. Inner columns go on the site grid, the last
 # one as close to the east edge as that grid allows.
-set site_width [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
 set x $core_left
 set placed 0
 for {set index 0} {$index < [llength $macro_columns]} {incr index} {
@@ -75,6 +81,8 @@ for {set index 0} {$index < [llength $macro_columns]} {incr index} {
   set column_width [lindex $column_widths $index]
   if {$index == [llength $macro_columns] - 1} {
     set x [expr {$core_left + floor(($core_right - $column_width - $core_left) / $site_width + 1e-6) * $site_width}]
+  } elseif {[lsearch -exact $macro_back_to_back $index] >= 0} {
+    set x [expr {$core_left + ceil(($x + $macro_abut_gap - $core_left) / $site_width - 1e-6) * $site_width}]
   } elseif {$index > 0} {
     set x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
   }
@@ -111,7 +119,10 @@ for {set index 0} {$index < [llength $macro_columns]} {incr index} {
   puts [format "Column %d at x %.3f to %.3f, top %.3f" \
     [expr {$index + 1}] $x [expr {$x + $column_width}] $top]
 
-  set x [expr {$x + $column_width + $channel_width}]
+  set x [expr {$x + $column_width}]
+  if {[lsearch -exact $macro_back_to_back [expr {$index + 1}]] < 0} {
+    set x [expr {$x + $channel_width}]
+  }
 }
 if {$placed != $sram_count} {
   error "$placed of $sram_count SRAMs placed: check the buffer names in macro_columns"

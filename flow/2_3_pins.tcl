@@ -107,9 +107,13 @@ for {set i 0} {$i < [llength $north_pins]} {incr i} {
   place_pin -pin_name [lindex $north_pins $i] -layer $north_pin_layer -location [list $x $die_height] -force_to_die_boundary
 }
 
-# RGB stream on the south edge, under the channel between the last two columns
+# RGB stream on the south edge, under the channel east of column rgb_pin_column
+# (counted from 0 in the west; the last channel unless set)
 set rgb_pins [concat rgb_valid rgb_sof rgb_eol rgb_eof [ports rgb_pix*]]
-set channel_middle [expr {([lindex $columns end-1 1] + [lindex $columns end 0]) / 2}]
+if {![info exists rgb_pin_column]} {
+  set rgb_pin_column [expr {[llength $columns] - 2}]
+}
+set channel_middle [expr {([lindex $columns $rgb_pin_column 1] + [lindex $columns [expr {$rgb_pin_column + 1}] 0]) / 2}]
 set first [expr {$channel_middle - ([llength $rgb_pins] - 1) * $south_pin_pitch / 2}]
 for {set i 0} {$i < [llength $rgb_pins]} {incr i} {
   set x [track $south_pin_layer x [expr {$first + $i * $south_pin_pitch}]]

@@ -57,6 +57,9 @@ set macro_halo 2.16
 # 0.072 um that M4 needs from the wide obstruction of an SRAM abutting below.
 # Stacked SRAMs therefore stand apart, by a whole number of M4 tracks.
 set macro_stack_gap 0.288
+# Columns that stand back to back keep the 0.072 um that M4 needs between two
+# SRAM obstructions
+set macro_abut_gap 0.072
 # Rows in a channel need 14 um between the halos to get their own taps
 set channel_min_width 18.5
 set north_band_min_height 30.0
@@ -113,7 +116,7 @@ set place_density 0.60
 # Setup margin of the repair at placement, in ps
 set place_setup_margin 5
 
-# A speed grade's own settings, which override the ones above
-if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
-  source $::env(GRADE_SETTINGS)
+# A build's own settings (a speed grade or a derivative), which override the ones above
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
 }

@@ -33,7 +33,7 @@ grade-checks: $(ECO_SRC)/.patched
 	  || status=1; cd $(CURDIR); \
 	FUNC_SDC=$(abspath $(GRADE_SDC)) SHIFT_SDC=$(abspath $(GRADE_SHIFT_SDC)) \
 	  OUT_DIR=$(abspath $(GRADE_BUILD)/checks/reset_x) $(ECO_SRC)/scripts/check_reset_x.sh || status=1; \
-	BUILD_DIR=$(GRADE_BUILD) NETLIST=$(GRADE_BUILD)/synth.v GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) \
+	BUILD_DIR=$(GRADE_BUILD) NETLIST=$(GRADE_BUILD)/synth.v LAYOUT_SETTINGS=$(GRADE_SETTINGS_FILE) \
 	  CHECK_UTILIZATION_CEILING=$(GRADE_UTILIZATION_CEILING) CHECK_DATABASE=$(GRADE_BUILD)/7_eco.odb \
 	  $(PNR) scripts/check_floorplan.tcl > $(GRADE_BUILD)/checks/floorplan.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|Floorplan check)' $(GRADE_BUILD)/checks/floorplan.log; \
