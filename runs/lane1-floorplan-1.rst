@@ -100,13 +100,14 @@ compare. Release 1.0's tightest gcell, in a 20.5 um channel beside six RGB macro
 tracks by the router's count.
 
 A puts the six RGB macros, which the refinement reads, on both sides of one channel with the RGB pins
-under it, and gives the green rows a channel of their own. B and C split
-the green rows over both channels, so the red and blue stage stretches across the middle columns, and
-the wire is 12 to 14% longer. Their RGB column on the east edge also fails the SRAM clock window: the
-lowest RGB macros hang from leaf buffers 87 to 137 um away (the nearest ungated registers), and
-after three rounds of raising they still arrive up to 57 and 68 ps after the registers' mean, where the window needs 0 to 120 ps before it. A keeps every SRAM clock inside the
-window, has the fewest tracks used in its fullest tiles and the least wire, and was chosen.
-B and C ran at three threads each beside A's eight, which only affects their order of repairs.
+under it, and gives the green rows a channel of their own. B and C split the green rows over both
+channels, so the red and blue stage stretches across the middle columns, and the wire is 12 to 14%
+longer. Their RGB column on the east edge also fails the SRAM clock window: the lowest RGB macros hang
+from leaf buffers 87 to 137 um away (the nearest ungated registers), and after three rounds of raising
+they still arrive up to 57 and 68 ps after the registers' mean, where the window needs 0 to 120 ps before
+it. A keeps every SRAM clock inside the window, has the fewest tracks used in its fullest tiles and the
+least wire, and was chosen. B and C ran at three threads each beside A's eight, which only affects their
+order of repairs.
 
 Pictures
 --------
