@@ -106,3 +106,11 @@ lane1-congestion: $(LANE1_BUILD)/5_1_grt.def
 
 $(LANE1_BUILD)/5_1_grt.def: $(LANE1_BUILD)/synth.v
 	$(MAKE) $(LANE1_BUILD)/5_1_grt.odb $(LANE1_LAYOUT_VARS)
+
+# Worst path of each unit on the routed layout, timed with the ECO stage's extraction at SS
+.PHONY: lane1-units-routed
+lane1-units-routed: $(LANE1_BUILD)/7_eco.odb
+	$(LANE1_REPORT_ENV) REPORT_DATABASE=$(LANE1_BUILD)/7_eco.odb REPORT_SPEF=$(LANE1_BUILD)/7_eco_before.spef \
+	  $(PNR) scripts/report_units.tcl > $(LANE1_BUILD)/logs/units_7_eco.log 2>&1 \
+	  || { tail -20 $(LANE1_BUILD)/logs/units_7_eco.log; exit 1; }
+	python3 scripts/path_makeup.py $(LANE1_BUILD)/logs/units_7_eco.log
