@@ -13,12 +13,15 @@ ECO_BENCH_SIM = cd $(ECO_SRC) && python3 scripts/bench_sim.py --simulator $(absp
 
 .PHONY: eco1-model-check eco1-bench-sim eco1-bench-one-lane
 
+# Case sets of other builds, each in a folder of its own under tests/cases with its own check
+OTHER_CASE_SETS = $(notdir $(GRADE_CASES) $(LANE1_CASES))
+
 # The copy's cases must be what its model generates
 eco1-model-check: eco1-src
 	cd $(ECO_SRC) && python3 model/dms_model.py
 	rm -rf $(ECO_CASES)
 	cd $(ECO_SRC) && python3 tests/gen_cases.py --out $(abspath $(ECO_CASES)) > /dev/null
-	diff -r $(ECO_SRC)/tests/cases $(ECO_CASES)
+	diff -r $(addprefix -x ,$(OTHER_CASE_SETS)) $(ECO_SRC)/tests/cases $(ECO_CASES)
 
 eco1-bench-sim: eco1-src
 	$(ECO_BENCH_SIM) --lanes 2 --out $(abspath $(ECO_BENCH_OUT))/two_lanes

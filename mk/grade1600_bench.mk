@@ -2,7 +2,7 @@
 
 # GRADE and GRADE_BUILD come from mk/grade1600.mk
 GRADE_PERIOD_NS := 0.625
-GRADE_CASES := tests/cases_1600
+GRADE_CASES := tests/cases/grade_1600
 GRADE_CASES_CHECK = $(GRADE_BUILD)/cases
 GRADE_BENCH_OUT = $(GRADE_BUILD)/bench_sim
 
