@@ -12,10 +12,13 @@ ECO_COPIED_FILES = $(shell git ls-files $(ECO_COPIED) 2>/dev/null || find $(ECO_
 eco1-src: $(ECO_SRC)/.patched
 
 # The patched copy of the sources. It is made again whenever a patch or a copied file changes content.
+# Parts of make ci that run side by side all read this stamp, so each writes its checksums to a file
+# of its own first.
 $(ECO_BUILD)/src.stamp: FORCE
 	@mkdir -p $(ECO_BUILD)
-	@sha256sum $(ECO_PATCHES) $(ECO_COPIED_FILES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) || exit 1; \
+	  sha256sum $(ECO_PATCHES) $(ECO_COPIED_FILES) > $$new || { rm -f $$new; exit 1; }; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(ECO_SRC)/.patched: $(ECO_BUILD)/src.stamp
 	@rm -rf $(ECO_SRC)
@@ -181,13 +184,21 @@ eco1-paths: eco1
 	@sed -n '/^RGB outputs/,$$p' $(ECO_BUILD)/logs/report_paths.log
 
 # The ECO's part of the README's test command: the patched copy's model, cases and bench runs at two
-# lanes and one, its sign-off bench and coverage, the ECO layout with its equivalence proof, and the
-# committed [frozen] table against the edit list
-.PHONY: eco1-ci
-eco1-ci:
-	$(MAKE) eco1-model-check eco1-bench-sim eco1-bench-one-lane
+# lanes, its sign-off bench and coverage, the ECO layout with its equivalence proof, and the committed
+# [frozen] table against the edit list. The copy's one-lane runs are left to make eco1-bench-one-lane,
+# since the derivative's sign-off bench runs the same sources at one lane. make ci runs the three
+# parts beside the other releases' parts.
+.PHONY: eco1-ci eco1-ci-bench eco1-ci-signoff eco1-ci-layout
+eco1-ci: eco1-ci-bench eco1-ci-signoff eco1-ci-layout
+
+eco1-ci-bench:
+	$(MAKE) eco1-model-check eco1-bench-sim
+
+eco1-ci-signoff:
 	$(MAKE) $(ECO_BUILD)/design.json
 	signoff run signoff/$(ECO).toml --only design,bench,coverage -j $(THREADS) --out $(SIGNOFF_OUT)/$(ECO)_ci
+
+eco1-ci-layout:
 	$(MAKE) eco1 eco1-equiv eco1-check-frozen-config
 
 # The ECO layout, for the README

@@ -62,12 +62,18 @@ grade-equiv: grade-layout
 
 # The grade's part of the README's test command: its cases, bench runs at two lanes and one, sign-off's
 # design, bench and coverage checks in its configuration, synthesis with its proof, and the layout to
-# placement with the placed netlist's proof
-.PHONY: grade-ci
-grade-ci:
+# placement with the placed netlist's proof. make ci runs the three parts beside the other releases' parts.
+.PHONY: grade-ci grade-ci-bench grade-ci-signoff grade-ci-layout
+grade-ci: grade-ci-bench grade-ci-signoff grade-ci-layout
+
+grade-ci-bench:
 	$(MAKE) grade-model-check grade-bench-sim grade-bench-one-lane
+
+grade-ci-signoff:
 	$(MAKE) $(GRADE_BUILD)/design.json
 	signoff run signoff/$(GRADE).toml --only design,bench,coverage -j $(THREADS) --out $(SIGNOFF_OUT)/$(GRADE)_ci
+
+grade-ci-layout:
 	$(MAKE) grade-equiv-synth grade-place
 	$(GRADE_EQUIV) layout $(abspath $(GRADE_BUILD))/3_place.v $(abspath $(GRADE_BUILD))/equiv/3_place \
 	  $(abspath $(GRADE_BUILD))/stages $(THREADS)

@@ -1,14 +1,85 @@
-# The whole sign-off: every stage to GDS with the ECO, the hand-off views, the project's own checks and the
-# sign-off command. Every part runs even when an earlier one fails; the target fails if any did.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# Sign-off of the released configurations. SIGNOFF_FLAGS=--record writes each run's figures to
+# runs/signoff.csv.
 
-.PHONY: signoff
+.PHONY: signoff signoff-1.0
 
-signoff:
+# Release 1.0 alone: every stage to GDS with the ECO, the hand-off views, the project's own checks and
+# the sign-off command. Every part runs even when an earlier one fails; the target fails if any did.
+signoff-1.0:
 	$(MAKE) eco views
 	status=0; \
 	for target in checks check-reset-x check-reset-x-netlist check-floorplan; do \
 	  $(MAKE) -k $$target || status=1; \
 	done; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
+	exit $$status
+
+# Every release from one command: releases 1.0, 1.1, 2.0 and 3.0, each with the parts of its own
+# sign-off target (layout and views, own checks and proofs, the sign-off command), into its own build
+# and sign-off folders. The layouts and checks run one after another, since release 1.1's ECO starts
+# from release 1.0's database and every release compares its LEF with release 1.0's. The sign-off runs
+# also run one after another, since each keeps about eight of the 15 cores busy at THREADS. So one
+# release's checks or the next one's layout run beside a sign-off run, two parts at a time.
+SIGNOFF_JOBS := 2
+SIGNOFF_ALL = $(SIGNOFF_OUT)/all
+SIGNOFF_RELEASES := 1.0 1.1 2.0 3.0
+
+# Targets of each release's parts, each made by a make of its own, in order
+SIGNOFF_LAYOUT_1.0 := eco views
+SIGNOFF_LAYOUT_1.1 := eco1-views
+SIGNOFF_LAYOUT_2.0 := grade-layout grade-views $(GRADE_BUILD)/design.json
+SIGNOFF_LAYOUT_3.0 := lane1-layout lane1-views $(LANE1_BUILD)/design.json
+SIGNOFF_CHECKS_1.0 := checks check-reset-x check-reset-x-netlist check-floorplan
+SIGNOFF_CHECKS_1.1 := eco1-checks eco1-equiv
+SIGNOFF_CHECKS_2.0 := grade-checks grade-equiv
+SIGNOFF_CHECKS_3.0 := lane1-checks lane1-equiv
+SIGNOFF_NAME_1.0 := $(DESIGN)
+SIGNOFF_NAME_1.1 := $(ECO)
+SIGNOFF_NAME_2.0 := $(GRADE)
+SIGNOFF_NAME_3.0 := $(LANE1)
+
+# signoff_part(part, part that must have passed or nothing, commands). The commands' output goes to
+# the part's log and their result to its status file. The part itself never fails, so that the other
+# releases go on; the summary fails instead.
+signoff_part = @mkdir -p $(SIGNOFF_ALL); \
+  if [ -n "$(2)" ] && [ "$$(cat $(SIGNOFF_ALL)/$(2).status 2>/dev/null)" != PASS ]; then \
+    echo "NOT RUN" > $(SIGNOFF_ALL)/$(1).status; echo "$(1): not run, since $(2) did not pass"; \
+  else \
+    echo "$(1): started at $$(date +%T), log in $(SIGNOFF_ALL)/$(1).log"; \
+    if ( $(3) ) > $(SIGNOFF_ALL)/$(1).log 2>&1; then result=PASS; else result=FAIL; fi; \
+    echo $$result > $(SIGNOFF_ALL)/$(1).status; echo "$(1): $$result at $$(date +%T)"; \
+    [ $$result = PASS ] || grep -E 'FAIL|Error' $(SIGNOFF_ALL)/$(1).log | tail -5 | sed 's/^/  /'; \
+  fi
+
+# release_parts(release, part that its layout waits for, run that its run waits for)
+define release_parts
+.PHONY: signoff-$(1)-layout signoff-$(1)-checks signoff-$(1)-run
+signoff-$(1)-layout: $(2)
+	$$(call signoff_part,$(1)-layout,,for target in $$(SIGNOFF_LAYOUT_$(1)); do $$(MAKE) $$$$target || exit 1; done)
+
+signoff-$(1)-checks: signoff-$(1)-layout
+	$$(call signoff_part,$(1)-checks,$(1)-layout,status=0; \
+	  for target in $$(SIGNOFF_CHECKS_$(1)); do $$(MAKE) -k $$$$target || status=1; done; exit $$$$status)
+
+signoff-$(1)-run: signoff-$(1)-layout $(3)
+	$$(call signoff_part,$(1)-run,$(1)-layout,signoff run signoff/$$(SIGNOFF_NAME_$(1)).toml -j $$(THREADS) \
+	  $$(SIGNOFF_FLAGS) --out $$(SIGNOFF_OUT)/$$(SIGNOFF_NAME_$(1)))
+endef
+$(eval $(call release_parts,1.0,,))
+$(eval $(call release_parts,1.1,signoff-1.0-checks,signoff-1.0-run))
+$(eval $(call release_parts,2.0,signoff-1.1-checks,signoff-1.1-run))
+$(eval $(call release_parts,3.0,signoff-2.0-checks,signoff-2.0-run))
+
+SIGNOFF_PARTS := $(foreach release,$(SIGNOFF_RELEASES),$(foreach part,layout checks run,$(release)-$(part)))
+
+signoff:
+	rm -rf $(SIGNOFF_ALL)
+	$(MAKE) -j$(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_PARTS))
+	@echo "Sign-off of every release, logs in $(SIGNOFF_ALL):"; \
+	status=0; \
+	for part in $(SIGNOFF_PARTS); do \
+	  result=$$(cat $(SIGNOFF_ALL)/$$part.status 2>/dev/null || echo "NOT RUN"); \
+	  printf '  %-12s %s\n' $$part "$$result"; \
+	  [ "$$result" = PASS ] || status=1; \
+	done; \
 	exit $$status

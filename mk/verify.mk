@@ -10,7 +10,7 @@ model-check:
 	python3 model/dms_model.py
 	rm -rf $(BUILD)/cases
 	python3 tests/gen_cases.py --out $(BUILD)/cases > /dev/null
-	diff -r tests/cases $(BUILD)/cases
+	diff -r $(addprefix -x ,$(OTHER_CASE_SETS)) tests/cases $(BUILD)/cases
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
@@ -21,20 +21,53 @@ mutants:
 check-reset-x:
 	FUNC_SDC=$(call mode_sdc,func) SHIFT_SDC=$(call mode_sdc,shift) scripts/check_reset_x.sh
 
-early: $(BUILD)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out $(SIGNOFF_OUT)/early
+EARLY_CHECK = signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out $(SIGNOFF_OUT)/early
 
-# The README's test command
+early: $(BUILD)/3_place.odb
+	$(EARLY_CHECK)
+
+# The README's test command. The copies of the sources and the design descriptions that several parts
+# read are made first. The parts then run side by side, CI_JOBS at a time, since each runs its tools at
+# THREADS on the 15-core machine. A part waits only for the layout that it builds on, every part runs
+# even when another fails, and the output is grouped by target.
+CI_JOBS := 2
+
+.PHONY: ci-sources ci-parts ci-bench ci-signoff ci-place ci-early ci-route ci-eco1-layout
+
 ci:
-	$(MAKE) model-check
+	$(MAKE) ci-sources
+	$(MAKE) -j$(CI_JOBS) -k --output-sync=target ci-parts
+
+ci-sources:
+	$(MAKE) eco1-src lane1-src $(ECO_BUILD)/design.json $(GRADE_BUILD)/design.json
+
+# The longest chain first: release 1.0's layout and the ECO on it
+ci-parts: ci-route ci-eco1-layout ci-signoff ci-early ci-bench eco1-ci-signoff eco1-ci-bench \
+  lane1-ci-layout lane1-ci-signoff grade-ci-layout grade-ci-signoff grade-ci-bench
+
+# Release 1.0: its cases, sign-off's function checks, the reset check and the simulator runs
+ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci
+
+ci-bench:
+	$(MAKE) model-check
 	$(MAKE) check-reset-x
 	$(MAKE) bench-sim
 	$(MAKE) bench-one-lane
+
+# Release 1.0's layout. Only one part at a time runs make on it, since its stages' stamps are rewritten
+# in place; sign-off's early check reads the placed DEF without make.
+ci-place:
 	$(MAKE) place
-	$(MAKE) check-flow-place check-floorplan early
+	$(MAKE) check-flow-place check-floorplan
+
+ci-early: ci-place
+	$(EARLY_CHECK)
+
+ci-route: ci-place
 	$(MAKE) final gds
 	$(MAKE) check-flow-route
 	$(MAKE) equiv-layout
-	$(MAKE) eco1-ci
-	$(MAKE) grade-ci
+
+ci-eco1-layout: ci-route
+	$(MAKE) eco1-ci-layout

@@ -7,7 +7,6 @@ set utilization_tolerance_pct 0.5
 set aspect_ratio 2.0
 set top_signal_layer M7
 set supply_layers {M8 M9}
-set column_count 4
 set max_chain_length 1000
 
 set passed 0
@@ -48,9 +47,10 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 
-# A build with a utilization ceiling (make's UTILIZATION_CEILING, in percent) keeps release 1.0's
-# core as the fixed figure of its settings, and its die with the same margins. Without one, the
-# outline was sized from the target utilization, which the utilization must then meet.
+# A build with a utilization ceiling (make's UTILIZATION_CEILING, in percent) keeps a core that its
+# settings give as a fixed figure, and its die with the same margins. Without one, the outline was
+# sized from the target utilization, which the utilization must then meet. A build that has both a
+# fixed outline and the target to meet gives the target as CHECK_UTILIZATION_TARGET, in percent.
 set ceiling ""
 if {[info exists ::env(CHECK_UTILIZATION_CEILING)]} {
   set ceiling [string trim $::env(CHECK_UTILIZATION_CEILING)]
@@ -61,26 +61,35 @@ if {$ceiling ne "" && ![string is double -strict $ceiling]} {
 if {[info exists utilization_ceiling] && ($ceiling eq "" || $ceiling != $utilization_ceiling)} {
   check 0 utilization "the settings give a ceiling of $utilization_ceiling%, the check [expr {$ceiling eq "" ? "none" : "$ceiling%"}]"
 }
+set target ""
+if {[info exists ::env(CHECK_UTILIZATION_TARGET)]} {
+  set target [string trim $::env(CHECK_UTILIZATION_TARGET)]
+}
+if {$target ne "" && ![string is double -strict $target]} {
+  error "utilization target '$target' is not a number"
+}
+if {$target ne "" && abs($target - 100.0 * $target_utilization) > 1e-6} {
+  check 0 utilization [format "the settings give a target of %.1f%%, the check %s%%" \
+    [expr {100.0 * $target_utilization}] $target]
+}
 
 # Outline
 check [expr {abs($core_height / $core_width - $aspect_ratio) < 0.01}] outline \
   [format "core %.3f x %.3f um" $core_width $core_height]
 check [expr {abs(double([$die dy]) / [$die dx] - $aspect_ratio) < 0.01}] outline \
   [format "die %.3f x %.3f um" [um [$die dx]] [um [$die dy]]]
-if {$ceiling ne ""} {
-  if {[info exists fixed_core_width]} {
-    set fixed_core_height [expr {$core_aspect_ratio * $fixed_core_width}]
-    set fixed_die_width [expr {$fixed_core_width + 2 * $core_margin_x}]
-    set fixed_die_height [expr {$fixed_core_height + 2 * $core_margin_y}]
-    check [expr {abs($core_width - $fixed_core_width) < 1e-6 && abs($core_height - $fixed_core_height) < 1e-6}] \
-      outline [format "core %.3f x %.3f um against the fixed %.3f x %.3f um" \
-        $core_width $core_height $fixed_core_width $fixed_core_height]
-    check [expr {abs([um [$die dx]] - $fixed_die_width) < 1e-6 && abs([um [$die dy]] - $fixed_die_height) < 1e-6}] \
-      outline [format "die %.3f x %.3f um against the fixed %.3f x %.3f um" \
-        [um [$die dx]] [um [$die dy]] $fixed_die_width $fixed_die_height]
-  } else {
-    check 0 outline "a utilization ceiling without a fixed_core_width in the settings"
-  }
+if {[info exists fixed_core_width]} {
+  set fixed_core_height [expr {$core_aspect_ratio * $fixed_core_width}]
+  set fixed_die_width [expr {$fixed_core_width + 2 * $core_margin_x}]
+  set fixed_die_height [expr {$fixed_core_height + 2 * $core_margin_y}]
+  check [expr {abs($core_width - $fixed_core_width) < 1e-6 && abs($core_height - $fixed_core_height) < 1e-6}] \
+    outline [format "core %.3f x %.3f um against the fixed %.3f x %.3f um" \
+      $core_width $core_height $fixed_core_width $fixed_core_height]
+  check [expr {abs([um [$die dx]] - $fixed_die_width) < 1e-6 && abs([um [$die dy]] - $fixed_die_height) < 1e-6}] \
+    outline [format "die %.3f x %.3f um against the fixed %.3f x %.3f um" \
+      [um [$die dx]] [um [$die dy]] $fixed_die_width $fixed_die_height]
+} elseif {$ceiling ne ""} {
+  check 0 outline "a utilization ceiling without a fixed_core_width in the settings"
 }
 
 # Utilization: cells of the synthesized netlist, each flop as its scan twin,
@@ -106,12 +115,13 @@ dict for {master_name count} $masters {
   set synthesized_area [expr {$synthesized_area + $count * [area_of $master]}]
 }
 set utilization [expr {100.0 * $synthesized_area / ($core_width * $core_height)}]
-if {$ceiling eq ""} {
+if {$ceiling eq "" || $target ne ""} {
   set utilization_pct [expr {100.0 * $target_utilization}]
   check [expr {abs($utilization - $utilization_pct) <= $utilization_tolerance_pct}] utilization \
     [format "%.2f%% of synthesized cells with scan flops and macros (target %.1f%%)" \
       $utilization $utilization_pct]
-} else {
+}
+if {$ceiling ne ""} {
   check [expr {$utilization <= $ceiling}] utilization \
     [format "%.2f%% of synthesized cells with scan flops and macros (ceiling %.1f%%)" $utilization $ceiling]
 }
@@ -141,18 +151,46 @@ foreach inst [lsort -command {apply {{a b} {
     lappend columns [list [$box xMin] [$box xMax] [list $inst]]
   }
 }
-check [expr {[llength $columns] == $column_count}] columns "[llength $columns] macro columns"
+check [expr {[llength $columns] == [llength $macro_columns]}] columns "[llength $columns] macro columns"
 
-# Channels take what the columns leave of the width, in equal shares
-set widths {}
-for {set i 1} {$i < [llength $columns]} {incr i} {
-  lappend widths [um [expr {[lindex $columns $i 0] - [lindex $columns [expr {$i - 1}] 1]}]]
+# Channels take what the columns leave of the width, in equal shares. A column
+# listed in macro_back_to_back stands against the one west of it instead, the
+# gap that M4 needs away on the site grid.
+if {![info exists macro_back_to_back]} {
+  set macro_back_to_back {}
 }
-set narrowest [tcl::mathfunc::min {*}$widths]
-set widest [tcl::mathfunc::max {*}$widths]
-check [expr {$narrowest >= $channel_min_width && $widest - $narrowest <= [um $site_width] + 1e-6}] channels \
-  [format "%s um (at least %.2f, equal within a site)" [join [lmap width $widths {format %.3f $width}] ", "] \
-    $channel_min_width]
+if {![info exists macro_abut_gap]} {
+  set macro_abut_gap 0.0
+}
+set widths {}
+set joints {}
+for {set i 1} {$i < [llength $columns]} {incr i} {
+  set gap [um [expr {[lindex $columns $i 0] - [lindex $columns [expr {$i - 1}] 1]}]]
+  if {[lsearch -exact $macro_back_to_back $i] >= 0} {
+    lappend joints $i $gap
+  } else {
+    lappend widths $gap
+  }
+}
+if {[llength $widths] > 0} {
+  set narrowest [tcl::mathfunc::min {*}$widths]
+  set widest [tcl::mathfunc::max {*}$widths]
+  check [expr {$narrowest >= $channel_min_width && $widest - $narrowest <= [um $site_width] + 1e-6}] channels \
+    [format "%s um (at least %.2f, equal within a site)" [join [lmap width $widths {format %.3f $width}] ", "] \
+      $channel_min_width]
+} else {
+  check 0 channels "no channel between the columns"
+}
+foreach {i gap} $joints {
+  check [expr {$gap >= $macro_abut_gap - 1e-6 && $gap < $macro_abut_gap + [um $site_width] - 1e-6}] columns \
+    [format "columns %d and %d back to back, %.3f um apart (%.3f um and less than a site more)" \
+      $i [expr {$i + 1}] $gap $macro_abut_gap]
+}
+foreach i $macro_back_to_back {
+  if {$i < 1 || $i >= [llength $columns]} {
+    check 0 columns "back-to-back column [expr {$i + 1}] has no column west of it"
+  }
+}
 check [expr {[lindex $columns 0 0] == [$core xMin] && \
   [$core xMax] - [lindex $columns end 1] < $site_width}] columns \
   "outer columns at the west and east edges of the core"
@@ -232,7 +270,21 @@ proc pin_box {bterm} {
 }
 set columns_top [tcl::mathfunc::max {*}[lmap column $columns {
   tcl::mathfunc::max {*}[lmap inst [lindex $column 2] {[$inst getBBox] yMax}]}]]
-set channel_east [list [lindex $columns end-1 1] [lindex $columns end 0]]
+# The RGB pins stand under the channel east of column rgb_pin_column, counted
+# from 0 in the west, or under the last channel
+if {[info exists rgb_pin_column]} {
+  set rgb_column $rgb_pin_column
+  set rgb_group "RGB stream, south edge under the channel east of column [expr {$rgb_pin_column + 1}]"
+} else {
+  set rgb_column [expr {[llength $columns] - 2}]
+  set rgb_group "RGB stream, south edge under the east channel"
+}
+if {$rgb_column >= 0 && $rgb_column < [llength $columns] - 1} {
+  set rgb_channel [list [lindex $columns $rgb_column 1] [lindex $columns [expr {$rgb_column + 1}] 0]]
+} else {
+  check 0 pins "$rgb_group: there is no such channel"
+  set rgb_channel {0 0}
+}
 set misplaced [dict create]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -251,8 +303,8 @@ foreach bterm [$block getBTerms] {
     set ok [expr {$x1 == [$die xMax] && $y0 > $columns_top}]
     set group "stripe bus out, east edge above the columns"
   } elseif {[string match rgb_* $name]} {
-    set ok [expr {$y0 == [$die yMin] && $x0 >= [lindex $channel_east 0] && $x1 <= [lindex $channel_east 1]}]
-    set group "RGB stream, south edge under the east channel"
+    set ok [expr {$y0 == [$die yMin] && $x0 >= [lindex $rgb_channel 0] && $x1 <= [lindex $rgb_channel 1]}]
+    set group $rgb_group
   } elseif {[regexp {^(cfg_|clk_|rst_|scan_)} $name]} {
     set ok [expr {$y1 == [$die yMax]}]
     set group "control, clocks, resets and scan, north edge"
@@ -268,7 +320,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 foreach group [list "stripe bus in, west edge above the columns" "stripe bus out, east edge above the columns" \
-    "RGB stream, south edge under the east channel" "control, clocks, resets and scan, north edge"] {
+    $rgb_group "control, clocks, resets and scan, north edge"] {
   set names [expr {[dict exists $misplaced $group] ? [dict get $misplaced $group] : {}}]
   check [expr {[llength $names] == 0}] pins [string trim "$group: [llength $names] off their place [lrange $names 0 4]"]
 }

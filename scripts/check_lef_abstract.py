@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# A LEF abstract against a reference abstract: the same macro, size and pins, on the same layers at the same offsets
+# A LEF abstract against a reference abstract: the same macro, size and pins, on the same layers at the same offsets.
+# With --own-size the outline may differ, and the pins keep their names, order, layers, shapes and edges.
 
 import argparse
 import re
@@ -41,7 +42,7 @@ def read_abstract(path):
         pins[name] = (direction.group(1) if direction else None, use.group(1) if use else None, sorted(shapes))
     if not pins:
         raise ValueError(f"no pins in {path}")
-    return macros[0], (float(size.group(1)), float(size.group(2))), pins
+    return macros[0], (float(size.group(1)), float(size.group(2))), pins, list(pins)
 
 
 def same_shapes(ours, theirs):
@@ -54,9 +55,85 @@ def describe(shapes):
         (f" and {len(shapes) - 2} more" if len(shapes) > 2 else "")
 
 
+def edge(shape, size):
+    """Edge of the outline that a pin shape touches"""
+    _, x0, y0, x1, y1 = shape
+    width, height = size
+    touching = [name for name, on_edge in (("west", abs(x0) <= TOLERANCE_UM), ("east", abs(x1 - width) <= TOLERANCE_UM),
+                                           ("south", abs(y0) <= TOLERANCE_UM), ("north", abs(y1 - height) <= TOLERANCE_UM))
+                if on_edge]
+    return touching[0] if len(touching) == 1 else "inside" if not touching else "corner"
+
+
+def edge_order(pins, size):
+    """Signal pins of each edge, from south to north or from west to east"""
+    edges = {}
+    for name, (_, use, shapes) in pins.items():
+        if use in ("POWER", "GROUND") or len(shapes) != 1:
+            continue
+        side = edge(shapes[0], size)
+        along = shapes[0][2] if side in ("west", "east") else shapes[0][1]
+        edges.setdefault(side, []).append((along, name))
+    return {side: [name for _, name in sorted(names)] for side, names in edges.items()}
+
+
+def own_size_faults(abstract, reference):
+    """Pins of an abstract with an outline of its own against the reference's"""
+    (_, size, pins, order), (_, reference_size, reference_pins, reference_order) = abstract, reference
+    faults = []
+    common = [pin for pin in order if pin in reference_pins]
+    if common != [pin for pin in reference_order if pin in pins]:
+        faults.append("the pins are listed in another order than the reference's")
+    for pin in sorted(set(pins) & set(reference_pins)):
+        _, use, shapes = pins[pin]
+        _, _, reference_shapes = reference_pins[pin]
+        layers = sorted({shape[0] for shape in shapes})
+        reference_layers = sorted({shape[0] for shape in reference_shapes})
+        if layers != reference_layers:
+            faults.append(f"pin {pin} on {', '.join(layers)}, the reference on {', '.join(reference_layers)}")
+            continue
+        if use in ("POWER", "GROUND"):
+            continue
+        if len(shapes) != 1 or len(reference_shapes) != 1:
+            faults.append(f"pin {pin} has {len(shapes)} shapes and the reference {len(reference_shapes)}, not one each")
+            continue
+        dimensions = [shapes[0][3] - shapes[0][1], shapes[0][4] - shapes[0][2]]
+        reference_dimensions = [reference_shapes[0][3] - reference_shapes[0][1],
+                                reference_shapes[0][4] - reference_shapes[0][2]]
+        if any(abs(ours - theirs) > TOLERANCE_UM for ours, theirs in zip(dimensions, reference_dimensions)):
+            faults.append(f"pin {pin} is {dimensions[0]:.3f} x {dimensions[1]:.3f} um, the reference "
+                          f"{reference_dimensions[0]:.3f} x {reference_dimensions[1]:.3f} um")
+        side, reference_side = edge(shapes[0], size), edge(reference_shapes[0], reference_size)
+        if side != reference_side:
+            faults.append(f"pin {pin} on the {side} edge, the reference on the {reference_side}")
+
+    # Order along each edge, over the pins that both have there
+    edges, reference_edges = edge_order(pins, size), edge_order(reference_pins, reference_size)
+    for side in ("west", "east", "south", "north"):
+        ours, theirs = edges.get(side, []), reference_edges.get(side, [])
+        shared = set(ours) & set(theirs)
+        ours, theirs = [pin for pin in ours if pin in shared], [pin for pin in theirs if pin in shared]
+        if ours != theirs:
+            first = next(index for index, (a, b) in enumerate(zip(ours, theirs)) if a != b)
+            faults.append(f"{side} edge: pin {first + 1} along it is {ours[first]}, the reference's {theirs[first]}")
+
+    # The stripe bus joins abutted instances, so each sbi pin and its sbo twin share one offset and layer
+    for pin in sorted(name for name in pins if name.startswith("sbi_")):
+        twin = "sbo_" + pin[4:]
+        if twin not in pins or len(pins[pin][2]) != 1 or len(pins[twin][2]) != 1:
+            continue
+        west_layer, _, west_y0, _, west_y1 = pins[pin][2][0]
+        east_layer, _, east_y0, _, east_y1 = pins[twin][2][0]
+        if west_layer != east_layer or abs(west_y0 - east_y0) > TOLERANCE_UM or abs(west_y1 - east_y1) > TOLERANCE_UM:
+            faults.append(f"{pin} on {west_layer} at y {west_y0:.3f}, {twin} on {east_layer} at y {east_y0:.3f}")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reference", required=True, help="the abstract that the other must match")
+    parser.add_argument("--own-size", action="store_true",
+                        help="the abstract has an outline of its own, so sizes and offsets are not compared")
     parser.add_argument("lef")
     args = parser.parse_args()
 
@@ -68,10 +145,10 @@ def main():
         return 1
 
     faults = []
-    (name, size, pins), (reference_name, reference_size, reference_pins) = abstract, reference
+    (name, size, pins, _), (reference_name, reference_size, reference_pins, _) = abstract, reference
     if name != reference_name:
         faults.append(f"macro {name}, the reference {reference_name}")
-    if any(abs(ours - theirs) > TOLERANCE_UM for ours, theirs in zip(size, reference_size)):
+    if not args.own_size and any(abs(ours - theirs) > TOLERANCE_UM for ours, theirs in zip(size, reference_size)):
         faults.append(f"size {size[0]:.3f} x {size[1]:.3f} um, the reference {reference_size[0]:.3f} x "
                       f"{reference_size[1]:.3f} um")
     for pin in sorted(set(reference_pins) - set(pins)):
@@ -83,8 +160,10 @@ def main():
         reference_direction, reference_use, reference_shapes = reference_pins[pin]
         if (direction, use) != (reference_direction, reference_use):
             faults.append(f"pin {pin} is {direction} {use}, the reference {reference_direction} {reference_use}")
-        if not same_shapes(shapes, reference_shapes):
+        if not args.own_size and not same_shapes(shapes, reference_shapes):
             faults.append(f"pin {pin} at {describe(shapes)}, the reference at {describe(reference_shapes)}")
+    if args.own_size:
+        faults += own_size_faults(abstract, reference)
 
     for fault in faults[:10]:
         print(f"  {fault}")

@@ -1,7 +1,8 @@
 #!/bin/sh
 # Four-state reset check of giraffine_dms: fails when a control output is unknown after both resets.
 # FUNC_SDC and SHIFT_SDC are the build's constraints, which give the clock periods. RTL_DIR runs it on
-# another copy of the RTL; the simulator is reached through tools/sim_four_state.sh.
+# another copy of the RTL, and LANES (two unless set) paces the frame for a build of one lane; the
+# simulator is reached through tools/sim_four_state.sh.
 set -eu
 cd "$(dirname "$0")/.."
 
@@ -28,7 +29,7 @@ fi
 log=$out_dir/check_reset_x.log
 status=0
 tools/sim_four_state.sh check_reset_x "$list" +pix_period_ns="$pix_period" +cfg_period_ns="$cfg_period" \
-  +shift_period_ns="$shift_period" > "$log" 2>&1 || status=$?
+  +shift_period_ns="$shift_period" +lanes="${LANES:-2}" > "$log" 2>&1 || status=$?
 
 verdict=$(grep -E '^RESET X (PASS|FAIL)' "$log" | tail -1 || true)
 if [ "$status" -ne 0 ] || [ "$verdict" != "RESET X PASS" ]; then

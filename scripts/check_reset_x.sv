@@ -15,6 +15,10 @@ module check_reset_x;
   int  pix_reset_cycles = 32;
   int  cfg_reset_cycles = 4;
 
+  // Lanes of the build (+lanes, two unless given). At one lane a beat may come
+  // only every other clk_pix cycle, and the flush takes twice as long.
+  int  lanes = 2;
+
   logic        clk_pix = 1'b0;
   logic        clk_cfg = 1'b0;
   logic        rst_pix_n = 1'b0;
@@ -85,14 +89,19 @@ module check_reset_x;
       $display("RESET X FAIL: no clock periods (+pix_period_ns, +cfg_period_ns, +shift_period_ns)");
       $fatal(1, "clock periods missing");
     end
+    void'($value$plusargs("lanes=%d", lanes));
+    if (lanes != 1 && lanes != 2) begin
+      $display("RESET X FAIL: +lanes=%0d, not 1 or 2", lanes);
+      $fatal(1, "lane count out of range");
+    end
     while (real'(pix_reset_cycles) * pix_period < 6.0 * cfg_period) begin
       pix_reset_cycles++;
     end
     while (real'(cfg_reset_cycles) * cfg_period < 8.0 * pix_period) begin
       cfg_reset_cycles++;
     end
-    $display("clk_pix %.3f ns, clk_cfg %.3f ns, shift %.3f ns, resets %0d clk_pix and %0d clk_cfg cycles",
-             pix_period, cfg_period, shift_period, pix_reset_cycles, cfg_reset_cycles);
+    $display("clk_pix %.3f ns, clk_cfg %.3f ns, shift %.3f ns, resets %0d clk_pix and %0d clk_cfg cycles, %0d lanes",
+             pix_period, cfg_period, shift_period, pix_reset_cycles, cfg_reset_cycles, lanes);
     void'($value$plusargs("shift_cycles=%d", shift_cycles));
     void'($value$plusargs("pattern_seed=%h", pattern));
     if (shift_cycles > 0) begin
@@ -259,9 +268,13 @@ module check_reset_x;
       beat_eol = (index % ROW_BEATS == ROW_BEATS - 1);
       beat_pair = 24'($urandom);
       @(posedge clk_pix);
+      if (lanes == 1) begin
+        beat_valid = 1'b0;
+        @(posedge clk_pix);
+      end
     end
     beat_valid = 1'b0;
-    repeat (FLUSH_CYCLES + 200) @(posedge clk_pix);
+    repeat (FLUSH_CYCLES * 2 / lanes + 200) @(posedge clk_pix);
     read_registers("after the frame", FRAME_VALUES);
 
     if (rgb_beats != HEIGHT * 504) begin

@@ -19,6 +19,8 @@ def main():
     parser.add_argument("--shift-sdc", required=True, help="constraints of the shift mode")
     parser.add_argument("--output", required=True)
     parser.add_argument("--seed", default="9e3779b9", help="nonzero 32-bit hex seed of the shift pattern")
+    parser.add_argument("--lanes", type=int, choices=(1, 2), default=2,
+                        help="lanes of the build, which set the frame's pace and flush")
     parser.add_argument("--kit-models", default=os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell"))
     args = parser.parse_args()
@@ -42,7 +44,7 @@ def main():
     files = [output / "cells.v", *SRAM_MODELS, Path(args.netlist), ROOT / "scripts" / "check_reset_x.sv"]
     log = output / "check_reset_x.log"
     status, text = simulate("sim_four_state.sh", "check_reset_x", files, log,
-                            f"+shift_cycles={longest}", f"+pattern_seed={args.seed}", *periods,
+                            f"+shift_cycles={longest}", f"+pattern_seed={args.seed}", f"+lanes={args.lanes}", *periods,
                             environment=environment)
 
     verdicts = re.findall(r"^RESET X (?:PASS|FAIL).*$", text, re.M)
