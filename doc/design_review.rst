@@ -251,3 +251,77 @@ after the grade's changes to the shared scripts (repro-1).
 The first draft of the grade's limits scaled the stripe-bus and RGB budgets with the period, to 250 and
 313 ps. The specification gives them as 270 and 340 ps in absolute time, and a smaller delay outside the
 block would hand the block more of its cycle, so the limits keep 270 and 340 ps.
+
+One-lane derivative review
+--------------------------
+
+The plan for release 3.0, the one-lane derivative (design specification, section One-lane derivative), was
+reviewed the same way before the derivative was built, against the released figures and the run records,
+and read a second time. Each finding holds for the plan and carries its fix into the derivative's
+specification, limits, settings or checks. The runs named below are the choice of the SRAM arrangement
+(lane1-floorplan-1) and the derivative's whole sign-off with its own checks (lane1-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Release 1.0's SRAM columns do not fit a core at 63% of the one-lane netlist. With about 5,625 um2 of
+       cells and 12,640 um2 of SRAM the core is about 120.4 x 240.8 um, which leaves three channels of
+       17.85 um against the 18.5 um minimum and a north band of 29.69 um against 30 um above the five RGB
+       macros, so the macro script stops on both. Growing the core to fit gives 60.8%, outside the
+       floorplan check's half point.
+     - serious
+     - The arrangement is designed for the 63% core before the outline is fixed: columns back to back where
+       no pins face each other, no halo on sides without pins, stacks that leave the north band its 30 um.
+       The core does not grow beyond the check's half point to fit an arrangement. If three different
+       designed arrangements cannot reach 63%, the outline is listed as a miss with its best figure. The
+       chosen arrangement needs stacks of 210.38 um at the two-track gap that the SRAM obstructions allow,
+       so the core is one step of its grid above the nearest to 63%: 120.42 x 240.84 um at 62.72%.
+     - the floorplan check at 63% on the derivative and the macro script's channel and band checks, in the
+       arrangement's choice (lane1-floorplan-1) and on the signed-off layout (lane1-1)
+   * - D2
+     - ``ID`` reads 0x0D150002 as in releases 1.1 and 2.0, so firmware cannot tell the derivative apart.
+       Sent at the two-lane pace, a row of 512 beats in 512 cycles loses 256 as overruns, and a ``sof``
+       2,625 cycles after the last beat falls inside the 5,120-cycle flush, so the next frame is dropped.
+       A new ``ID`` is ruled out by the locked testbench.
+     - serious
+     - The interface specification gives the one-lane pacing (a beat every two cycles at most, 5,184 cycles
+       between frames) and a lane probe that software can run (a ``sof`` beat, a beat in the next cycle,
+       then whether ``ERRORS[31:16]`` rose), and the integration notes repeat both.
+     - the testbench's own lane measurement, which runs that probe, held to one lane by the derivative's
+       ``bench_lanes`` goal; the interface specification, section One-lane derivative, for the pacing and
+       the probe
+   * - D3
+     - CI took 26 minutes with the grade's part, and the derivative's bench, coverage, synthesis and
+       placement would add about 6 more, past the 30-minute aim.
+     - serious
+     - The derivative's CI part goes through placement, as the grade's does. Release 1.1's one-lane
+       simulator runs leave CI, because the derivative's sign-off bench runs the same sources at one lane,
+       and independent parts run side by side.
+     - CI's time from a clean checkout, recorded in the README
+   * - D4
+     - Release 1.1's fault entries patch release 1.1's copy of the sources, which the derivative's bench never
+       reads, so every bench run passes and sign-off's faults check fails.
+     - serious
+     - The derivative's fault entries patch its own copy, and it adds a fault that only one lane exposes.
+     - sign-off's ``faults`` check in the derivative's configuration: release 1.1's faults patched into the
+       derivative's own copy, and a beat taken in the cycle after a row beat (lane1-1)
+   * - D5
+     - The testbench adapts to two lanes and the size bar allows 1.5 times the setting, so a copy in which
+       the ``LANES`` edit did not take passes the bench and synthesis, and the outline would be fixed from a
+       two-lane netlist.
+     - minor
+     - The derivative's limits hold ``bench_lanes`` to exactly 1.
+     - sign-off's ``bench_lanes`` goal on every run of the derivative's configuration, from its first bench
+       run on (1 in lane1-1); ``make lane1-src`` also refuses a copy in which the edit did not take exactly
+       once
+
+The review also corrected the plan's area estimate from the synthesis record, which gives 11,934 flops at two
+lanes and 8,635 at one, and the one-lane cell count of release 1.0, which is 31,491 standard cells (31,505
+with the SRAMs).

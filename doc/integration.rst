@@ -398,8 +398,8 @@ Hand-off views
 --------------
 
 ``make views`` builds the hand-off set from the ECO stage's database into ``build/giraffine_dms/views/``,
-running every earlier stage that is out of date. ``make signoff`` builds the same set from a clean checkout
-and then runs every check.
+running every earlier stage that is out of date. ``make signoff-1.0`` builds the same set from a clean
+checkout and then runs every check.
 
 .. list-table::
    :header-rows: 1
@@ -517,6 +517,124 @@ For the chip's timing, the grade differs in these points:
 The grade's power at SS is 134.6 mW, 2.36 mW of it leakage, with the SRAM estimates scaled to 625 ps (grade-1),
 against 123.7 mW for release 1.0. Its static drop is 0.64% on VDD and 1.00% on VSS, which leaves the chip's grid
 1.36% and 1.00% of the 2% down to the M9 straps (section Power, with release 1.0's figures).
+
+Release 3.0
+-----------
+
+Release 3.0 is the one-lane derivative: release 1.1's function and register map with one processing lane,
+laid out anew at 678 ps in a smaller die of its own. A row of four takes 4 x 1.475 = 5.9 Gpx/s, half of
+release 1.0's 11.8 Gpx/s. The clocks, port budgets, reset lengths and layers are release 1.0's and the
+register map is release 1.1's, so sections Port timing, Clocks, Timing with the Liberty models and Reset and
+bring-up hold with the derivative's own figures and the changes below. ``make lane1-handoff`` lays the derivative out, builds its
+views into ``build/giraffine_dms_1lane/views/`` and runs its own checks. The figures below come from lane1-1.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 124.740 x 249.480 um (2:1) around a core of 120.420 x 240.840 um, with release 1.0's margins of
+2.16 um and 4.32 um. The outline was fixed from the derivative's first synthesis at 62.72% utilization (the
+design specification, section One-lane derivative, derives it). A row of four is 498.96 x 249.48 um, against
+531.36 x 265.68 um for release 1.0. Every instance is placed in R0, as in release 1.0.
+
+The pins have release 1.0's names, order, edges and layers, and the netlist keeps the interface
+specification's port order. Each ``sbo_*`` pin sits at exactly the offset and on the layer of the ``sbi_*`` pin
+of the same name, so abutted derivative instances connect without routing. The offsets themselves differ
+from release 1.0's, because the die is smaller, so the chip takes the derivative's pin positions from its own
+LEF abstract, and a derivative instance cannot abut a two-lane one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer and pitch
+     - Pin centres (um, block coordinates, lane1-1)
+   * - ``sbi_*``, 108 pins
+     - west
+     - M4, 0.24 um
+     - y = 218.172 to 243.852
+   * - ``sbo_*``, 108 pins
+     - east
+     - M4, 0.24 um
+     - the y of the ``sbi_*`` bit of the same name
+   * - clocks, resets, ``cfg_*``, ``scan_*``, 112 pins
+     - north
+     - M5, 0.384 um
+     - x = 32.796 to 75.420, ``clk_pix`` at x = 62.364
+   * - ``rgb_*``, 76 pins
+     - south
+     - M5, 0.192 um
+     - x = 25.020 to 39.420
+   * - ``VDD``, ``VSS``
+     - top
+     - M9
+     - 11 straps of each net over the whole core
+
+``make lane1-handoff`` compares the derivative's LEF abstract with release 1.0's pin names, order, layers and
+edges, and checks the west and east offsets against each other: 108 pairs on M4 at identical west and east offsets; release 1.0's 406 pin names, order, layers and edges, in its own outline. The M9 straps keep
+release 1.0's pitch of 10.8 um. The die is 11 pitches and 5.94 um wide, so each instance's straps sit 5.94 um
+further along the pitch than those of its west neighbour, and a chip grid that lands on the straps must
+follow each instance.
+
+Pacing and the lane probe
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative must be fed at half the pace of the two-lane releases. The source sends at most one beat every
+two ``clk_pix`` cycles on every lane, since each lane is lane 0 of some instance of the row, and it leaves at
+least 5,184 cycles between the last beat of a frame and the next ``sof``, against 2,624 at two lanes. Beats
+faster than that are dropped and counted as overruns in ``ERRORS[31:16]``. The RGB stream then carries at most
+one beat every two cycles. The interface specification, section One-lane derivative, gives the rules and what
+the two-lane pace does to the derivative.
+
+``ID`` reads 0x0D150002 as in releases 1.1 and 2.0, so bring-up tells the derivative apart by the lane probe
+of the interface specification. Two steps of the bring-up change:
+
+* In step 3, ``ID`` returns 0x0D150002. The lane probe follows: read ``ERRORS`` (0x08), send a beat with
+  ``sof`` and in the next ``clk_pix`` cycle a second beat without it, wait at least 16 ``clk_cfg`` cycles
+  (64 ns, two round trips of the status handshake), and read ``ERRORS`` again. Bits 31:16 rise by one on a
+  derivative and stay as they were on a two-lane instance. Then hold ``rst_pix_n`` low for its minimum
+  length, which ends the frame that the probe's ``sof`` started and clears the counters, and wait 60
+  ``clk_cfg`` cycles before the first ``sof``, as after any pixel reset.
+* In step 6, frames stream at one beat every two cycles at most on each lane, with at least 5,184
+  ``clk_pix`` cycles on each lane between the last beat of a frame and the next ``sof``, the flush of 5,120
+  cycles plus 64.
+
+One probe covers the whole row. The source sends the two beats on all four lanes of the first instance in the
+same two cycles. The pass-through delays every lane by the same two cycles, so instance k sees its two beats
+in consecutive cycles, 2k cycles after instance 0, and each instance's ``ERRORS`` answers for that instance.
+
+Cell name
+~~~~~~~~~
+
+Every view of the derivative names the cell ``giraffine_dms``, as the two-lane releases do, because the
+testbench instantiates the design under that name, sign-off judges the layout under it, and the views handed
+over are the ones that were judged. A chip that uses only the derivative takes its views as they are. A
+library that holds the derivative beside a two-lane release must rename one of the two macros on import, for
+example to ``giraffine_dms_1lane``, and do it in every view of that macro together: the LEF macro, the Liberty
+library and cell, the netlist module, the GDS top cell and the design named in the SPEF. Both
+GDS files also hold the empty SRAM cells ``fakeram_256x64`` and ``fakeram_256x128``, which the chip fills with
+the real memories' layout for either macro. Never mix the views of the two releases under one name.
+
+Timing, power and scan
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's Liberty models, netlist, SPEF, SDC for each mode and corner, GDS and scan order are its own.
+The port budgets are release 1.0's, and the ``clk_pix`` pins of neighbours must still lie within 60 ps of each
+other. ``make lane1-handoff`` times an abutted pair of derivative instances on their models, which kept
++23.0 ps of setup at SS and +82.9 ps of hold at FF. Its ``clk_pix`` tree has a
+mean arrival of 269.3 ps at SS and 169.7 ps at FF, and its Liberty models agree
+with STA of the routed macro within 0.6 ps.
+
+The derivative's power at SS is 115.7 mW, 2.06 mW of it leakage, against 123.7 mW for
+release 1.0, and its static drop is 0.57% on VDD and 0.92% on VSS (estimates, as in
+section Power). What is left of the 2% goes to the chip's grid down to the M9 straps. The SRAMs draw the same
+estimated power per macro at half the pixel rate, so the energy per pixel is higher than release 1.0's
+(design specification, section One-lane derivative).
+
+The 16 scan chains keep release 1.0's structure: chain 0 holds the ``clk_cfg`` flops, chains 1 to 15 the
+``clk_pix`` flops, grouped by clock-gate branch. The derivative's netlist has 8,763 flops, 259 of them on
+``clk_cfg``, and the chains are 259 to 567 flops long in lane1-1. Test patterns come from the
+derivative's own netlist and chain file.
 
 What was not checked
 --------------------

@@ -8,7 +8,9 @@ the design specification.
 It holds for releases 1.0 and 1.1. Release 1.1 is an ECO on the 1.0 layout that adds a signature of each
 output frame, readable in register 0x09, and raises the revision in ``ID``. Ports, pins, clocks and modes are
 the same in both releases. Release 2.0, the 1.6 GHz grade, has release 1.1's registers and a faster pixel
-clock, and the last section says what that changes.
+clock, and section 1.6 GHz grade says what that changes. Release 3.0, the one-lane derivative, has release
+1.1's registers and one processing lane, and its section gives the pace that one lane needs and a probe that
+tells software how many lanes an instance has.
 
 Ports
 -----
@@ -138,7 +140,8 @@ first beat of a frame and ``eol`` the last beat of a line. An instance processes
 3 of ``sbo`` is driven to zero. The pass-through has no reset and no clock gate.
 
 A line of the stripe is 512 beats (1,024 pixels). Beats may have gaps. With two lanes a beat may come in every
-cycle. The west inputs carry a minimum input delay of -40 ps because the west neighbour's clock can lead ours by
+cycle. With one lane (release 3.0) a beat may come at most every second cycle, as section One-lane derivative
+gives. The west inputs carry a minimum input delay of -40 ps because the west neighbour's clock can lead ours by
 up to 60 ps, which the layout covers by padding the west input paths for hold.
 
 RGB stream
@@ -187,8 +190,9 @@ acknowledged like any other.
      - ``ID``
      - RO
      - 31:0
-     - 0x0D150001 (1.0), 0x0D150002 (1.1 and 2.0)
-     - block identifier and revision (revision 2 is release 1.1 and the 1.6 GHz grade)
+     - 0x0D150001 (1.0), 0x0D150002 (1.1, 2.0 and 3.0)
+     - block identifier and revision (revision 2 is release 1.1, the 1.6 GHz grade and the one-lane
+       derivative)
    * - 0x01
      - ``HEIGHT``
      - RW
@@ -242,7 +246,7 @@ acknowledged like any other.
      - RO
      - 31:0
      - 0
-     - signature of the last frame that reached ``rgb_eof`` (releases 1.1 and 2.0)
+     - signature of the last frame that reached ``rgb_eof`` (releases 1.1, 2.0 and 3.0)
 
 In release 1.0 address 0x09 is unmapped and reads 0. The counters are 16 bits, saturate at 65,535 and are
 cleared only by the pixel reset. Registers 0x04 to 0x08 read a copy that the status handshake refreshes about
@@ -459,3 +463,79 @@ takes 12.8 Gpx/s.
 
 The grade has hand-off views of its own. Its Liberty models carry its own clock-to-output, setup and hold
 figures, so the stripe bus and the RGB outputs must be timed with release 2.0's models.
+
+One-lane derivative
+-------------------
+
+Release 3.0 is the macro with one processing lane. Its ports, pins, pin order, register map, frame signature,
+reset behaviour and port budgets are those of release 1.1 at 678 ps, and ``ID`` reads 0x0D150002 as in
+releases 1.1 and 2.0, so no register tells it from a two-lane instance. It must still be driven at half the
+pace, because its single lane computes the two pixels of a beat one after the other, and its flush after a
+frame lasts twice as long.
+
+Pacing
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule, counted in ``clk_pix`` cycles at the port
+     - Two lanes (releases 1.0 to 2.0)
+     - One lane (release 3.0)
+   * - beats on lane 0
+     - at most one every cycle
+     - at most one every two cycles
+   * - a row of 512 beats
+     - at least 512 cycles
+     - at least 1,024 cycles
+   * - flush after the last beat of a frame (``F``)
+     - 2,560 cycles
+     - 5,120 cycles
+   * - from the last beat of a frame to the next ``sof``
+     - at least 2,624 cycles (``F + 64``)
+     - at least 5,184 cycles (``F + 64``)
+   * - beats on the RGB stream
+     - up to one every cycle
+     - at most one every two cycles
+
+A beat in the cycle after an accepted beat is dropped whole and counted in ``ERRORS[31:16]``, and so is a beat
+in the cycle after the last flush beat (design specification, section Framing). The block does not pace the
+pass-through of lanes 1 to 3, but each of those lanes becomes lane 0 of an instance further east, so a source
+that feeds a row of derivative instances keeps every lane at one beat every two cycles.
+
+Two examples show what the two-lane pace does to the derivative. Firmware that sends a row as 512 beats in 512
+cycles gets every second beat dropped as an overrun, 256 a row, and each row of 512 accepted beats then spans
+two rows of the source. Firmware that paces its beats but leaves the two-lane gap of 2,624 cycles after a
+frame sends its next ``sof`` inside the 5,120-cycle flush. That ``sof`` is dropped and counted in
+``DROPS[31:16]``, and the rest of the frame reaches an idle block without ``sof`` and is dropped too
+(``DROPS[15:0]``).
+
+The latency limit counts five line periods plus 64 cycles. A line period at one lane is 1,024 cycles, so a
+pixel's RGB leaves within 5,184 cycles of its arrival (the design specification, section One-lane derivative,
+gives the measured figure).
+
+Lane probe
+~~~~~~~~~~
+
+Software that must know the lane count measures it, in the same way as the testbench does at the start of its
+runs. The probe rests on the overrun rule: one lane drops a beat that follows an accepted ``sof`` in the next
+cycle and counts it, while two lanes take the beat. Run it with the instance idle, for example right after
+bring-up, and never during a flush, where the ``sof`` itself would be dropped:
+
+1. Read ``ERRORS`` (0x08) and keep bits 31:16, the overrun count (0 after a pixel reset).
+2. Send a beat on lane 0 with ``sbi_valid[0]`` and ``sbi_sof[0]`` high and ``sbi_eol[0]`` low, and in the next
+   ``clk_pix`` cycle a second beat with ``sbi_valid[0]`` high and ``sbi_sof[0]`` and ``sbi_eol[0]`` low. The
+   pixel bits are free. After a pixel reset the first beat may come in the second ``clk_pix`` cycle after
+   ``rst_pix_n`` rises at the earliest (section Resets).
+3. Wait at least 16 ``clk_cfg`` cycles (64 ns) after the second beat before raising the read request. That is
+   two round trips of the status handshake, after which the status copy holds the new count.
+4. Read ``ERRORS`` again. If bits 31:16 rose by one, the instance has one lane. If they are unchanged, it has
+   two.
+5. Assert ``rst_pix_n`` for its minimum length, and send the first ``sof`` at least 60 ``clk_cfg`` cycles after
+   it rises. The probe's ``sof`` started a frame, and the reset returns the framing to idle and clears the
+   counters.
+
+The integration notes (section Release 3.0) show how one probe covers a row of four instances.
+
+The derivative has hand-off views of its own, from its own layout and die. The stripe bus and the RGB outputs
+must be timed with release 3.0's Liberty models.

@@ -161,3 +161,39 @@ and the fix.
      - 0
      - 0 router, 0 DRC deck
      - 8,682
+   * - lane1-floorplan-1
+     - ``9b4664a`` (flow), the derivative's first netlist
+     - one-lane derivative: three SRAM arrangements to global routing, usage by region; A chosen
+     - +16.9 (A, flow report at global routing)
+     - 0
+     - +8.9 (A, flow report)
+     - 0 (all three)
+     - 
+     - 
+   * - repro-2
+     - ``2f215b1``
+     - releases 1.0, 1.1 and 2.0 rebuilt from a clean clone, synthesized netlists and final DEFs equal by checksum
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - lane1-1
+     - ``03e6d8c``
+     - one-lane derivative, whole sign-off of ``giraffine_dms_1lane`` from a clean checkout, recorded, SIGNOFF PASS
+     - +17.2
+     - 0
+     - +9.4
+     - 0
+     - 0 router, 0 DRC deck
+     - 5,782
+   * - lane1-release
+     - ``03e6d8c`` (layout of lane1-1)
+     - one-lane derivative release bars, SIGNOFF PASS, record 19 of 19
+     - +17.2
+     - 0
+     - +9.4
+     - 0
+     - 0 router, 0 DRC deck
+     - 5,782

@@ -33,6 +33,23 @@ giraffine_dms_1600,setup_slack_ns,0.015832
 giraffine_dms_1600,synth_cells,50712
 giraffine_dms_1600,timed_endpoints,50546
 giraffine_dms_1600,wire_length_um,361747
+giraffine_dms_1lane,bench_extra_latency_cycles,58
+giraffine_dms_1lane,bench_lanes,1
+giraffine_dms_1lane,bench_pixels_per_cycle,1.0001
+giraffine_dms_1lane,cell_area_um2,5781.68
+giraffine_dms_1lane,core_area_um2,29002
+giraffine_dms_1lane,die_area_um2,31120.1
+giraffine_dms_1lane,excepted_endpoints,776
+giraffine_dms_1lane,exceptions,26
+giraffine_dms_1lane,hold_slack_ns,0.009409
+giraffine_dms_1lane,max_delays_ns,5.678
+giraffine_dms_1lane,period_ns,0.678
+giraffine_dms_1lane,pixels_per_lane_cycle,1.0001
+giraffine_dms_1lane,power_mw,115.733
+giraffine_dms_1lane,setup_slack_ns,0.017165
+giraffine_dms_1lane,synth_cells,31881
+giraffine_dms_1lane,timed_endpoints,37390
+giraffine_dms_1lane,wire_length_um,255854
 giraffine_dms_eco1,bench_extra_latency_cycles,52
 giraffine_dms_eco1,bench_lanes,2
 giraffine_dms_eco1,bench_pixels_per_cycle,2
