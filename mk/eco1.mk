@@ -63,6 +63,10 @@ ECO_LIBERTY := $(addprefix $(PLATFORM_DIR)/lib/NLDM/,asap7sc7p5t_AO_RVT_SS_nldm_
 
 eco1-diff: $(ECO_EDITS)
 
+# The release 1.0 ECO stage writes its netlist after its database. With parallel jobs make must know that,
+# or it looks for the netlist before the stage has run.
+$(RELEASE_BUILD)/7_eco.v: $(ECO_START) ;
+
 $(ECO_EDITS): $(ECO_NETLIST) $(RELEASE_BUILD)/synth.v $(RELEASE_BUILD)/7_eco.v scripts/eco_netlist_diff.py
 	@echo "eco1: netlist difference"
 	@python3 scripts/eco_netlist_diff.py --old $(RELEASE_BUILD)/synth.v --new $(ECO_NETLIST) --layout $(RELEASE_BUILD)/7_eco.v \
