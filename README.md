@@ -99,8 +99,9 @@ out through placement with its proof and sign-off's early check. Release 1.1's o
 left to `make eco1-bench-one-lane`, since the derivative's sign-off bench runs the same sources at one lane,
 and CI runs independent parts side by side. The clock tree, routing and ECO stage of the grade and of the
 derivative are left to `make grade-signoff` and `make lane1-signoff`, to keep CI near its 30 minutes:
-`.ci/run` took 26 minutes at `9298767`, before the derivative's part, on the 15-core machine from a clean
-checkout with an empty home folder.
+`.ci/run` took 19 minutes on the 15-core machine from a clean checkout at commit `816465c`, with an
+empty home folder, running its parts two at a time (26 minutes at `9298767`, one after another and before
+the derivative's part).
 
 | Command | Does |
 |---|---|
