@@ -525,8 +525,9 @@ Release 3.0 is the one-lane derivative: release 1.1's function and register map 
 laid out anew at 678 ps in a smaller die of its own. A row of four takes 4 x 1.475 = 5.9 Gpx/s, half of
 release 1.0's 11.8 Gpx/s. The clocks, port budgets, reset lengths and layers are release 1.0's and the
 register map is release 1.1's, so sections Port timing, Clocks, Timing with the Liberty models and Reset and
-bring-up hold with the derivative's own figures and the changes below. ``make lane1-handoff`` lays the derivative out, builds its
-views into ``build/giraffine_dms_1lane/views/`` and runs its own checks. The figures below come from lane1-1.
+bring-up hold with the derivative's own figures and the changes below. ``make lane1-handoff`` lays the
+derivative out, builds its views into ``build/giraffine_dms_1lane/views/`` and runs its own checks. The
+figures below come from lane1-1.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -571,10 +572,10 @@ LEF abstract, and a derivative instance cannot abut a two-lane one.
      - 11 straps of each net over the whole core
 
 ``make lane1-handoff`` compares the derivative's LEF abstract with release 1.0's pin names, order, layers and
-edges, and checks the west and east offsets against each other: 108 pairs on M4 at identical west and east offsets; release 1.0's 406 pin names, order, layers and edges, in its own outline. The M9 straps keep
-release 1.0's pitch of 10.8 um. The die is 11 pitches and 5.94 um wide, so each instance's straps sit 5.94 um
-further along the pitch than those of its west neighbour, and a chip grid that lands on the straps must
-follow each instance.
+edges, and checks the west and east offsets against each other. In lane1-1 it found no fault in the 406 pins,
+and the 108 stripe-bus pairs on M4 at identical offsets. The M9 straps keep release 1.0's pitch of 10.8 um.
+The die is 11 pitches and 5.94 um wide, so each instance's straps sit 5.94 um further along the pitch than
+those of its west neighbour, and a chip grid that lands on the straps must follow each instance.
 
 Pacing and the lane probe
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -621,20 +622,19 @@ Timing, power and scan
 The derivative's Liberty models, netlist, SPEF, SDC for each mode and corner, GDS and scan order are its own.
 The port budgets are release 1.0's, and the ``clk_pix`` pins of neighbours must still lie within 60 ps of each
 other. ``make lane1-handoff`` times an abutted pair of derivative instances on their models, which kept
-+23.0 ps of setup at SS and +82.9 ps of hold at FF. Its ``clk_pix`` tree has a
-mean arrival of 269.3 ps at SS and 169.7 ps at FF, and its Liberty models agree
-with STA of the routed macro within 0.6 ps.
++23.0 ps of setup at SS and +82.9 ps of hold at FF. Its ``clk_pix`` tree has a mean arrival of 269.3 ps at
+SS and 169.7 ps at FF, and its Liberty models agree with STA of the routed macro within 0.6 ps.
 
-The derivative's power at SS is 115.7 mW, 2.06 mW of it leakage, against 123.7 mW for
-release 1.0, and its static drop is 0.57% on VDD and 0.92% on VSS (estimates, as in
-section Power). What is left of the 2% goes to the chip's grid down to the M9 straps. The SRAMs draw the same
-estimated power per macro at half the pixel rate, so the energy per pixel is higher than release 1.0's
-(design specification, section One-lane derivative).
+The derivative's power at SS is 115.7 mW, 2.06 mW of it leakage, against 123.7 mW for release 1.0, and its
+static drop is 0.57% on VDD and 0.92% on VSS (estimates, as in section Power). What is left of the 2% goes to
+the chip's grid down to the M9 straps. The SRAMs draw the same estimated power per macro at half the pixel
+rate, so the energy per pixel is higher than release 1.0's (design specification, section One-lane
+derivative).
 
 The 16 scan chains keep release 1.0's structure: chain 0 holds the ``clk_cfg`` flops, chains 1 to 15 the
 ``clk_pix`` flops, grouped by clock-gate branch. The derivative's netlist has 8,763 flops, 259 of them on
-``clk_cfg``, and the chains are 259 to 567 flops long in lane1-1. Test patterns come from the
-derivative's own netlist and chain file.
+``clk_cfg``, and the chains are 259 to 567 flops long in lane1-1. Test patterns come from the derivative's
+own netlist and chain file.
 
 What was not checked
 --------------------

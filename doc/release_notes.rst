@@ -335,8 +335,9 @@ specification's section One-lane derivative gives its targets, outline and floor
 specification the one-lane pacing and the lane probe, and the integration notes (section Release 3.0) what
 changes for the chip.
 
-The SRAM arrangement was chosen in run lane1-floorplan-1. ``make lane1-signoff`` at commit
-``03e6d8c`` from a clean checkout (run lane1-1) passed every own check and the four equivalence proofs and ended with SIGNOFF PASS (29 passed, 5 not applicable, nothing pending) in 36 minutes. The records are
+The SRAM arrangement was chosen in run lane1-floorplan-1. ``make lane1-signoff`` at commit ``03e6d8c`` from a
+clean checkout (run lane1-1) passed every own check and the four equivalence proofs and ended with SIGNOFF
+PASS (29 passed, 5 not applicable, nothing pending) in 36 minutes. The records are
 ``runs/lane1-floorplan-1.rst`` and ``runs/lane1-1.rst``.
 
 .. list-table::
@@ -369,7 +370,8 @@ The SRAM arrangement was chosen in run lane1-floorplan-1. ``make lane1-signoff``
      - 7.11%
    * - Pins
      - release 1.0's names, order and layers, west and east offsets identical
-     - 108 pairs on M4 at identical west and east offsets; release 1.0's 406 pin names, order, layers and edges, in its own outline
+     - 108 pairs on M4 at identical west and east offsets; release 1.0's 406 pin names, order, layers and
+       edges, in its own outline
    * - Latency beyond five lines
      - at most 64 cycles
      - 58 (58 in the simulator runs before layout)
@@ -393,7 +395,9 @@ The SRAM arrangement was chosen in run lane1-floorplan-1. ``make lane1-signoff``
 .. image:: layout_1lane.png
    :alt: One-lane derivative layout
 
-The picture is the derivative's routed layout, drawn by ``make doc/layout_1lane.png``. The raw and RGB columns of five face the first channel and the green columns the second, the stripe bus crosses the north band, and the RGB pins sit on the south edge under the first channel.
+The picture is the derivative's routed layout, drawn by ``make doc/layout_1lane.png``. The raw and RGB columns
+of five face the first channel and the green columns the second, the stripe bus crosses the north band, and
+the RGB pins sit on the south edge under the first channel.
 
 ``make lane1-handoff`` lays the derivative out, builds its hand-off set into
 ``build/giraffine_dms_1lane/views/`` and runs its own checks: GDS, LEF abstract, Liberty at SS, TT and FF, the
