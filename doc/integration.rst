@@ -6,9 +6,10 @@ image. Each instance is a block of 132.84 x 265.68 um. The stripe bus enters on 
 east edge, the RGB stream leaves on the south edge, and the clocks, resets, control port and scan ports are on
 the north edge. Neighbours abut, and the stripe bus passes from one instance to the next without routing.
 
-The figures here come from signoff-5, which is ``make signoff`` at commit ``4c8989c`` from a clean checkout and ended with SIGNOFF
-PASS. Figures that rest on the kit's abstract, typical-only SRAM views or on the specification's SRAM power
-estimates are estimates, and we say so where they appear.
+The figures here come from signoff-5, which is ``make signoff`` (now ``make signoff-1.0``) at commit
+``4c8989c`` from a clean checkout and ended with SIGNOFF PASS. Figures that rest on the kit's abstract,
+typical-only SRAM views or on the specification's SRAM power estimates are estimates, and we say so where they
+appear.
 
 The row of four
 ---------------
