@@ -197,3 +197,13 @@ and the fix.
      - 0
      - 0 router, 0 DRC deck
      - 5,782
+   * - signoff-all-1
+     - ``816465c``
+     - ``make signoff``: releases 1.0, 1.1, 2.0 and 3.0 built and signed off from a clean checkout, all SIGNOFF PASS,
+       netlists and final DEFs equal to the released ones
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -105,7 +105,7 @@ the derivative's part).
 
 | Command | Does |
 |---|---|
-| `make signoff` | all four releases, each into its own folders: its layout or ECO, hand-off views, own checks, proofs and whole sign-off, with one release's layout or checks beside another's sign-off run and a summary in `build/signoff/all/` |
+| `make signoff` | all four releases, each into its own folders: its layout or ECO, hand-off views, own checks, proofs and whole sign-off, with one release's layout or checks beside another's sign-off run and a summary in `build/signoff/all/` (129 minutes from a clean checkout at `816465c`, run signoff-all-1) |
 | `make synth`, `place`, `route`, `final`, `gds`, `eco` | build a stage of release 1.0 and those before it into `build/giraffine_dms/` |
 | `make views` | release 1.0's hand-off set in `build/giraffine_dms/views/` |
 | `make checks` | the project's own target checks on the final layout and its views |
