@@ -104,3 +104,10 @@ min = 1.0
 [[goal]]
 figure = "bench_extra_latency_cycles"
 max = 64
+
+# Outline, fixed at the first synthesis: a 2:1 die of 124.74 x 249.48 um around
+# a core of 120.42 x 240.84 um, which that netlist and the macros fill to 62.72%.
+[[goal]]
+figure = "die_area_um2"
+min = 31117
+max = 31123
