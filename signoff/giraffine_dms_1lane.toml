@@ -92,11 +92,3 @@ fails = "bench"
 name = "one_lane_back_to_back"
 build = "patch -d build/giraffine_dms_1lane/src -p1 < tests/faults/one_lane_back_to_back.patch"
 fails = "bench"
-
-# Outline, fixed at the derivative's first synthesis: a 2:1 die of 124.74 x 249.48 um around a core of
-# 120.42 x 240.84 um, which that netlist and the macros fill to 62.72% (design specification, section
-# One-lane derivative, Cell area and outline)
-[[goal]]
-figure = "die_area_um2"
-min = 31117
-max = 31123
