@@ -54,6 +54,15 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # The clock gates are instantiated by hand and stay as written, also where one is open all the time.
 set_dont_touch [get_cells -hierarchical -filter {ref_name == ICGx1_ASAP7_75t_R} *]
 
+# Revision ties
+# Release 4.0's revision byte comes from a pair of tie cells per bit, and metal alone moves a bit to
+# the other tie, so both cells of every pair must stay, the unused one too. Only the cells of that
+# wrapper are named: builds without it keep their tie cells as synthesis chooses them.
+set revision_ties [get_cells -quiet u_cfg_regs.u_revision.*]
+if {[llength $revision_ties] > 0} {
+  set_dont_touch $revision_ties
+}
+
 synthesize -stages $output_folder/stages
 write_netlist $output_folder/synth.v
 
