@@ -45,6 +45,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Spare groups, which global placement adds, count as cells already
+set spare_area 0.0
+if {[info exists spare_group_cells]} {
+  foreach master_name [concat {*}$spare_group_cells] {
+    set master [$db findMaster $master_name$spare_cell_suffix]
+    if {$master eq "NULL"} {
+      error "no spare cell $master_name$spare_cell_suffix"
+    }
+    set spare_area [expr {$spare_area + $spare_group_count * \
+      [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  puts [format "Spare groups: %d groups of %d cells, %.1f um2" $spare_group_count \
+    [llength [concat {*}$spare_group_cells]] $spare_area]
+}
+
 # Core of two to one at the target utilization, in whole sites and rows.
 # With ASAP7's site, a width of 5n sites is exactly 2n rows.
 foreach lib [$db getLibs] {
@@ -58,7 +73,7 @@ set row_height [ord::dbu_to_microns [$site_object getHeight]]
 if {[info exists fixed_core_width]} {
   set core_width $fixed_core_width
 } else {
-  set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+  set core_area [expr {($cell_area + $spare_area + $macro_area) / $target_utilization}]
   set width_sites [expr {5 * round(sqrt($core_area / $core_aspect_ratio) / $site_width / 5)}]
   set core_width [expr {$width_sites * $site_width}]
 }
@@ -76,7 +91,7 @@ initialize_floorplan -site $site \
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+set utilization [expr {100.0 * ($cell_area + $spare_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "Synthesized cells with scan flops: %.1f um2 (%d flops), macros: %.1f um2" \
   $cell_area $flop_count $macro_area]
 puts [format "Core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f%%" \

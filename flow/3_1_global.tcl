@@ -9,6 +9,7 @@ read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 
 global_placement -density $place_density
+if {[info exists spare_group_cells]} { source [file dirname [info script]]/spares.tcl }
 
 write_db $build_dir/3_1_global.odb
 write_def $build_dir/3_1_global.def

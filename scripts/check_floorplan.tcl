@@ -114,16 +114,31 @@ dict for {master_name count} $masters {
   }
   set synthesized_area [expr {$synthesized_area + $count * [area_of $master]}]
 }
+# Spare groups, which the flow adds after synthesis, count as synthesized cells
+set counted "synthesized cells with scan flops and macros"
+set spare_cells {}
+if {[info exists spare_group_cells]} {
+  set spare_area 0.0
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_g\d+_} [$inst getName]]} {
+      lappend spare_cells $inst
+      set spare_area [expr {$spare_area + [area_of [$inst getMaster]]}]
+    }
+  }
+  set synthesized_area [expr {$synthesized_area + $spare_area}]
+  set counted "synthesized cells with scan flops, [llength $spare_cells] spare cells and macros"
+  puts [format "INFO utilization: spare cells %.1f um2, %.2f%% of the core" $spare_area \
+    [expr {100.0 * $spare_area / ($core_width * $core_height)}]]
+}
 set utilization [expr {100.0 * $synthesized_area / ($core_width * $core_height)}]
 if {$ceiling eq "" || $target ne ""} {
   set utilization_pct [expr {100.0 * $target_utilization}]
   check [expr {abs($utilization - $utilization_pct) <= $utilization_tolerance_pct}] utilization \
-    [format "%.2f%% of synthesized cells with scan flops and macros (target %.1f%%)" \
-      $utilization $utilization_pct]
+    [format "%.2f%% of %s (target %.1f%%)" $utilization $counted $utilization_pct]
 }
 if {$ceiling ne ""} {
   check [expr {$utilization <= $ceiling}] utilization \
-    [format "%.2f%% of synthesized cells with scan flops and macros (ceiling %.1f%%)" $utilization $ceiling]
+    [format "%.2f%% of %s (ceiling %.1f%%)" $utilization $counted $ceiling]
 }
 set placed_area 0.0
 foreach inst [$block getInsts] {
@@ -557,6 +572,227 @@ if {[file exists $chain_file]} {
   close $file
 }
 check [expr {$listed eq $traced}] scan "$chain_file lists the chains as stitched"
+
+# Spare groups: complete, compact, fixed in place, gates under dont_touch, flops free and on a
+# clock port, and every placed cell within reach of a group along x plus y
+if {[info exists spare_group_cells]} {
+  set expected_masters [lsort [lmap master_name [concat {*}$spare_group_cells] {
+    string cat $master_name $spare_cell_suffix}]]
+  set groups [dict create]
+  foreach inst $spare_cells {
+    regexp {^spare_g(\d+)_} [$inst getName] -> index
+    dict lappend groups $index $inst
+  }
+  set incomplete {}
+  for {set index 0} {$index < $spare_group_count} {incr index} {
+    set masters {}
+    if {[dict exists $groups $index]} {
+      set masters [lsort [lmap inst [dict get $groups $index] {[$inst getMaster] getName}]]
+    }
+    if {$masters ne $expected_masters} {
+      lappend incomplete $index
+    }
+  }
+  set extra {}
+  foreach index [dict keys $groups] {
+    if {$index >= $spare_group_count} {
+      lappend extra $index
+    }
+  }
+  check [expr {[llength $incomplete] == 0 && [llength $extra] == 0}] spares \
+    [string trim "[dict size $groups] groups of [llength $expected_masters] cells for the $spare_group_count of the\
+      settings, [llength $incomplete] incomplete and [llength $extra] beyond the count\
+      [lmap index [lrange [concat $incomplete $extra] 0 4] {string cat spare_g $index}]"]
+
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set widest 0
+  foreach row_masters $spare_group_cells {
+    set width 0
+    foreach master_name $row_masters {
+      set master [$db findMaster $master_name$spare_cell_suffix]
+      if {$master ne "NULL"} {
+        incr width [$master getWidth]
+      }
+    }
+    set widest [expr {max($widest, $width)}]
+  }
+  set group_boxes [dict create]
+  set loose 0
+  set unfixed 0
+  dict for {index members} $groups {
+    set boxes [lmap inst $members {$inst getBBox}]
+    set box [list [tcl::mathfunc::min {*}[lmap b $boxes {$b xMin}]] [tcl::mathfunc::min {*}[lmap b $boxes {$b yMin}]] \
+      [tcl::mathfunc::max {*}[lmap b $boxes {$b xMax}]] [tcl::mathfunc::max {*}[lmap b $boxes {$b yMax}]]]
+    dict set group_boxes $index $box
+    lassign $box x0 y0 x1 y1
+    if {$x1 - $x0 > $widest || $y1 - $y0 > [llength $spare_group_cells] * $row_height} {
+      incr loose
+    }
+    foreach inst $members {
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+        incr unfixed
+      }
+    }
+  }
+  check [expr {$loose == 0 && $unfixed == 0}] spares \
+    [format "%d groups wider than %.3f um or taller than %d rows, %d spare cells not fixed" $loose \
+      [um $widest] [llength $spare_group_cells] $unfixed]
+
+  if {[file extension $database] eq ".def"} {
+    check 0 spares "a DEF holds no dont_touch: check the database"
+  } else {
+    set touchable 0
+    set held_flops 0
+    foreach inst $spare_cells {
+      if {[$inst findITerm SI] ne "NULL"} {
+        incr held_flops [$inst isDoNotTouch]
+      } elseif {![$inst isDoNotTouch]} {
+        incr touchable
+      }
+    }
+    check [expr {$touchable == 0 && $held_flops == 0}] spares \
+      "$touchable spare gates without dont_touch, $held_flops spare flops with it"
+  }
+
+  set flop_clocks [dict create]
+  set mixed_groups 0
+  dict for {index members} $groups {
+    set clocks {}
+    foreach inst $members {
+      if {[$inst findITerm SI] ne "NULL"} {
+        lappend clocks [source_port [[$inst findITerm CLK] getNet]]
+      }
+    }
+    set clocks [lsort -unique $clocks]
+    if {[llength $clocks] != 1} {
+      incr mixed_groups
+    }
+    foreach clock $clocks {
+      dict incr flop_clocks $clock
+    }
+  }
+  set other_clocks [dict keys [dict remove $flop_clocks $scan_pixel_clock $scan_config_clock]]
+  set on_clock [lmap clock [list $scan_pixel_clock $scan_config_clock] {
+    expr {[dict exists $flop_clocks $clock] ? [dict get $flop_clocks $clock] : 0}}]
+  check [expr {$mixed_groups == 0 && [llength $other_clocks] == 0 && [lindex $on_clock 1] > 0}] spares \
+    [string trim "groups with flops on $scan_pixel_clock [lindex $on_clock 0], on $scan_config_clock\
+      [lindex $on_clock 1], on two clocks $mixed_groups, on other clocks [llength $other_clocks] $other_clocks"]
+
+  set reach [ord::microns_to_dbu $spare_reach]
+  set worst 0
+  set worst_cell ""
+  set beyond 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    dict for {index group_box} $group_boxes {
+      lassign $group_box x0 y0 x1 y1
+      set distance [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest eq "" || $nearest > $reach} {
+      incr beyond
+    }
+    if {$nearest ne "" && $nearest > $worst} {
+      set worst $nearest
+      set worst_cell [string map {\\ {}} [$inst getName]]
+    }
+  }
+  check [expr {$beyond == 0}] spares [format "%d placed cells farther than %.1f um from a group, the farthest %.2f um (%s)" \
+    $beyond $spare_reach [um $worst] $worst_cell]
+}
+
+# Revision ties: a TIEHI and a TIELO for each bit, side by side in the north band within reach of
+# the read data registers, under dont_touch
+if {[info exists revision_tie_pattern]} {
+  set revision_prefix [regsub {[*?\[].*$} $revision_tie_pattern ""]
+  set pairs [dict create]
+  foreach inst [$block getInsts] {
+    set type [[$inst getMaster] getType]
+    if {[string match $revision_tie_pattern [$inst getName]] && $type in {CORE_TIEHIGH CORE_TIELOW}} {
+      set key [join [regexp -all -inline {\d+} [string range [$inst getName] [string length $revision_prefix] end]] .]
+      dict lappend pairs $key $inst
+    }
+  }
+  set unpaired {}
+  dict for {key ties} $pairs {
+    if {[lsort [lmap inst $ties {[$inst getMaster] getType}]] ne {CORE_TIEHIGH CORE_TIELOW}} {
+      lappend unpaired $key
+    }
+  }
+  check [expr {[dict size $pairs] == $revision_bits && [llength $unpaired] == 0}] revision \
+    [string trim "[dict size $pairs] bits of $revision_bits with ties matching $revision_tie_pattern,\
+      [llength $unpaired] without a TIEHI and a TIELO [lrange $unpaired 0 4]"]
+
+  set read_registers {}
+  foreach inst [$block getInsts] {
+    if {[string match $revision_read_pattern [$inst getName]]} {
+      lappend read_registers $inst
+    }
+  }
+  set band_bottom 0
+  foreach macro $macros {
+    set band_bottom [expr {max($band_bottom, [[$macro getBBox] yMax] + $halo)}]
+  }
+  set reach [ord::microns_to_dbu $revision_reach]
+  set apart 0
+  set outside 0
+  set far 0
+  set worst 0
+  set touchable 0
+  dict for {key ties} $pairs {
+    if {[llength $ties] != 2} {
+      continue
+    }
+    lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $ties] west east
+    if {[[$west getBBox] yMin] != [[$east getBBox] yMin] || [[$west getBBox] xMax] != [[$east getBBox] xMin] \
+        || ![$west isPlaced] || ![$east isPlaced]} {
+      incr apart
+    }
+    foreach tie $ties {
+      set box [$tie getBBox]
+      if {[$box yMin] < $band_bottom} {
+        incr outside
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set nearest ""
+      foreach register $read_registers {
+        set register_box [$register getBBox]
+        set distance [expr {abs(([$register_box xMin] + [$register_box xMax]) / 2 - $x) + \
+          abs(([$register_box yMin] + [$register_box yMax]) / 2 - $y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest eq "" || $nearest > $reach} {
+        incr far
+      } else {
+        set worst [expr {max($worst, $nearest)}]
+      }
+      if {![$tie isDoNotTouch]} {
+        incr touchable
+      }
+    }
+  }
+  check [expr {$apart == 0}] revision "$apart pairs not side by side in one row"
+  check [expr {$outside == 0 && $far == 0 && [llength $read_registers] > 0}] revision \
+    [format "%d ties below the north band, %d farther than %.1f um from the %d registers of %s (nearest at most %.2f um)" \
+      $outside $far $revision_reach [llength $read_registers] $revision_read_pattern [um $worst]]
+  if {[file extension $database] eq ".def"} {
+    check 0 revision "a DEF holds no dont_touch: check the database"
+  } else {
+    check [expr {$touchable == 0}] revision "$touchable ties without dont_touch"
+  }
+}
 
 if {$failed > 0} {
   puts "Floorplan check: $passed passed, $failed failed"
