@@ -207,3 +207,13 @@ and the fix.
      - 
      - 
      - 
+   * - lane1-release-2
+     - ``75a261e``
+     - one-lane derivative rebuilt from a clean checkout, release bars with the die-area goal from the locked
+       limits, SIGNOFF PASS, record 19 of 19 (lane1-1.rst)
+     - +17.2
+     - 0
+     - +9.4
+     - 0
+     - 0 router, 0 DRC deck
+     - 5,782

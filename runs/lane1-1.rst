@@ -206,3 +206,24 @@ record was written (run lane1-release):
 The report gives ``release: true``. The run took 26 minutes on 8 threads, and its figures equal the record's.
 The die-area goal stands in the derivative's sign-off configuration, since the locked limits hold none, and
 both runs judged it.
+
+Release run with the locked die-area goal
+-----------------------------------------
+
+The derivative's locked limits now hold the die-area goal (31,117 to 31,123 um2), so the project's sign-off
+configuration no longer repeats it (commit ``75a261e``). In a clean clone at that commit with an empty build
+folder and an empty home folder (run lane1-release-2), ``make lane1-layout`` rebuilt the derivative in 104 s,
+to the same synthesized netlist and final DEF as lane1-1 (SHA-256 ``1202f03a...`` and ``830f9507...``), and
+``signoff run signoff/giraffine_dms_1lane.toml --release`` gave:
+
+.. code-block:: text
+
+   PASS  goals        6 of 6 items passed   die_area_um2 31120 (at least 31117, at most 31123), from the locked limits
+   PASS  faults       5 of 5 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS giraffine_dms_1lane: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The report gives ``release: true``, in 26 minutes on 8 threads. The lock check is not applicable in a clone,
+which holds no copy of the lock to compare; ``signoff lock`` passed in the working checkout. A first attempt
+of the same run failed only its fault check, because the machine's disk filled while the fault benches
+compiled ("No space left on device"); old run folders were removed and the run was repeated unchanged.
