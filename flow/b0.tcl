@@ -13,11 +13,15 @@ set utilization_ceiling 66.0
 set sram_clock_aim 95.0
 set sram_delay_room_fast 15.0
 set sram_delay_cell BUFx2_ASAP7_75t_L
+# The abutted pair missed setup by 3.4 ps at SS with 76.7 ps of hold to spare at FF, so each west
+# input keeps only the hold padding that FF needs, as in the 1.6 GHz grade
+set west_hold_keep 15.0
 
 # Routing and ECO
 # Port budgets are timed again from the registers' mean on extracted wires, and hold on those
 # wires is repaired to a margin over the 8 ps uncertainty
 set port_reference_on_wires 1
+set west_hold_keep_routed 10.0
 set eco_hold_margin 9.0
 
 # Spare cells
