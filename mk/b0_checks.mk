@@ -78,12 +78,14 @@ b0-signoff: b0-layout
 b0-early: b0-place
 	signoff run signoff/$(B0).toml --early $(B0_BUILD)/3_place.def --out $(SIGNOFF_OUT)/$(B0)_early
 
-# The base's part of the README's test command: synthesis with its proof and the revision check, and
-# the layout to placement with the placed netlist's proof, the revision check, the floorplan check and
-# sign-off's early check. make ci runs it beside the other releases' parts.
+# The base's part of the README's test command: synthesis with its proof, the revision check and that
+# check's failure on a folded netlist, and the layout to placement with the placed netlist's proof, the
+# revision check, the floorplan check and sign-off's early check. make ci runs it beside the other
+# releases' parts.
 .PHONY: b0-ci-layout
 b0-ci-layout:
-	$(MAKE) b0-equiv-synth b0-equiv-place
+	$(MAKE) b0-equiv-synth b0-check-revision-fault
+	$(MAKE) b0-equiv-place
 	$(MAKE) b0-check-floorplan B0_FLOORPLAN_DATABASE=$(B0_BUILD)/3_place.odb
 	$(MAKE) b0-early
 
@@ -91,3 +93,20 @@ b0-ci-layout:
 doc/layout_b0.png: $(B0_BUILD)/7_eco.odb flow/picture.tcl
 	PICTURE_DEF=$(B0_BUILD)/7_eco.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.45 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(B0_BUILD)/logs/picture.log 2>&1
+
+# Leakage and clock power of the spare groups at SS, with the flow's default activity, against the
+# design's total at the same activity
+.PHONY: b0-spare-power
+b0-spare-power: $(B0_BUILD)/7_eco.odb
+	@mkdir -p $(B0_BUILD)/checks
+	@$(B0_REPORT_ENV) REPORT_DATABASE=$< REPORT_SPEF=$(B0_BUILD)/7_eco.spef $(PNR) scripts/report_spare_power.tcl \
+	  > $(B0_BUILD)/logs/spare_power.log 2>&1 || { tail -20 $(B0_BUILD)/logs/spare_power.log; exit 1; }
+	@awk '/^Total/ && !total { total = $$5; leak = $$4 } \
+	  /^Spare flops/ { part = "flops" } /^Spare cells/ { part = "cells" } /^End of spare cells/ { part = "" } \
+	  part != "" && $$5 ~ /^spare_g/ { internal[part] += $$1; leakage[part] += $$3; sum[part] += $$4; count[part]++ } \
+	  END { if (!total || !count["cells"] || !count["flops"]) { print "SPARE POWER FAIL: report incomplete"; exit 1 } \
+	    printf "Design at SS, default activity: %.3f mW, leakage %.3f mW\n", 1e3 * total, 1e3 * leak; \
+	    printf "Spare cells: %d, leakage %.2f uW (%.2f%% of the leakage), total %.1f uW (%.2f%%)\n", count["cells"], \
+	      1e6 * leakage["cells"], 100 * leakage["cells"] / leak, 1e6 * sum["cells"], 100 * sum["cells"] / total; \
+	    printf "Spare flops: %d, clock pin internal power %.1f uW\n", count["flops"], 1e6 * internal["flops"] }' \
+	  $(B0_BUILD)/logs/spare_power.log | tee $(B0_BUILD)/checks/spare_power.txt
