@@ -1,5 +1,5 @@
 # Sign-off of the released configurations. SIGNOFF_FLAGS=--record writes each run's figures to
-# runs/signoff.csv.
+# runs/signoff.csv, and SIGNOFF_FLAGS_4.0=--record (say) those of one release's run only.
 
 .PHONY: signoff signoff-1.0
 
@@ -66,7 +66,7 @@ signoff-$(1)-checks: signoff-$(1)-layout
 
 signoff-$(1)-run: signoff-$(1)-layout $(3)
 	$$(call signoff_part,$(1)-run,$(1)-layout,signoff run signoff/$$(SIGNOFF_NAME_$(1)).toml -j $$(THREADS) \
-	  $$(SIGNOFF_FLAGS) --out $$(SIGNOFF_OUT)/$$(SIGNOFF_NAME_$(1)))
+	  $$(SIGNOFF_FLAGS) $$(SIGNOFF_FLAGS_$(1)) --out $$(SIGNOFF_OUT)/$$(SIGNOFF_NAME_$(1)))
 endef
 $(eval $(call release_parts,1.0,,))
 $(eval $(call release_parts,1.1,signoff-1.0-checks,signoff-1.0-run))
