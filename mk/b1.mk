@@ -1,0 +1,167 @@
+# Release 4.1: HWCONFIG and revision 3 as a metal-only ECO on release 4.0's routed database
+
+B1 := giraffine_dms_b1
+B1_BUILD := build/$(B1)
+B1_SRC := $(B1_BUILD)/src
+B1_PATCHES := $(sort $(wildcard eco/b1/*.patch))
+
+.PHONY: b1-src b1-model-check b1-synth
+
+b1-src: $(B1_SRC)/.patched
+
+# The stepping's sources: release 4.0's patched copy with the stepping's patches. Made again whenever
+# release 4.0's copy or a patch of the stepping changes content.
+$(B1_BUILD)/src.stamp: $(B0_SRC)/.patched FORCE
+	@mkdir -p $(B1_BUILD)
+	@new=$$(mktemp $@.XXXXXX) || exit 1; \
+	  ( cd $(B0_SRC) && find . -type f ! -name .patched | LC_ALL=C sort | xargs sha256sum ) > $$new \
+	  && sha256sum $(B1_PATCHES) mk/b1.mk >> $$new || { rm -f $$new; exit 1; }; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+$(B1_SRC)/.patched: $(B1_BUILD)/src.stamp
+	@rm -rf $(B1_SRC)
+	@mkdir -p $(B1_SRC)
+	@cd $(B0_SRC) && tar cf - --exclude=./.patched . | tar xf - -C $(abspath $(B1_SRC))
+	@for patch in $(B1_PATCHES); do \
+	  echo "b1: applying $$patch"; \
+	  patch -p1 -s -d $(B1_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	@touch $@
+
+# The copy's cases must be what its model generates. Other builds' case sets are left out.
+B1_CASES = $(B1_BUILD)/cases
+
+b1-model-check: b1-src
+	cd $(B1_SRC) && python3 model/dms_model.py
+	rm -rf $(B1_CASES)
+	cd $(B1_SRC) && python3 tests/gen_cases.py --out $(abspath $(B1_CASES)) > /dev/null
+	diff -r $(addprefix -x ,$(OTHER_CASE_SETS)) $(B1_SRC)/tests/cases $(B1_CASES)
+
+# The patched RTL synthesized as release 4.0's was, for sign-off's proof against the final netlist
+$(B1_BUILD)/synth.stamp: $(B1_SRC)/.patched FORCE
+	@sha256sum $(SYNTH_SCRIPT) tools/tools.mk $(B0_SDC) $(wildcard $(B1_SRC)/rtl/*.v) \
+	  | sed 's| $(B1_SRC)/| |' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+b1-synth: $(B1_BUILD)/synth.v
+
+$(B1_BUILD)/synth.v: $(B1_BUILD)/synth.stamp
+	@mkdir -p $(B1_BUILD)/logs
+	@echo "b1: synthesis"
+	@cd $(B1_SRC) && SYNTH_SDC=$(abspath $(B0_SDC)) \
+	  $(SYNTH) $(abspath $(SYNTH_SCRIPT)) $(abspath $(B1_BUILD)) $(THREADS) > $(abspath $(B1_BUILD))/logs/synth.log 2>&1 \
+	  || { rm -f $(abspath $@); tail -20 $(abspath $(B1_BUILD))/logs/synth.log; exit 1; }
+
+$(B1_BUILD)/design.json: $(B1_SRC)/.patched scripts/eco_design_json.py
+	python3 scripts/eco_design_json.py --copy $(B1_SRC) --out $@
+
+# The edit on a copy of release 4.0's final database: spare gates and the revision ties rewired,
+# nothing placed or sized. It writes the unrouted database, its netlist, the list of changed nets and
+# the gates it took.
+B1_START := $(B0_BUILD)/7_eco.odb
+B1_EDIT_ENV = BUILD_DIR=$(B1_BUILD) NETLIST=$(B0_BUILD)/synth.v SDC_FILE=$(B0_SDC) \
+  LAYOUT_SETTINGS=$(B0_SETTINGS_FILE) ECO_START=$(B1_START) ECO_DIR=$(B1_BUILD)
+
+.PHONY: b1-edit
+b1-edit: $(B1_BUILD)/1_edit.odb
+
+$(B1_BUILD)/1_edit.stamp: $(B1_START) FORCE
+	@mkdir -p $(B1_BUILD)/logs
+	@sha256sum eco/b1/1_edit.tcl $(FLOW_COMMON) flow/4_0_session.tcl $(B0_SETTINGS_FILE) $(B1_START) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(B1_BUILD)/1_edit.odb: $(B1_BUILD)/1_edit.stamp
+	@echo "b1: 1_edit"
+	@$(B1_EDIT_ENV) /usr/bin/time -f "1_edit: %e s, %M KB" -o $(B1_BUILD)/logs/1_edit.time \
+	  $(PNR) eco/b1/1_edit.tcl > $(B1_BUILD)/logs/1_edit.log 2>&1 \
+	  || { rm -f $@; tail -20 $(B1_BUILD)/logs/1_edit.log; exit 1; }
+	@cat $(B1_BUILD)/logs/1_edit.time
+
+$(B1_BUILD)/1_edit.v $(B1_BUILD)/changed_nets.txt $(B1_BUILD)/gates.txt: $(B1_BUILD)/1_edit.odb ;
+
+# The stepping's netlist against the patched RTL, with scan_en held at 0 and the spare flops in the
+# chains: the edited netlist by default, the routed one with B1_EQUIV_NETLIST. The hints come from
+# the patched RTL's synthesis. With release 4.0's the checker found no relation between the
+# registers within its budget.
+B1_EQUIV_NETLIST ?= $(B1_BUILD)/1_edit.v
+B1_EQUIV_DIR = $(B1_BUILD)/equiv/$(basename $(notdir $(B1_EQUIV_NETLIST)))
+
+.PHONY: b1-equiv
+b1-equiv: $(B1_BUILD)/synth.v $(B1_EQUIV_NETLIST)
+	SYNTH=$(SYNTH) EQUIV=$(EQUIV) $(B1_SRC)/tools/equiv.sh layout $(abspath $(B1_EQUIV_NETLIST)) \
+	  $(abspath $(B1_EQUIV_DIR)) $(abspath $(B1_BUILD))/stages $(THREADS)
+
+# The trial's judgement besides the proof: sign-off's logic and layout groups on the routed stepping
+.PHONY: b1-signoff-trial
+b1-signoff-trial: $(B1_BUILD)/design.json $(B1_BUILD)/synth.v $(B1_BUILD)/2_route.gds
+	signoff run signoff/$(B1).toml --only logic,layout -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(B1)
+
+# Routing of the edit on M1 to M4 with every other wire, M5 to M9 and the fill held, then its GDS
+B1_ROUTE_ENV = BUILD_DIR=$(B1_BUILD) NETLIST=$(B0_BUILD)/synth.v SDC_FILE=$(B0_SDC) \
+  LAYOUT_SETTINGS=$(B0_SETTINGS_FILE) METAL_START_DEF=$(B0_BUILD)/7_eco.def \
+  METAL_EDITED_DB=$(B1_BUILD)/1_edit.odb METAL_CHANGED_NETS=$(B1_BUILD)/changed_nets.txt METAL_OUT_DIR=$(B1_BUILD)
+
+.PHONY: b1-route b1-masks b1-trial
+b1-route: $(B1_BUILD)/2_route.gds
+
+$(B1_BUILD)/2_route.stamp: $(B1_BUILD)/1_edit.odb FORCE
+	@sha256sum eco/metal/2_route.tcl eco/metal/stubs.tcl eco/metal/wire_diff.py $(FLOW_COMMON) $(B0_SETTINGS_FILE) \
+	  $(B1_BUILD)/1_edit.odb $(B1_BUILD)/changed_nets.txt $(B0_BUILD)/7_eco.def > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(B1_BUILD)/2_route.odb: $(B1_BUILD)/2_route.stamp
+	@echo "b1: 2_route"
+	@$(B1_ROUTE_ENV) /usr/bin/time -f "2_route: %e s, %M KB" -o $(B1_BUILD)/logs/2_route.time \
+	  $(PNR) eco/metal/2_route.tcl > $(B1_BUILD)/logs/2_route.log 2>&1 \
+	  || { rm -f $@; tail -20 $(B1_BUILD)/logs/2_route.log; exit 1; }
+	@cat $(B1_BUILD)/logs/2_route.time
+
+$(B1_BUILD)/2_route.def $(B1_BUILD)/2_route.v: $(B1_BUILD)/2_route.odb ;
+
+$(B1_BUILD)/2_route.gds: $(B1_BUILD)/2_route.odb $(GDS_SCRIPT)
+	@echo "b1: 2_route.gds"
+	@klayout -zz -r $(GDS_SCRIPT) -rd def_file=$(B1_BUILD)/2_route.def -rd gds_file=$@ \
+	  -rd platform_dir=$(PLATFORM_DIR) > $(B1_BUILD)/logs/2_route_gds.log 2>&1 \
+	  || { rm -f $@; tail -20 $(B1_BUILD)/logs/2_route_gds.log; exit 1; }
+
+# Slack through the edit's gates, setup at SS and hold at FF, on wires extracted from the routed
+# stepping
+B1_REPORT_ENV = BUILD_DIR=$(B1_BUILD) NETLIST=$(B0_BUILD)/synth.v SDC_FILE=$(B0_SDC) \
+  LAYOUT_SETTINGS=$(B0_SETTINGS_FILE)
+
+.PHONY: b1-slack b1-slack-base
+$(B1_BUILD)/2_route.spef: $(B1_BUILD)/2_route.odb scripts/write_spef.tcl
+	@$(B1_REPORT_ENV) VIEW_DATABASE=$< VIEW_SPEF=$@ $(PNR) scripts/write_spef.tcl \
+	  > $(B1_BUILD)/logs/2_route_spef.log 2>&1 || { rm -f $@; tail -20 $(B1_BUILD)/logs/2_route_spef.log; exit 1; }
+
+b1-slack: $(B1_BUILD)/2_route.spef $(B1_BUILD)/gates.txt
+	$(B1_REPORT_ENV) SLACK_DATABASE=$(B1_BUILD)/2_route.odb SLACK_SPEF=$(B1_BUILD)/2_route.spef \
+	  SLACK_BITS="1 4 26" SLACK_GATES=$(B1_BUILD)/gates.txt $(PNR) eco/b1/report_slack.tcl \
+	  > $(B1_BUILD)/logs/slack.log 2>&1 || { tail -20 $(B1_BUILD)/logs/slack.log; exit 1; }
+	@sed -n '/^Slack at the read/,/^WORST/p' $(B1_BUILD)/logs/slack.log
+
+# The same registers on the base, with its ECO stage's extraction
+b1-slack-base:
+	$(B0_REPORT_ENV) SLACK_DATABASE=$(B0_BUILD)/7_eco.odb SLACK_SPEF=$(B0_BUILD)/7_eco.spef SLACK_BITS="1 4 26" \
+	  $(PNR) eco/b1/report_slack.tcl > $(B1_BUILD)/logs/slack_base.log 2>&1 \
+	  || { tail -20 $(B1_BUILD)/logs/slack_base.log; exit 1; }
+	@sed -n '/^Slack at the read/,$$p' $(B1_BUILD)/logs/slack_base.log
+
+# The masks that differ from the base: GDS layers compared one by one
+b1-masks: $(B1_BUILD)/2_route.gds $(B0_BUILD)/7_eco.gds
+	python3 scripts/gds_layer_diff.py $(B0_BUILD)/7_eco.gds $(B1_BUILD)/2_route.gds | tee $(B1_BUILD)/masks.txt
+
+# The whole trial on a copy of the routed base: edit, routing, masks, the proof of the routed netlist
+# against the patched RTL and sign-off's logic and layout groups. It is no release.
+b1-trial: b1-route $(B1_BUILD)/design.json $(B1_BUILD)/synth.v
+	status=0; \
+	$(MAKE) b1-masks || status=1; \
+	$(MAKE) b1-equiv B1_EQUIV_NETLIST=$(B1_BUILD)/2_route.v || status=1; \
+	$(MAKE) b0-check-revision B0_REVISION_NETLIST=$(B1_BUILD)/2_route.v || status=1; \
+	$(MAKE) b1-signoff-trial || status=1; \
+	exit $$status
+
+# Release 4.1's part of the README's test command: the patched model and its cases
+.PHONY: b1-ci-model
+b1-ci-model:
+	$(MAKE) b1-model-check
