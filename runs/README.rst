@@ -217,3 +217,14 @@ and the fix.
      - 0
      - 0 router, 0 DRC deck
      - 5,782
+   * - b1-trial-1
+     - working tree on ``9421084`` (committed as the next commits)
+     - release 4.1's change as a metal-only ECO on a copy of release 4.0's routed base: 9 spare gates, 23 nets,
+       6 masks (M2 to M4, V1 to V3), frozen 0 cells added, removed, moved or resized, proof EQUIVALENT, sign-off's
+       logic and layout groups passed; not a release
+     - +1,407 (new ``clk_cfg`` paths)
+     - 0
+     - +52.4 (new paths)
+     - 0
+     - 0 router
+     - unchanged
