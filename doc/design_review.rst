@@ -325,3 +325,83 @@ specification, limits, settings or checks. The runs named below are the choice o
 The review also corrected the plan's area estimate from the synthesis record, which gives 11,934 flops at two
 lanes and 8,635 at one, and the one-lane cell count of release 1.0, which is 31,491 standard cells (31,505
 with the SRAMs).
+
+Spare-cell base and metal stepping review
+-----------------------------------------
+
+The plan for release 4.0, the spare-cell base, and release 4.1, its first metal stepping (design
+specification, section Spare-cell base (release 4.0)), was reviewed the same way before the base was built,
+against the control port's RTL, the floorplan scripts and sign-off's handling of frozen layouts. Each finding
+holds for the plan and carries its fix into the base's flow, checks and specification, or into the trial of
+release 4.1's change. The runs named below are the release 4.0 layout build and that trial on a copy of the
+routed base (b1-trial-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Synthesis keeps the tie cell of a revision bit but reads the bit as a constant in the read multiplexer,
+       so the tie drives nothing. The base's proof passes, since both designs read 0x0D150002. A stepping
+       that moves the bit's net to the other tie passes its frozen check, and ``ID`` still reads revision 2
+       on a base that can no longer change.
+     - serious
+     - The ties sit in a wrapper with ``dont_touch`` in synthesis and layout. A netlist check in the base's
+       flow requires each revision net to reach the logic in front of its own ``cfg_rdata`` bit, and the
+       stepping is judged by equivalence with its patched RTL.
+     - ``scripts/check_revision_nets.py`` in every release 4.0 build (``make b0-synth``, ``make b0-place`` and
+       ``make b0-layout`` stop when it fails; 8 of 8 bits in the release 4.0 layout build); ``make
+       b0-check-revision-fault``, which folds bit 1 into a constant and needs the check to fail on bit 1
+       alone; the trial's proof of its routed netlist against release 4.1's patched RTL, and the revision
+       check on that netlist (b1-trial-1)
+   * - S2
+     - Release 4.1's term ORed in front of the read data register puts bits 1, 4 and 26 on ``cfg_rdata`` at
+       the acknowledge of a write to 0x0A, because the register loads only on a read access, holds during a
+       write and clears when ``cfg_req`` is low. Qualified by ``cfg_req``, ``cfg_ack``, ``cfg_write`` and
+       reset, the term is about seventeen gates, more than one group holds, so a trial of one gate shows
+       nothing.
+     - serious
+     - The plan gives the qualified term and lists its gates from the base's netlist. The closure trial is
+       release 4.1's change itself on a copy of the routed base, judged by release 4.1's frozen table and
+       proof, so that the groups could still change before the base was released.
+     - the trial's edit and its proof against the patched RTL (b1-trial-1); the base has the read-access
+       enable as a net, so the edit took nine spare gates from ``spare_g31`` and ``spare_g33`` and bit 0's
+       revision ties
+   * - S3
+     - The usual ECO routing removes every wire of a net whose pins change and routes it again on M2 to M4, so the
+       buffered ``cfg_addr`` nets that the compare taps lose their M5 to M7 segments across the north band,
+       the held-layer check fails and M5 joins the mask list.
+     - serious
+     - A changed net keeps its wires and gains only its new branch, or loses only the stub of a pin that it
+       left. Every other net is held for the route, and the free space of V4 to M7 is blocked. If M5 to M9
+       cannot be held after three well-founded attempts, the stepping holds at least M8 and M9 and the mask
+       list says why.
+     - the trial taps ``net4875`` (buffered ``cfg_addr[0]``, wired on M5) and two other nets with M5 wiring;
+       the comparison of its routed wires with the base's, and the layer-by-layer comparison of the two GDS
+       files (``make b1-masks``), both in b1-trial-1
+   * - S4
+     - Every part that exists reads 0 at 0x0A, and a part that reads ``ID`` 0x0D150003 is already known to be
+       the two-lane release 4.1, so ``HWCONFIG`` tells software nothing new yet.
+     - serious for the release's purpose
+     - The interface specification says that 0x0A reads 0 in every release up to 4.0 and that a 0 there
+       means running the lane probe. ``HWCONFIG`` is meant as the self-description of every build from
+       release 4.1 on, a later stepping of the derivative included.
+     - the interface specification, section Registers; release 4.1's bench patch, which is to read 0x0A,
+       write it and hold a request through ``rst_cfg_n``, is not yet written
+   * - S5
+     - The floorplan script and its check take cell area from the synthesized netlist, and the spares are
+       added after global placement, so the utilization ceiling never sees them. The plan's figures were
+       high as well: 52 groups of 1.9 to 2.3 um2 are 0.30 to 0.36 points, not one, and a reach of 15 um
+       along wires would need about 90 groups.
+     - minor
+     - Reach is stated along x plus y at 20 um, which 55 groups give, and the floorplan's figure and its
+       ceiling of 66% count the groups' area.
+     - the floorplan figure, 63.64% with the groups and 63.26% without, and ``make b0-check-floorplan``,
+       which counts the placed groups under the ceiling (release 4.0 layout build)
+
+S1 to S5 in this table are the base's findings, not the S1 to S3 of release 1.0's table at the top.

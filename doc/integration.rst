@@ -637,6 +637,55 @@ The 16 scan chains keep release 1.0's structure: chain 0 holds the ``clk_cfg`` f
 ``clk_cfg``, and the chains are 259 to 567 flops long in lane1-1. Test patterns come from the derivative's
 own netlist and chain file.
 
+Release 4.0
+-----------
+
+Release 4.0 is the spare-cell base: release 1.1's RTL synthesized and laid out anew at 678 ps, with spare cells
+and a revision byte from tie cells designed in, so that a later change of function needs new masks for a few
+metal and via layers only. At the ports and registers it reads as release 1.1. ``ID`` reads 0x0D150002,
+``SIGNATURE`` (0x09) signs each frame as before, and the bring-up and self-test of section Release 1.1 apply as
+they stand. Address 0x0A reads 0, as in every release up to 4.0, so software that needs the lane count still
+runs the lane probe of section Release 3.0.
+
+What differs for the chip is the layout. The die, the 406 pins with their layers and offsets and the M9 supply
+straps are release 1.0's, and ``make b0-check-lef`` compares the base's LEF abstract with release 1.0's. Inside,
+the base holds 55 groups of spare cells (1,045 cells) and 16 revision ties, which the netlist names
+``spare_g*`` and ``u_cfg_regs.u_revision.*``. The chip takes release 4.0 in place of release 1.1 by replacing
+the macro's views and timing again, and nothing moves in the floorplan. ``make b0-handoff`` lays the base out,
+builds its views into ``build/giraffine_dms_b0/views/`` with release 1.0's file, library and cell names, and
+runs its own checks. Use the release 4.0 Liberty, netlist, SPEF, SDC, GDS and scan order together, never mixed
+with release 1.1's.
+
+The views differ from release 1.1's in these points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change
+   * - Liberty and SDC
+     - Written from the new layout, so clock-to-output, setup and hold at the ports and the ``clk_pix`` mean
+       arrival move slightly. The port budgets are those of section Port timing.
+   * - Netlist and SPEF
+     - A new netlist, with the spare cells and the revision ties in it. The spare gates and the unused tie of
+       each revision bit drive nothing.
+   * - Scan chains
+     - 110 spare flops join the chains of their clock, 6 on ``clk_cfg`` and 104 on ``clk_pix``. Chain 0 holds
+       265 flops and the ``clk_pix`` chains up to 794, so a tester's shift count grows to 794. Test patterns
+       come from the base's own netlist and chain file.
+   * - GDS
+     - A new layout of every layer.
+
+The spare flops are clocked and draw some clock power, and the spare cells leak, so the power and the static
+drop differ slightly from release 1.1's (the design specification, section Spare-cell base (release 4.0),
+gives the spares' share).
+
+A later metal stepping of the base, of which release 4.1 is the first planned, changes only wires inside the
+macro. It keeps the LEF abstract, the cells, the SRAMs and the pins, and routes its change on M1 to M4 and V1 to
+V3. A chip that took release 4.0 then needs new masks for those layers only, and on them only the area of the
+macro's instances changes. Every view except the LEF abstract is issued again, and the stepping's hand-off
+notes list the masks that differ from release 4.0, from a layer-by-layer comparison of the two GDS files.
+
 What was not checked
 --------------------
 

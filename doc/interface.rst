@@ -10,7 +10,8 @@ output frame, readable in register 0x09, and raises the revision in ``ID``. Port
 the same in both releases. Release 2.0, the 1.6 GHz grade, has release 1.1's registers and a faster pixel
 clock, and section 1.6 GHz grade says what that changes. Release 3.0, the one-lane derivative, has release
 1.1's registers and one processing lane, and its section gives the pace that one lane needs and a probe that
-tells software how many lanes an instance has.
+tells software how many lanes an instance has. Release 4.0, the spare-cell base, is release 1.1 at the ports
+and registers and differs only inside its layout.
 
 Ports
 -----
@@ -190,9 +191,9 @@ acknowledged like any other.
      - ``ID``
      - RO
      - 31:0
-     - 0x0D150001 (1.0), 0x0D150002 (1.1, 2.0 and 3.0)
-     - block identifier and revision (revision 2 is release 1.1, the 1.6 GHz grade and the one-lane
-       derivative)
+     - 0x0D150001 (1.0), 0x0D150002 (1.1, 2.0, 3.0 and 4.0)
+     - block identifier and revision (revision 2 is release 1.1, the 1.6 GHz grade, the one-lane
+       derivative and the spare-cell base)
    * - 0x01
      - ``HEIGHT``
      - RW
@@ -246,11 +247,14 @@ acknowledged like any other.
      - RO
      - 31:0
      - 0
-     - signature of the last frame that reached ``rgb_eof`` (releases 1.1, 2.0 and 3.0)
+     - signature of the last frame that reached ``rgb_eof`` (releases 1.1 to 4.0)
 
-In release 1.0 address 0x09 is unmapped and reads 0. The counters are 16 bits, saturate at 65,535 and are
-cleared only by the pixel reset. Registers 0x04 to 0x08 read a copy that the status handshake refreshes about
-every 30 ns, so a read returns a value at most two round trips old.
+In release 1.0 address 0x09 is unmapped and reads 0. Address 0x0A is unmapped and reads 0 in every release
+up to 4.0. A later release may describe its build there, so software must take a 0 at 0x0A to mean that the
+instance does not describe itself, and run the lane probe (section One-lane derivative) if it needs the lane
+count. The counters are 16 bits, saturate at 65,535 and are cleared only by the pixel reset. Registers 0x04
+to 0x08 read a copy that the status handshake refreshes about every 30 ns, so a read returns a value at most
+two round trips old.
 
 Frame signature
 ---------------
@@ -539,3 +543,17 @@ The integration notes (section Release 3.0) show how one probe covers a row of f
 
 The derivative has hand-off views of its own, from its own layout and die. The stripe bus and the RGB outputs
 must be timed with release 3.0's Liberty models.
+
+Spare-cell base
+---------------
+
+Release 4.0 is the macro laid out again as a base with spare cells, so that a later change of function can be
+made in metal alone. At the ports and registers it reads as release 1.1. Its ports, pins, pin order, register
+map, frame signature, reset behaviour and port budgets at 678 ps are release 1.1's, ``ID`` reads 0x0D150002
+and ``SIGNATURE`` is at 0x09. Software drives it as release 1.1, and no register tells the two apart.
+
+From release 4.0 on, the revision byte ``ID[7:0]`` comes from tie cells that a metal stepping can rewire, so a
+stepping raises the revision without new base layers. The spare flops sit in the scan chains of their clock.
+Chain 0 holds 265 flops and the ``clk_pix`` chains hold up to 794, and the spare flops shift like any other.
+The base has hand-off views of its own, and the stripe bus and the RGB outputs must be timed with release
+4.0's Liberty models.

@@ -5,8 +5,9 @@ Giraffine-DMS is the Bayer demosaicing stage of the camera ISP, hardened as one 
 places four times in a row, one instance per vertical stripe of 1,024 columns. An instance takes 12-bit RGGB
 pixels of its stripe from the west, interpolates full 12-bit RGB for the 1,008 output columns and sends them
 south. It runs at 1.475 GHz (678 ps) at SS, 0.63 V, 100 C and processes two pixels per cycle, so four
-instances give 11.8 Gpx/s. Release 2.0 is a second speed grade of the same macro at 1.6 GHz, and release 3.0
-a derivative with one processing lane in a smaller die, described in the last two sections.
+instances give 11.8 Gpx/s. Release 2.0 is a second speed grade of the same macro at 1.6 GHz, release 3.0
+a derivative with one processing lane in a smaller die, and release 4.0 the macro laid out again with spare
+cells for later changes in metal, described in the last three sections.
 
 This document fixes the algorithm bit for bit, the framing of the stream, the line buffers, clocks, resets and
 modes, and the floorplan. Ports and registers are in the interface specification, and the targets are the
@@ -1203,3 +1204,235 @@ include the SRAM estimates.
 The specification's SRAM estimates are fixed per macro, 34 mW for the 14 macros at 678 ps in both releases,
 and do not fall with the pixel rate. The derivative therefore spends more energy per pixel than release 1.0.
 The logic around the SRAMs takes 23.9 mW, against 31.8 mW in release 1.0.
+
+Spare-cell base (release 4.0)
+-----------------------------
+
+Release 1.0 has no spare cells, so every change of function since then has needed new base layers. Release
+1.1 added 913 cells to the release 1.0 layout, and a chip that took it would have paid for a full mask set.
+Release 4.0 is therefore the macro built again as a base that carries spare cells and a revision byte that
+metal alone can change. A late change of function then costs the chip only the masks of a few metal and via
+layers. In the stepping names that chip teams use, release 1.0 was A0 and release 1.1 an all-layer A1.
+Release 4.0 is the second base, B0, and a metal stepping on it is B1.
+
+Release 4.0 has release 1.1's function and register map, ``ID`` 0x0D150002 and ``SIGNATURE`` included. It sits
+in release 1.0's die with release 1.0's pins, so the chip can take it in place of release 1.1. It is a new
+implementation from synthesis to GDS at 678 ps, as the 1.6 GHz grade was at 625 ps, and takes the flow's later
+improvements: SRAM clocks aimed inside their window at placement, port budgets timed again from the registers'
+mean on extracted wires, and hold on those wires repaired to a margin of 9 ps. Releases 1.0 to 3.0 stay as they
+are and keep building from the same checkout. The base's sign-off configuration is
+``signoff/giraffine_dms_b0.toml``, which includes its locked limits, and it builds in
+``build/giraffine_dms_b0/``.
+
+The sources are release 1.1's patched copy with one more patch (``eco/b0``), which adds the revision wrapper
+described below. ``make b0-src`` applies it to a copy in the build folder, and the released sources are not
+edited. The model, cases and testbench are release 1.1's, unedited, and ``make b0-model-check`` holds the copy
+to them. Sign-off plants one fault of the base's own, which moves revision bit 0 to its TIEHI cell so that ``ID``
+reads revision 3. The bench must catch it. The synthesized, placed, final and ECO netlists are each proved
+equal to the base's RTL by ``make b0-equiv``, with ``scan_en`` held at 0 and the spare flops in the chains.
+The spare cells, the unused tie of each revision bit and the buffers are left out of the matching.
+
+Targets
+~~~~~~~
+
+Every target of release 1.0 stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Releases 1.0 and 1.1
+     - Release 4.0
+   * - ``clk_pix``, ``clk_cfg``, setup and hold uncertainty
+     - 678 ps, 4.0 ns, 20 ps and 8 ps
+     - the same
+   * - port budgets
+     - ``sbi_*`` 270 ps (minimum -40 ps), ``sbo_*`` 270 ps, ``rgb_*`` 340 ps, ``cfg_*`` 1.8 ns
+     - the same
+   * - scan shift
+     - 200 MHz, full scan
+     - the same, with the spare flops in the chains
+   * - insertion delay, skew over the registers, port registers around their mean
+     - 380 ps, 60 ps, 30 ps
+     - the same
+   * - SRAM clock arrival before the registers' mean
+     - 0 to 120 ps
+     - the same
+   * - SLVT share, static IR drop per rail
+     - 25%, 2%
+     - the same
+   * - die and pins
+     - 132.84 x 265.68 um, 406 pins
+     - the same die, with LEF pins, layers and offsets equal to release 1.0's
+   * - signal and supply layers
+     - M1 to M7, M8 and M9
+     - the same
+   * - utilization
+     - 62.93% at the floorplan (release 1.0's netlist)
+     - 63.64% with the spare groups, under a ceiling of 66%
+   * - standard cells
+     - at most 96,000
+     - the same, spare cells included
+   * - function
+     - release 1.0, and release 1.1 with the frame signature
+     - release 1.1's, with the revision byte of ``ID`` from tie cells
+   * - latency beyond five lines
+     - at most 64 cycles (52 measured)
+     - the same
+   * - abutted pair with 60 ps of skew between instances
+     - setup and hold met at 678 ps
+     - the same
+   * - Liberty at SS, TT and FF against STA of the routed macro
+     - within 10 ps
+     - the same
+
+Synthesis at 678 ps gives 48,986 cells with the 14 SRAMs, against release 1.1's 48,634, and the same 12,062
+flops (11,803 on ``clk_pix`` and 259 on ``clk_cfg``). The 352 extra cells are the revision ties and the logic
+that synthesis restructured around the revision byte, 24 um2 in all (0.08 points of utilization).
+
+Revision cells
+~~~~~~~~~~~~~~
+
+The revision byte (``ID[7:0]``) comes from tie cells that synthesis and the layout keep. A wrapper,
+``dms_revision``, holds one ``TIELOx1`` and one ``TIEHIx1`` for each bit (``u_cfg_regs.u_revision.u_bit<k>_low``
+and ``u_bit<k>_high``), in the same way as ``dms_icg`` holds the clock gates. Each bit's net is connected to
+one cell of its pair, and the other tie drives nothing. Revision 2 puts bit 1 on its TIEHI and every other
+bit on its TIELO. Changing a bit is then a change of one short wire in metal, since the net only has to move
+to the cell beside it.
+
+Both cells of each pair get ``dont_touch`` in synthesis and in the layout. After global placement the flow
+places each pair side by side in one row, at the centre of the read multiplexer gates that its bit drives,
+and fixes it there. In the release 4.0 layout build the eight pairs stand in the north band at x = 52.8 to
+54.0 um and y = 254 to 259 um. Each used tie is 0.3 to 1.7 um from the gate that it drives and at most 7.3 um
+from a ``cfg_rdata`` register, against the 10 um that the floorplan check allows.
+
+A kept tie is not enough. Synthesis can still read a bit's value as a constant in the read multiplexer, and
+the tie is then left driving nothing. Equivalence cannot see that fold, because both netlists read the same
+``ID``. A stepping would move the net to the other tie, pass its frozen check, and still read the old revision
+on a base that can no longer change (design review, section Spare-cell base and metal stepping review, S1).
+``scripts/check_revision_nets.py`` therefore checks that each of the eight revision nets reaches the logic in
+front of its own ``cfg_rdata`` bit and no other logic. ``make b0-synth``, ``make b0-place`` and ``make
+b0-layout`` each run it on their netlist and fail if it fails. ``make b0-check-revision-fault`` folds bit 1
+into a constant in a copy of the synthesized netlist, and passes only if the check then fails on bit 1 alone.
+In the release 4.0 layout build the check passed all eight bits on the synthesized, placed and ECO netlists.
+
+Spare groups
+~~~~~~~~~~~~
+
+The flow adds the spare cells after global placement, as 55 groups on a regular grid over the standard-cell
+area (``flow/spares.tcl``, with its settings in ``flow/b0.tcl``). Each group holds the same 19 RVT cells in two
+abutted rows of about 4.3 um, chosen to build small fixes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs
+   * - ``SDFHx1``
+     - 2
+     - D tied low, SE on ``scan_en``, clock from the tree
+   * - ``NAND2x1``
+     - 4
+     - tied low
+   * - ``NOR2x1``
+     - 4
+     - tied high
+   * - ``INVx1``
+     - 2
+     - tied low
+   * - ``AOI22x1``
+     - 2
+     - tied low
+   * - ``AO22x1``, a multiplexer with an inverter on its select
+     - 1
+     - tied low
+   * - ``XOR2x1``
+     - 1
+     - tied low
+   * - ``BUFx4``
+     - 1
+     - tied low
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - hold every spare input of the group
+
+The flops of a group are on ``clk_pix``, except in the three north band groups within 20 um of the control
+port registers (``spare_g31`` to ``spare_g33``), whose flops are on ``clk_cfg``. A fix in the configuration
+domain thus finds flops of its own clock nearby.
+
+The pitch is set by reach. Every placed cell must lie within 20 um of a group, measured along x plus y as a
+wire runs. Each channel has one column of groups down its middle, at most 19.5 um apart, which with the
+channel's 16.2 um of rows keeps every site within reach. The north band has rows of groups 20 um apart, with
+groups at most 20 um apart along each row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (release 4.0 layout build)
+     - Spare groups
+   * - groups in channels W, M and E, and in the north band
+     - 9, 9 and 11, and 26 (55 in all)
+   * - cells
+     - 1,045, about 2% of the standard cells
+   * - spare flops on ``clk_pix`` and on ``clk_cfg``
+     - 104 and 6
+   * - area
+     - 2.30 um2 a group, 126.7 um2 in all (0.38 points of utilization)
+   * - farthest cell from a group, along x plus y
+     - 18.98 um placed, 18.52 um routed
+   * - leakage at SS
+     - 1.2 uW, 0.05% of the macro's 2.32 mW
+   * - internal power of the spare flops at SS, clocked with their data tied
+     - 176 uW, 0.08% of the macro's 209 mW at the same default activity
+
+The power figures come from ``make b0-spare-power`` on the routed base with its extracted wires. It uses the
+flow's default activity rather than the workload's, and it leaves out the clock buffers that the tree adds
+for the spare flops.
+
+Each group is put on free legal sites nearest its grid point and marked FIRM, so global and detailed placement
+and the ECO stage leave it where it stands. The spare gates, the group's ties and its two tie nets get
+``dont_touch``, so no repair resizes, removes or buffers them. The spare flops are left free, because a flop
+with ``dont_touch`` stops the tree builder. Their clock pins are on the clock port's net, so the tree builder
+buffers them like any other register, and scan insertion stitches them into the chains of their clock. A flop
+that a later fix takes is thus balanced and scanned already. Routing around the groups is not blocked. The
+checks that read registers (clock tree, scan shift, four-state reset) count the spare flops as registers.
+
+Utilization
+~~~~~~~~~~~
+
+Utilization is counted as in section Floorplan, with every flop as its scan flop, on release 1.0's core of
+128.52 x 257.04 um. The floorplan takes the cell area from the synthesized netlist, but the groups only exist
+after global placement. The floorplan's figure therefore adds the area of the groups that the settings
+describe, and the ceiling of 66% holds that sum (design review, section Spare-cell base and metal stepping
+review, S5). The base fills 63.26% of the core without the groups and 63.64% with them. On a placed or routed
+database, ``make b0-check-floorplan`` counts the groups that stand there and holds the figure under the
+ceiling. It also checks each group's content, compactness and ``dont_touch``, the clock of its flops, the
+20 um reach and the revision pairs, and each of these checks was seen to fail on an edited database.
+
+What a metal stepping can change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stepping on this base keeps every cell where it is and changes only wires. Within that it can:
+
+* rewire the spare gates and the revision ties, for example to move a revision bit to the other tie of its
+  pair;
+* make a small fix of about 10 to 19 gates from the group nearest the change and its neighbours;
+* add state in either clock domain with the spare flops, the ``clk_cfg`` ones standing near the control port.
+
+It cannot add, remove, move or resize a cell, change an SRAM or a pin, or take more logic than the groups
+near the change hold. A timing fix that needs a larger cell or a new buffer is out of reach too, since only
+wires change. A change that needs any of these is a new base.
+
+A stepping routes its change on M1 to M4 with the vias V1 to V3, and holds every other wire, all of M5 to
+M9, the power grid and the fill. A changed net keeps its existing wires and gains only its new branch, or loses
+only the stub to a pin that it left, because routing it anew would lose its M5 to M7 segments and add masks
+(design review, section Spare-cell base and metal stepping review, S3). A stepping therefore needs new masks
+for M1 to M4 and V1 to V3 at most, and none for M5 to M9. The masks that differ from the base are listed from
+a comparison of the two GDS files, layer by layer.
+
+The first planned stepping is release 4.1 (B1). It adds a read-only ``HWCONFIG`` register at 0x0A that
+describes the build, and raises the revision to 3 (``ID`` 0x0D150003). Its change was tried on a copy of the
+routed base while the base could still change, and the trial is kept as run record b1-trial-1. The edit took
+nine spare gates from ``spare_g31`` and ``spare_g33`` and bit 0's revision ties. It used every NOR2, inverter
+and AO22 of ``spare_g31``, so that group has no margin left for a larger change near the read path.
