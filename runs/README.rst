@@ -228,3 +228,23 @@ and the fix.
      - 0
      - 0 router
      - unchanged
+   * - b0-1
+     - ``d931f1f``
+     - release 4.0, the spare-cell base: whole sign-off of ``giraffine_dms_b0`` from a clean checkout (in
+       signoff-all-2), recorded, SIGNOFF PASS
+     - +23.2
+     - 0
+     - +6.8
+     - 0
+     - 0 router, 0 DRC deck
+     - 8,726
+   * - signoff-all-2
+     - ``d931f1f``
+     - ``make signoff``: releases 1.0 to 4.0 built and signed off from a clean checkout, all SIGNOFF PASS,
+       release 4.0 recorded, netlists and final DEFs of 1.0 to 3.0 equal to the released ones
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

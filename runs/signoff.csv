@@ -50,6 +50,23 @@ giraffine_dms_1lane,setup_slack_ns,0.017165
 giraffine_dms_1lane,synth_cells,31881
 giraffine_dms_1lane,timed_endpoints,37390
 giraffine_dms_1lane,wire_length_um,255854
+giraffine_dms_b0,bench_extra_latency_cycles,52
+giraffine_dms_b0,bench_lanes,2
+giraffine_dms_b0,bench_pixels_per_cycle,2
+giraffine_dms_b0,cell_area_um2,8726.07
+giraffine_dms_b0,core_area_um2,33034.8
+giraffine_dms_b0,die_area_um2,35292.9
+giraffine_dms_b0,excepted_endpoints,776
+giraffine_dms_b0,exceptions,26
+giraffine_dms_b0,hold_slack_ns,0.006813
+giraffine_dms_b0,max_delays_ns,5.678
+giraffine_dms_b0,period_ns,0.678
+giraffine_dms_b0,pixels_per_lane_cycle,1
+giraffine_dms_b0,power_mw,125.232
+giraffine_dms_b0,setup_slack_ns,0.023199
+giraffine_dms_b0,synth_cells,48972
+giraffine_dms_b0,timed_endpoints,50766
+giraffine_dms_b0,wire_length_um,399300
 giraffine_dms_eco1,bench_extra_latency_cycles,52
 giraffine_dms_eco1,bench_lanes,2
 giraffine_dms_eco1,bench_pixels_per_cycle,2
