@@ -333,7 +333,7 @@ The plan for release 4.0, the spare-cell base, and release 4.1, its first metal 
 specification, section Spare-cell base (release 4.0)), was reviewed the same way before the base was built,
 against the control port's RTL, the floorplan scripts and sign-off's handling of frozen layouts. Each finding
 holds for the plan and carries its fix into the base's flow, checks and specification, or into the trial of
-release 4.1's change. The runs named below are the release 4.0 layout build and that trial on a copy of the
+release 4.1's change. The runs named below are the base's recorded sign-off (b0-1) and that trial on a copy of the
 routed base (b1-trial-1).
 
 .. list-table::
@@ -355,7 +355,7 @@ routed base (b1-trial-1).
        flow requires each revision net to reach the logic in front of its own ``cfg_rdata`` bit, and the
        stepping is judged by equivalence with its patched RTL.
      - ``scripts/check_revision_nets.py`` in every release 4.0 build (``make b0-synth``, ``make b0-place`` and
-       ``make b0-layout`` stop when it fails; 8 of 8 bits in the release 4.0 layout build); ``make
+       ``make b0-layout`` stop when it fails; 8 of 8 bits in b0-1); ``make
        b0-check-revision-fault``, which folds bit 1 into a constant and needs the check to fail on bit 1
        alone; the trial's proof of its routed netlist against release 4.1's patched RTL, and the revision
        check on that netlist (b1-trial-1)
@@ -402,6 +402,6 @@ routed base (b1-trial-1).
      - Reach is stated along x plus y at 20 um, which 55 groups give, and the floorplan's figure and its
        ceiling of 66% count the groups' area.
      - the floorplan figure, 63.64% with the groups and 63.26% without, and ``make b0-check-floorplan``,
-       which counts the placed groups under the ceiling (release 4.0 layout build)
+       which counts the placed groups under the ceiling (b0-1)
 
 S1 to S5 in this table are the base's findings, not the S1 to S3 of release 1.0's table at the top.

@@ -1,9 +1,9 @@
 Giraffine-DMS release notes
 ===========================
 
-Giraffine-DMS is one macro released in four versions, which all build from the same checkout. Each has its
+Giraffine-DMS is one macro released in five versions, which all build from the same checkout. Each has its
 own sign-off configuration in ``signoff/`` and its own build folder, and ``make signoff`` builds and signs off
-all four (run signoff-all-1: 129 minutes from a clean checkout, SIGNOFF PASS for each).
+all five (run signoff-all-2: 149 minutes from a clean checkout at ``d931f1f``, SIGNOFF PASS for each).
 
 .. list-table::
    :header-rows: 1
@@ -33,6 +33,12 @@ all four (run signoff-all-1: 129 minutes from a clean checkout, SIGNOFF PASS for
      - ``signoff/giraffine_dms_1lane.toml``
      - ``build/giraffine_dms_1lane/``
      - lane1-1, lane1-release
+   * - 4.0
+     - the spare-cell base, release 1.1's function in release 1.0's die and pins, with spare groups and a
+       revision byte from tie cells
+     - ``signoff/giraffine_dms_b0.toml``
+     - ``build/giraffine_dms_b0/``
+     - b0-1, b0-release
 
 The recorded figures of each release are in ``runs/signoff.csv``, and ``runs/`` holds the record of each run.
 Figures that rest on the kit's typical-only SRAM views or on the specification's SRAM power estimates are
@@ -440,23 +446,178 @@ Known weaknesses
 * CI lays the derivative out only through placement, as it does the grade. Sign-off's DRC deck sampled 65 of
   the die's 325 windows.
 
+Release 4.0: the spare-cell base
+--------------------------------
+
+Release 4.0 is the macro built again as a base with spare cells and a revision byte that metal alone can
+change. Release 1.0 has no spare cells, so release 1.1's frame signature needed new cells in the base layers,
+and a chip that took it would have paid for a full mask set. On release 4.0 a later change of function costs
+the chip only the masks of a few metal and via layers. In the stepping names that chip teams use, release 1.0
+was A0, release 1.1 an all-layer A1, and release 4.0 is B0, on which release 4.1 is the first planned metal
+stepping.
+
+Release 4.0 has release 1.1's function and register map (``ID`` 0x0D150002, ``SIGNATURE`` included) and
+release 1.0's cell name, die, pins, layers and pin order, so the chip can take it in place of release 1.1. It
+is a new implementation from synthesis to GDS at 678 ps in ``build/giraffine_dms_b0/``, from release 1.1's
+copy of the sources with one more patch (``eco/b0``), and it is signed off by
+``signoff/giraffine_dms_b0.toml``. The model, cases and testbench are release 1.1's, unedited, and releases
+1.0 to 3.0 are unchanged by it. The design specification's section Spare-cell base (release 4.0) gives its
+targets, the revision cells, the spare groups and what a metal stepping can change, the interface
+specification (section Spare-cell base) what software sees, and the integration notes (section Release 4.0)
+what changes for the chip.
+
+Two things are new. Each bit of ``ID[7:0]`` has a TIEHI and a TIELO cell side by side in the north band, next
+to the read multiplexer, and the bit's net is connected to one of them, so a stepping changes the revision by
+moving one short wire. Equivalence cannot tell a bit read from its tie from one that synthesis folded into a
+constant, so a netlist check holds each revision net to the logic in front of its own ``cfg_rdata`` bit. The
+flow also adds 55 spare groups of 19 cells after global placement, a column down the middle of each channel
+and rows across the north band, so that no placed cell is more than 20 um from a group along x plus y. The
+spare flops are clocked from the tree and stitched into the scan chains, and the three groups near the control
+port hold flops on ``clk_cfg``.
+
+The base takes the flow's later improvements: SRAM clocks aimed inside their window at placement, port budgets
+timed again from the registers' mean on extracted wires, and hold on those wires repaired to 9 ps. Its first
+full pass met sign-off, but the abutted pair lost 3.4 ps of setup at SS, because the west inputs carried more
+hold padding than FF needs. The base therefore takes the 1.6 GHz grade's trim of the west inputs' hold cells,
+after which the pair kept +23.5 ps. Before the base was released, release 4.1's change was tried on a copy of
+the routed base (run b1-trial-1). Nine spare gates of groups 31 and 33 and the bit 0 revision ties made it,
+with no cell added, removed, moved or resized, new masks for M2 to M4 and V1 to V3 only, and the routed
+netlist proved equal to the patched RTL. The groups therefore stayed as they were.
+
+``make signoff SIGNOFF_FLAGS_4.0=--record`` at commit ``d931f1f``, in a fresh clone with an empty build folder
+and an empty home folder (run signoff-all-2), built and signed off all five releases. Its release 4.0 part (run
+b0-1) laid the base out, built its views, passed every own check, proved the synthesized, placed, final and ECO
+netlists equal to the base's RTL, and passed the revision check on all eight bits of the synthesized, placed
+and ECO netlists. ``signoff/giraffine_dms_b0.toml`` ended with SIGNOFF PASS (28 checks passed, 6 not applicable, nothing
+pending) with its figures recorded, and ``signoff run signoff/giraffine_dms_b0.toml --release`` on that layout
+(run b0-release) passed every release bar with the record compared (SIGNOFF PASS, 29 passed, 19 of 19
+recorded figures). The records are ``runs/b1-trial-1.rst`` and ``runs/b0-1.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release 4.0 (b0-1)
+     - Target
+     - Measured
+   * - Die, pins, layers, offsets
+     - release 1.0's
+     - LEF abstract equal to release 1.0's in size, pins, layers and offsets (``make b0-check-lef``)
+   * - Utilization, spare groups counted
+     - at most 66% at the floorplan
+     - 63.64% at the floorplan (63.26% without the groups), 65.1% routed
+   * - Setup at SS / hold at FF
+     - 0 ps at 678 ps
+     - +23.2 ps / +6.8 ps (hold +25.9 ps at SS, +17.3 ps at TT)
+   * - Abutted pair with 60 ps of skew
+     - 0 ps
+     - setup +23.5 ps, hold +59.6 ps
+   * - SRAM clock before the registers' mean
+     - 0 to 120 ps
+     - 2.6 to 77.4 ps
+   * - Insertion / register skew / port registers, at SS
+     - 380 / 60 / 30 ps
+     - 302.2 ps / 38.2 ps (sign-off 37.2 ps) / 8.8 ps (sign-off 10.1 ps)
+   * - SLVT share
+     - at most 25%
+     - 12.68%
+   * - Spare groups
+     - every placed cell within 20 um of a group, along x plus y
+     - 55 groups, 1,045 cells, 126.7 um2, farthest cell 18.98 um; 1.2 uW of leakage and 176 uW in the
+       spare flops at SS with the flow's default activity
+   * - Scan chains
+     - full scan, spare flops included
+     - 16 chains of 265 to 794 flops, with the 110 spare flops
+   * - Revision byte
+     - each bit read from its own tie
+     - 8 of 8 bits on the synthesized, placed and ECO netlists (revision 0x02)
+   * - Liberty at SS, TT and FF against STA
+     - within 10 ps
+     - 0.6 ps
+   * - Latency beyond five lines
+     - at most 64 cycles
+     - 52
+   * - Netlists against the base's RTL
+     - proved equal
+     - synthesized, placed, final and ECO netlists (``make b0-equiv``)
+   * - Mutants, coverage, faults
+     - 26 of 30, 14 of 20; 90%; all caught
+     - 29 of 30, 19 of 20; 100% lines, 186 of 187 branches; 5 of 5, the wrong revision tie included
+   * - Power at SS; IR drop
+     - reported; at most 2%
+     - 125.2 mW (2.43 mW leakage); 0.58% / 0.92%
+
+.. image:: layout_b0_spares.png
+   :alt: Release 4.0 layout with the spare groups marked
+
+The picture is the base's routed layout without its wires, drawn by ``make doc/layout_b0_spares.png``. The
+spare groups are marked in magenta, a column down each channel and rows across the north band, and the
+revision ties are labelled in the north band. The SRAM columns and pins are release 1.0's.
+
+The hand-off set comes from ``make b0-handoff`` into ``build/giraffine_dms_b0/views/``, with release 1.0's
+file names: GDS, LEF abstract, Liberty at SS, TT and FF, the netlist with the interface specification's pin
+order, SPEF, SDC for each mode and corner, and the scan chain order.
+
+Closed
+~~~~~~
+
+* the design specification's section on the base (targets, revision cells, spare groups with their area,
+  leakage and clock power, utilization, what a metal stepping can change), the interface and integration
+  notes, and the review rows S1 to S5;
+* the base's copy of the sources with the revision wrapper, synthesis at 678 ps (48,986 cells with the SRAMs)
+  with the ties kept, and the revision check with its failure on a netlist where bit 1 was folded into a
+  constant (``make b0-check-revision-fault``, also in CI);
+* sign-off's bench, coverage, mutants and five planted faults in the base's configuration, among them the
+  base's own fault, which moves revision bit 0 to its TIEHI so that ``ID`` reads revision 3;
+* the layout to GDS with the spare groups added after global placement, the grade's west-input trim, full scan
+  with the spare flops, the clock tree, routing, the ECO stage and fill;
+* every own check, with the floorplan check's items for the groups and the revision ties (each seen to fail on
+  an edited database), the LEF comparison with release 1.0, the spares' power from ``make b0-spare-power``, the
+  hand-off set, the equivalence proofs at four stages, and the recorded sign-off (b0-1);
+* the trial of release 4.1's change on a copy of the routed base (b1-trial-1), which found the gates that it
+  needs in the groups near the control port.
+
+Nothing was open: ``signoff/pending`` was empty.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+Release 1.1's two surviving mutants (``c_hold`` and ``read_done``) and the abstract SRAM views stand for the
+base too (section What sign-off leaves out).
+
+* Hold at FF closes with +6.8 ps on ``sbi_sof[0]``, thinner than the 8.1 to 9.4 ps of the earlier releases
+  and under the 8 ps of uncertainty already in it. That input is the west-input trim's own target. The trim
+  keeps 10 ps of hold there on the flow's extraction, but sign-off's extraction reads 6.8 ps.
+* The RGB outputs keep 42.6 ps of setup at SS on the flow's extraction (sign-off 73.8 ps), against 85.7 ps in
+  release 1.1.
+* Release 4.1's change, as tried, takes every NOR2, inverter and AO22 of group 31 near the control port. A
+  second fix at the read multiplexer would need gates from group 32 as well, 18.4 um away. The seventeen-gate
+  form of a qualified read term, for a change that cannot use the read-access enable as a net, needs two
+  groups too.
+* The spares' power figures use the flow's default activity and leave out the clock buffers that the tree adds
+  for the spare flops.
+* Release 4.1's bench patch does not exist yet, so the trial's netlist was not simulated with a read of 0x0A,
+  a write to it or the new ``ID``.
+* CI lays the base out only through placement, with the revision and floorplan checks and sign-off's early
+  check. Sign-off's DRC deck sampled 76 of the die's 378 windows.
+
 What sign-off leaves out
 ------------------------
 
 Sign-off passes a check with a note where it left part of the check out or rested on an estimate. The table
-lists every such note in the reports of the four releases, with what in this project covers the gap. Both runs
+lists every such note in the reports of the five releases, with what in this project covers the gap. Both runs
 of a release gave the same notes, except the record note, which only the recorded run has. Figures are from the
 sign-off reports unless the last column names another source.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 12 14 12 30
+   :widths: 14 14 11 12 12 11 26
 
    * - Check and note
      - Release 1.0 (signoff-5, release-1)
      - Release 1.1 (eco1-1, release-1.1)
      - 1.6 GHz grade (grade-1)
      - One-lane derivative (lane1-1)
+     - Release 4.0 (b0-1)
      - Covered by
    * - ``rtl``: not a full proof, some compare points rest on 20,000 random cycles
      - 1,287 of 37,325 points, all registers: 168 in ``dms_green`` (``product_*_s9``, ``weighted_*_s6``,
@@ -465,6 +626,7 @@ sign-off reports unless the last column names another source.
      - 1,274 of 37,709: 167 in ``dms_green``, 1,068 in ``dms_rb``, 39 in ``dms_refine``
      - 1,268 of 37,709, from ``g_green[0].u_green.product_high_s9[10]`` on
      - 633 of 27,812: 80 in ``dms_green``, 535 in ``dms_rb``, 18 in ``dms_refine``
+     - 1,277 of 37,736: 159 in ``dms_green``, 1,072 in ``dms_rb``, 46 in ``dms_refine``
      - ``make equiv-layout`` (1.0) and ``make eco1-equiv`` (1.1). Each proves its netlist equal to its RTL
        with nothing left undecided and no random simulation: all 1,577 compare points, among them the 217
        outputs and the 1,306 SRAM input pins. Registers are not paired one to one in it, so these registers
@@ -472,23 +634,33 @@ sign-off reports unless the last column names another source.
        ``scan_en`` at 0 and lets the RTL start in whatever state matches. ``make ci`` ran both at commit
        ``9867a11`` on netlists identical to those of signoff-5 and eco1-1. For the grade, ``make grade-equiv``
        proves the synthesized, placed, final and ECO netlists equal to release 1.1's RTL in the same way, and
-       for the derivative ``make lane1-equiv`` proves its four netlists equal to the one-lane RTL.
+       for the derivative ``make lane1-equiv`` proves its four netlists equal to the one-lane RTL. For release
+       4.0 ``make b0-equiv`` does the same against the base's RTL, with the 110 spare flops in the chains and
+       the spare cells, unused revision ties and buffers left out of the matching. A revision bit that
+       synthesis folded into a constant reads the same ``ID``, so no proof sees it. The base's revision check
+       finds it instead, by holding each of the eight revision nets to the logic of its own ``cfg_rdata`` bit
+       in the synthesized, placed and ECO netlists.
    * - ``rtl``, ``equiv``: compared only with ``scan_en`` at 0, and the 16 ``scan_out`` outputs not compared
      - as noted
      - as noted
      - as noted
      - as noted
+     - as noted
      - The scan shift simulation through all 16 chains (4,658 bits at 5 ns in signoff-5, every chain of the
-       ECO netlist in eco1-1) and the four-state check after a shift pattern. The layout proofs hold
-       ``scan_en`` at 0 too.
+       ECO netlist in eco1-1, 4,628 bits with the spare flops in release 4.0) and the four-state check after a
+       shift pattern. The layout proofs hold ``scan_en`` at 0 too.
    * - ``crossings``: the ``shift`` mode only shifts scan chains and was not searched
      - as noted
      - as noted
      - as noted
      - as noted
+     - as noted
      - The floorplan check holds that no chain mixes clocks, and the scan shift simulation runs both clocks.
+       In release 4.0 the spare flops join the chains of their own clock, and the floorplan check holds
+       their clocks too.
    * - ``crossings``: an input that the SDC times against a clock is taken as synchronous
      - every input but the clocks
+     - the same
      - the same
      - the same
      - the same
@@ -500,6 +672,7 @@ sign-off reports unless the last column names another source.
      - 194 crossings
      - 194 crossings
      - 194 crossings
+     - 194 crossings
      - No crossing uses Gray code or pulses. The holding registers' stability is checked by the bound checks
        of ``make bench-sim`` and ``make bench-one-lane`` (``make eco1-bench-sim`` in 1.1 and
        ``make lane1-bench-sim`` in 3.0) and the bench's reset sweeps.
@@ -508,12 +681,14 @@ sign-off reports unless the last column names another source.
      - 9
      - 9
      - none noted (2 proved equivalent)
+     - 9
      - Nothing. Each changes only an idle SRAM pin, an unused read, the order of words, or scan mode.
    * - ``mutants``: survivor 3, ``c_hold`` loaded on edges other than the request's
      - survived
      - survived
      - survived
      - survived (number 4)
+     - survived
      - The bound holding-register checks of ``make bench-sim``, ``make bench-one-lane``,
        ``make eco1-bench-sim`` and ``make lane1-bench-sim``, which catch it in every run.
    * - ``mutants``: survivor 100, the green buffer's read flag reset to 1
@@ -521,17 +696,20 @@ sign-off reports unless the last column names another source.
      - survived
      - survived
      - survived (number 101)
+     - survived
      - Nothing. The word that it loads from an idle SRAM is read again before any pair uses it.
    * - ``mutants``: survivor 26, ``flushing`` stuck at 1 in the flush beat (one lane only)
      - no such survivor
      - no such survivor
      - no such survivor
      - survived
+     - no such survivor
      - Nothing in the flow. At one lane ``flush_phase`` is held at 0 whenever ``flushing`` is low, so the
        mutant changes no behaviour, but sign-off's proof of that ran out of time.
    * - ``frozen``: placement changes allowed by ``frozen.except``
      - not applicable
      - 114
+     - not applicable
      - not applicable
      - not applicable
      - The 114 are the cells that the edit list removes. CI compares the committed ``[frozen]`` table with
@@ -541,9 +719,11 @@ sign-off reports unless the last column names another source.
      - 29
      - as noted
      - 26 clock nets with the tree's double spacing (final DEF)
+     - 19 clock nets with the tree's double spacing (final DEF)
      - Only the router, which kept the rule on all but 29 um of wire near pins (route log). Nothing checks
        it after routing.
    * - ``antenna``: the kit has no antenna rules
+     - not applicable
      - not applicable
      - not applicable
      - not applicable
@@ -554,6 +734,7 @@ sign-off reports unless the last column names another source.
      - 124.0 mW
      - 134.6 mW
      - 115.7 mW
+     - 125.2 mW
      - Nothing.
    * - ``power``: SRAM power is only what Liberty and the estimates state, so power and IR drop are
        estimates
@@ -561,16 +742,20 @@ sign-off reports unless the last column names another source.
      - 91.9 mW of the 124.0 mW
      - 99.5 mW of the 134.6 mW, with the estimates scaled to 625 ps
      - 91.8 mW of the 115.7 mW
+     - 92.0 mW of the 125.2 mW
      - The specification's estimates of 2.0 mW for each 256x64 and 3.5 mW for each 256x128 SRAM. Nothing
        measures them.
-   * - ``ir``: static, with ideal supplies at the M9 straps of each net (12 in releases 1.0 to 2.0)
+   * - ``ir``: static, with ideal supplies at the M9 straps of each net (12 in releases 1.0 to 2.0 and
+       4.0)
      - VDD 0.59%, VSS 0.92%
      - VDD 0.59%, VSS 0.92%
      - VDD 0.64%, VSS 1.00%
      - VDD 0.57%, VSS 0.92%, 11 straps
+     - VDD 0.58%, VSS 0.92%
      - Nothing in the block. Dynamic drop and the chip's grid down to the straps are the chip's, and the
        integration notes give it what is left of the 2%.
    * - ``drc``, ``lvs``: the SRAMs are black boxes, taken as their LEF pins
+     - 14 macros
      - 14 macros
      - 14 macros
      - 14 macros
@@ -581,6 +766,7 @@ sign-off reports unless the last column names another source.
      - 302 windows not checked
      - 302 windows not checked
      - 65 of 325 windows, 260 not checked
+     - 76 of 378 windows, 302 not checked
      - In part. Sign-off's ``routing`` check holds every wire of the whole die to the technology LEF's rules,
        but the deck's own rules were not run on the other windows, since no run drew them (``--seed``).
    * - ``drc``: markers in rules that stock blocks break too are not judged
@@ -588,9 +774,11 @@ sign-off reports unless the last column names another source.
      - 71,912 markers in 13 rules
      - 72,184 markers in 14 rules
      - 62,459 markers in 13 rules
+     - 72,950 markers in 14 rules
      - Nothing.
    * - ``lvs``: no LVS deck for ASAP7, so metal and vias are traced to the cells' pins and no device is
        extracted
+     - as noted
      - as noted
      - as noted
      - as noted
@@ -601,6 +789,7 @@ sign-off reports unless the last column names another source.
      - 54.11 pF
      - 54.32 pF
      - 37.44 pF
+     - 62.28 pF
      - Nothing. Setup at SS and hold at FF rest on the same extraction.
    * - ``slack``: paths that touch the SRAMs are estimates, since their views are typical only
      - SRAM inputs +125.2 ps setup at SS and +20.4 ps hold at FF, read data +58.2 ps hold at SS
@@ -608,9 +797,11 @@ sign-off reports unless the last column names another source.
      - SRAM inputs +88.9 ps setup at SS and +22.3 ps hold at FF, read data +68.8 ps hold at SS (flow
        extraction)
      - SRAM inputs +139.3 ps setup at SS and +23.3 ps hold at FF, read data +69.1 ps hold at SS (flow extraction)
+     - SRAM inputs +100.5 ps setup at SS and +20.6 ps hold at FF, read data +67.5 ps hold at SS
      - The functional constraints derate the SRAM arcs by 10%, twice the cells' 5%, and the SRAM clock window
        of the design specification bounds both sides. The figures are still estimates.
    * - ``electrical``: neither Liberty nor the SDC limits fanout
+     - as noted
      - as noted
      - as noted
      - as noted
@@ -621,31 +812,36 @@ sign-off reports unless the last column names another source.
      - not applicable
      - not applicable
      - not applicable
+     - not applicable
      - No view is committed. The own checks hold the built views: Liberty against STA (0.5 ps in releases 1.0
-       and 1.1), the hand-off SDC (within 0.001 ps), LEF pin offsets and pin order, and release 1.1's LEF
-       equals release 1.0's byte for byte.
+       and 1.1, 0.6 ps in 4.0), the hand-off SDC (within 0.001 ps), LEF pin offsets and pin order. Release
+       1.1's LEF equals release 1.0's byte for byte, and release 4.0's has release 1.0's size, pins, layers
+       and offsets (``make b0-check-lef``).
    * - ``faults``: the project's copies lack built files over 1 MB, since the project is over 3 GB
      - not noted
      - not noted
      - 153 files left out (grade-1)
      - not noted
+     - 419 files left out (b0-1)
      - Nothing is needed. The faults are patches of the sources or the cases, rebuilt and caught by the bench
        in each copy: the grade's five, and the derivative's five, which are release 1.1's four (the RTL ones
        patched into the derivative's own copy) and a beat taken in the cycle after a row beat, which only one
-       lane exposes.
+       lane exposes. Release 4.0's five are release 1.1's four, patched into the base's copy, and revision
+       bit 0 moved to its TIEHI, which the bench catches as ``ID`` revision 3.
    * - ``record``: figures written to ``runs/signoff.csv``, not compared
      - 17 figures (signoff-5)
      - 17 figures (eco1-1)
      - 17 figures (grade-1)
      - 17 figures (lane1-1)
+     - 17 figures (b0-1)
      - The release runs compared all 19 recorded figures within their bounds (release-1, release-1.1,
-       grade-release, lane1-release).
+       grade-release, lane1-release). Release 4.0's are compared by its release run, b0-release.
 
 The other notes leave nothing out: the listed constant outputs (27, lane 3 of ``sbo``) and unread inputs (18,
 ``cfg_wdata[31:14]``) of ``structure``, which the interface specification fixes, and ``levels`` and the
-``frozen`` check of releases 1.0, 2.0 and 3.0, which have nothing to judge in a design of one level that
+``frozen`` check of releases 1.0, 2.0, 3.0 and 4.0, which have nothing to judge in a design of one level that
 freezes nothing.
 
-The grade's and the derivative's layout proofs cover the registers that sign-off's RTL comparison rests on
-random cycles, as release 1.0's and 1.1's do. The grade's SRAM figures in the slack row are the flow's own
-extraction of the final layout, not sign-off's.
+The layout proofs of the grade, the derivative and the base cover the registers that sign-off's RTL
+comparison rests on random cycles, as release 1.0's and 1.1's do. The grade's SRAM figures in the slack row are
+the flow's own extraction of the final layout, not sign-off's.

@@ -1302,7 +1302,7 @@ to the cell beside it.
 
 Both cells of each pair get ``dont_touch`` in synthesis and in the layout. After global placement the flow
 places each pair side by side in one row, at the centre of the read multiplexer gates that its bit drives,
-and fixes it there. In the release 4.0 layout build the eight pairs stand in the north band at x = 52.8 to
+and fixes it there. In run b0-1 the eight pairs stand in the north band at x = 52.8 to
 54.0 um and y = 254 to 259 um. Each used tie is 0.3 to 1.7 um from the gate that it drives and at most 7.3 um
 from a ``cfg_rdata`` register, against the 10 um that the floorplan check allows.
 
@@ -1314,7 +1314,7 @@ on a base that can no longer change (design review, section Spare-cell base and 
 front of its own ``cfg_rdata`` bit and no other logic. ``make b0-synth``, ``make b0-place`` and ``make
 b0-layout`` each run it on their netlist and fail if it fails. ``make b0-check-revision-fault`` folds bit 1
 into a constant in a copy of the synthesized netlist, and passes only if the check then fails on bit 1 alone.
-In the release 4.0 layout build the check passed all eight bits on the synthesized, placed and ECO netlists.
+In run b0-1 the check passed all eight bits on the synthesized, placed and ECO netlists.
 
 Spare groups
 ~~~~~~~~~~~~
@@ -1369,7 +1369,7 @@ groups at most 20 um apart along each row.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (release 4.0 layout build)
+   * - Figure (b0-1)
      - Spare groups
    * - groups in channels W, M and E, and in the north band
      - 9, 9 and 11, and 26 (55 in all)
@@ -1380,11 +1380,11 @@ groups at most 20 um apart along each row.
    * - area
      - 2.30 um2 a group, 126.7 um2 in all (0.38 points of utilization)
    * - farthest cell from a group, along x plus y
-     - 18.98 um placed, 18.52 um routed
+     - 18.98 um on the placed and on the routed layout
    * - leakage at SS
-     - 1.2 uW, 0.05% of the macro's 2.32 mW
+     - 1.2 uW, 0.05% of the macro's 2.38 mW
    * - internal power of the spare flops at SS, clocked with their data tied
-     - 176 uW, 0.08% of the macro's 209 mW at the same default activity
+     - 176 uW, 0.08% of the macro's 212 mW at the same default activity
 
 The power figures come from ``make b0-spare-power`` on the routed base with its extracted wires. It uses the
 flow's default activity rather than the workload's, and it leaves out the clock buffers that the tree adds

@@ -248,3 +248,12 @@ and the fix.
      - 
      - 
      - 
+   * - b0-release
+     - ``d931f1f`` (layout of b0-1)
+     - release 4.0 release bars, SIGNOFF PASS, record 19 of 19
+     - +23.2
+     - 0
+     - +6.8
+     - 0
+     - 0 router, 0 DRC deck
+     - 8,726

@@ -284,3 +284,19 @@ Not checked
 Sign-off's DRC deck sampled 76 of the die's 378 windows, as for release 1.0. The ``shift`` mode is not
 searched for crossings. Release 4.1's bench patch does not exist yet, so no stepping has been simulated on
 the base. The spare power figures rest on the flow's default activity.
+
+Release run
+-----------
+
+``signoff run signoff/giraffine_dms_b0.toml --release`` on the same layout, in the same clone after the record
+was written (run b0-release):
+
+.. code-block:: text
+
+   PASS  goals        6 of 6 items passed   bench_lanes 2, pixels_per_lane_cycle 1, latency 52, die 35293
+   PASS  faults       5 of 5 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS giraffine_dms_b0: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The report gives ``release: true`` with nothing left out. The run took 29 minutes on 8 threads, and its figures
+equal the record's.
