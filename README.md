@@ -115,9 +115,10 @@ patched model and cases. Release 1.1's one-lane simulator runs are
 left to `make eco1-bench-one-lane`, since the derivative's sign-off bench runs the same sources at one lane,
 and CI runs independent parts side by side. The clock tree, routing and ECO stage of the grade and of the
 derivative and of the base are left to `make grade-signoff`, `make lane1-signoff` and `make signoff`, to keep
-CI near its 30 minutes: `.ci/run` took 26 minutes on the 15-core machine from a clean checkout at commit
-`d931f1f`, with an empty home folder, running its parts two at a time at a lower priority beside the
-`make signoff` run signoff-all-2 (19 minutes at `816465c`, alone and before release 4.0's part).
+CI near its 30 minutes: `.ci/run` took 21 minutes on the 15-core machine from a clean checkout at commit
+`576a1be`, with an empty home folder, running its parts two at a time (26 minutes at `d931f1f` at a lower
+priority beside the `make signoff` run signoff-all-2, and 19 minutes at `816465c`, before release 4.0's
+part).
 
 | Command | Does |
 |---|---|
