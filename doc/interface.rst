@@ -11,7 +11,8 @@ the same in both releases. Release 2.0, the 1.6 GHz grade, has release 1.1's reg
 clock, and section 1.6 GHz grade says what that changes. Release 3.0, the one-lane derivative, has release
 1.1's registers and one processing lane, and its section gives the pace that one lane needs and a probe that
 tells software how many lanes an instance has. Release 4.0, the spare-cell base, is release 1.1 at the ports
-and registers and differs only inside its layout.
+and registers and differs only inside its layout. Release 4.1 is a metal stepping of release 4.0 that adds the
+read-only register ``HWCONFIG`` and raises the revision to 3.
 
 Ports
 -----
@@ -191,9 +192,9 @@ acknowledged like any other.
      - ``ID``
      - RO
      - 31:0
-     - 0x0D150001 (1.0), 0x0D150002 (1.1, 2.0, 3.0 and 4.0)
+     - 0x0D150001 (1.0), 0x0D150002 (1.1, 2.0, 3.0 and 4.0), 0x0D150003 (4.1)
      - block identifier and revision (revision 2 is release 1.1, the 1.6 GHz grade, the one-lane
-       derivative and the spare-cell base)
+       derivative and the spare-cell base; revision 3 is release 4.1)
    * - 0x01
      - ``HEIGHT``
      - RW
@@ -247,12 +248,22 @@ acknowledged like any other.
      - RO
      - 31:0
      - 0
-     - signature of the last frame that reached ``rgb_eof`` (releases 1.1 to 4.0)
+     - signature of the last frame that reached ``rgb_eof`` (releases 1.1 to 4.1)
+   * - 0x0A
+     - ``HWCONFIG``
+     - RO
+     - 1:0, 4, 26:16
+     - 2, 1, 1,024
+     - processing lanes, frame signature present, stripe width in columns (release 4.1; reads 0 in every
+       earlier release)
 
 In release 1.0 address 0x09 is unmapped and reads 0. Address 0x0A is unmapped and reads 0 in every release
-up to 4.0. A later release may describe its build there, so software must take a 0 at 0x0A to mean that the
-instance does not describe itself, and run the lane probe (section One-lane derivative) if it needs the lane
-count. The counters are 16 bits, saturate at 65,535 and are cleared only by the pixel reset. Registers 0x04
+up to 4.0. From release 4.1 on, every build describes itself in ``HWCONFIG``: release 4.1 reads 0x04000012,
+and a later stepping of the one-lane derivative would read 1 in bits 1:0. The bits that the table does not
+name read 0. Software must take a 0 at 0x0A to mean that the instance does not describe itself, and run the
+lane probe (section One-lane derivative) if it needs the lane count. ``HWCONFIG`` is read-only like ``ID``:
+a write to 0x0A is acknowledged, changes no register, and ``cfg_rdata`` stays 0 through its acknowledge as for
+any write. The counters are 16 bits, saturate at 65,535 and are cleared only by the pixel reset. Registers 0x04
 to 0x08 read a copy that the status handshake refreshes about every 30 ns, so a read returns a value at most
 two round trips old.
 
@@ -557,3 +568,23 @@ stepping raises the revision without new base layers. The spare flops sit in the
 Chain 0 holds 265 flops and the ``clk_pix`` chains hold up to 794, and the spare flops shift like any other.
 The base has hand-off views of its own, and the stripe bus and the RGB outputs must be timed with release
 4.0's Liberty models.
+
+Metal stepping (release 4.1)
+----------------------------
+
+Release 4.1 is release 4.0 with new wiring on M1 to M4 only. Its ports, pins, pin order, frame signature,
+reset behaviour and port budgets at 678 ps are release 4.0's. Two registers change: ``ID`` reads 0x0D150003,
+and ``HWCONFIG`` at 0x0A reads 0x04000012 (two lanes, signature present, 1,024 columns). Every other address
+reads as in release 4.0, and the eight addresses that differ from 0x0A in one bit read what the register map
+gives them, 0 where nothing is mapped.
+
+Software that finds a nonzero ``HWCONFIG`` takes the lane count from bits 1:0 and needs no lane probe. Software
+that reads 0 at 0x0A runs the probe as before, so one driver serves every release. A write to 0x0A is
+acknowledged and ignored like a write to ``ID``, and ``cfg_rdata`` stays 0 through its acknowledge. A request
+held across the end of ``rst_cfg_n`` is performed in the first cycle after it, and a read of 0x0A then returns
+0x04000012 like any other read. ``HWCONFIG`` is a constant of the build, so a read during a frame returns the
+same value as one between frames.
+
+The stepping's logic sits on the ``clk_cfg`` read path, so the timing arcs from ``cfg_addr`` change, and the
+control port must be timed with release 4.1's Liberty models.
+
