@@ -36,7 +36,7 @@ $(B0_SRC)/.patched: $(B0_BUILD)/src.stamp
 
 # Synthesis of the base's copy at 678 ps with release 1.1's constraints. Every netlist of the base is
 # held to the revision check: each revision net must reach the logic in front of its read data bit.
-REVISION_CHECK = python3 scripts/check_revision_nets.py
+REVISION_CHECK = python3 scripts/check_revision_nets.py --expect 0x02
 
 $(B0_BUILD)/synth.stamp: $(B0_SRC)/.patched FORCE
 	@sha256sum $(SYNTH_SCRIPT) tools/tools.mk $(B0_SDC) $(wildcard $(B0_SRC)/rtl/*.v) \

@@ -55,6 +55,20 @@ $(B1_BUILD)/synth.v: $(B1_BUILD)/synth.stamp
 $(B1_BUILD)/design.json: $(B1_SRC)/.patched scripts/eco_design_json.py
 	python3 scripts/eco_design_json.py --copy $(B1_SRC) --out $@
 
+# Release 4.0's final layout, rebuilt or kept, must be the released one: its database and DEF byte
+# for byte, and its GDS but for the stream's time stamps
+B1_BASE_SUMS := eco/b1/base.sha256
+
+.PHONY: b1-base
+b1-base: $(B1_BUILD)/base.ok
+
+$(B1_BUILD)/base.ok: $(B0_BUILD)/7_eco.odb $(B0_BUILD)/7_eco.def $(B0_BUILD)/7_eco.gds $(B1_BASE_SUMS) scripts/checksums.py
+	@mkdir -p $(B1_BUILD)/logs
+	@python3 scripts/checksums.py --check $(B1_BASE_SUMS) > $(B1_BUILD)/logs/base.log 2>&1; \
+	  status=$$?; cat $(B1_BUILD)/logs/base.log; \
+	  if [ $$status -ne 0 ]; then rm -f $@; echo "b1: release 4.0's layout is not the released one"; exit 1; fi
+	@cp $(B1_BUILD)/logs/base.log $@
+
 # The edit on a copy of release 4.0's final database: spare gates and the revision ties rewired,
 # nothing placed or sized. It writes the unrouted database, its netlist, the list of changed nets and
 # the gates it took.
@@ -65,7 +79,7 @@ B1_EDIT_ENV = BUILD_DIR=$(B1_BUILD) NETLIST=$(B0_BUILD)/synth.v SDC_FILE=$(B0_SD
 .PHONY: b1-edit
 b1-edit: $(B1_BUILD)/1_edit.odb
 
-$(B1_BUILD)/1_edit.stamp: $(B1_START) FORCE
+$(B1_BUILD)/1_edit.stamp: $(B1_BUILD)/base.ok FORCE
 	@mkdir -p $(B1_BUILD)/logs
 	@sha256sum eco/b1/1_edit.tcl $(FLOW_COMMON) flow/4_0_session.tcl $(B0_SETTINGS_FILE) $(B1_START) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -129,7 +143,7 @@ $(B1_BUILD)/2_route.gds: $(B1_BUILD)/2_route.odb $(GDS_SCRIPT)
 B1_REPORT_ENV = BUILD_DIR=$(B1_BUILD) NETLIST=$(B0_BUILD)/synth.v SDC_FILE=$(B0_SDC) \
   LAYOUT_SETTINGS=$(B0_SETTINGS_FILE)
 
-.PHONY: b1-slack b1-slack-base
+.PHONY: b1-slack b1-slack-signoff b1-slack-base
 $(B1_BUILD)/2_route.spef: $(B1_BUILD)/2_route.odb scripts/write_spef.tcl
 	@$(B1_REPORT_ENV) VIEW_DATABASE=$< VIEW_SPEF=$@ $(PNR) scripts/write_spef.tcl \
 	  > $(B1_BUILD)/logs/2_route_spef.log 2>&1 || { rm -f $@; tail -20 $(B1_BUILD)/logs/2_route_spef.log; exit 1; }
@@ -140,6 +154,14 @@ b1-slack: $(B1_BUILD)/2_route.spef $(B1_BUILD)/gates.txt
 	  > $(B1_BUILD)/logs/slack.log 2>&1 || { tail -20 $(B1_BUILD)/logs/slack.log; exit 1; }
 	@sed -n '/^Slack at the read/,/^WORST/p' $(B1_BUILD)/logs/slack.log
 
+# The same on sign-off's extraction of each corner, after a sign-off run of the stepping
+b1-slack-signoff: $(B1_BUILD)/gates.txt
+	$(B1_REPORT_ENV) SLACK_DATABASE=$(B1_BUILD)/2_route.odb SLACK_SPEF=$(SIGNOFF_OUT)/$(B1)/parasitics/SS.spef \
+	  SLACK_SPEF_FAST=$(SIGNOFF_OUT)/$(B1)/parasitics/FF.spef SLACK_BITS="1 4 26" SLACK_GATES=$(B1_BUILD)/gates.txt \
+	  $(PNR) eco/b1/report_slack.tcl > $(B1_BUILD)/logs/slack_signoff.log 2>&1 \
+	  || { tail -20 $(B1_BUILD)/logs/slack_signoff.log; exit 1; }
+	@sed -n '/^Slack at the read/,/^WORST/p' $(B1_BUILD)/logs/slack_signoff.log
+
 # The same registers on the base, with its ECO stage's extraction
 b1-slack-base:
 	$(B0_REPORT_ENV) SLACK_DATABASE=$(B0_BUILD)/7_eco.odb SLACK_SPEF=$(B0_BUILD)/7_eco.spef SLACK_BITS="1 4 26" \
@@ -148,8 +170,29 @@ b1-slack-base:
 	@sed -n '/^Slack at the read/,$$p' $(B1_BUILD)/logs/slack_base.log
 
 # The masks that differ from the base: GDS layers compared one by one
+B1_MASK_LAYERS := M1,V1,M2,V2,M3,V3,M4
+
 b1-masks: $(B1_BUILD)/2_route.gds $(B0_BUILD)/7_eco.gds
-	python3 scripts/gds_layer_diff.py $(B0_BUILD)/7_eco.gds $(B1_BUILD)/2_route.gds | tee $(B1_BUILD)/masks.txt
+	@python3 scripts/gds_layer_diff.py $(B0_BUILD)/7_eco.gds $(B1_BUILD)/2_route.gds \
+	  --allowed $(B1_MASK_LAYERS) > $(B1_BUILD)/masks.txt; status=$$?; cat $(B1_BUILD)/masks.txt; exit $$status
+
+# The edit list for the chip team: changed pins with their old and new nets, and the spare gates used
+B1_EDIT_LIST_TITLE := Release 4.1 edit list against release 4.0's final netlist
+
+.PHONY: b1-edit-list
+b1-edit-list: $(B1_BUILD)/2_route.v $(B1_BUILD)/gates.txt
+	python3 scripts/edit_list.py --base $(B0_BUILD)/7_eco.v --stepping $(B1_BUILD)/2_route.v \
+	  --def $(B1_BUILD)/2_route.def --roles $(B1_BUILD)/gates.txt --title "$(B1_EDIT_LIST_TITLE)" \
+	  --output $(B1_BUILD)/edit_list.txt
+
+# A fault of the edit for sign-off's faults check: the edit and its routing run again, with no
+# prerequisite, after the fault's patch of the edit script, on the base's files that the copy holds
+.PHONY: b1-fault-route
+b1-fault-route:
+	$(B1_EDIT_ENV) $(PNR) eco/b1/1_edit.tcl > $(B1_BUILD)/logs/1_edit_fault.log 2>&1 \
+	  || { tail -20 $(B1_BUILD)/logs/1_edit_fault.log; exit 1; }
+	$(B1_ROUTE_ENV) $(PNR) eco/metal/2_route.tcl > $(B1_BUILD)/logs/2_route_fault.log 2>&1 \
+	  || { tail -20 $(B1_BUILD)/logs/2_route_fault.log; exit 1; }
 
 # The whole trial on a copy of the routed base: edit, routing, masks, the proof of the routed netlist
 # against the patched RTL and sign-off's logic and layout groups. It is no release.
@@ -157,11 +200,23 @@ b1-trial: b1-route $(B1_BUILD)/design.json $(B1_BUILD)/synth.v
 	status=0; \
 	$(MAKE) b1-masks || status=1; \
 	$(MAKE) b1-equiv B1_EQUIV_NETLIST=$(B1_BUILD)/2_route.v || status=1; \
-	$(MAKE) b0-check-revision B0_REVISION_NETLIST=$(B1_BUILD)/2_route.v || status=1; \
+	$(MAKE) b1-check-revision || status=1; \
 	$(MAKE) b1-signoff-trial || status=1; \
 	exit $$status
 
-# Release 4.1's part of the README's test command: the patched model and its cases
-.PHONY: b1-ci-model
-b1-ci-model:
+# The proof of the routed stepping
+.PHONY: b1-equiv-route
+b1-equiv-route:
+	$(MAKE) b1-equiv B1_EQUIV_NETLIST=$(B1_BUILD)/2_route.v
+
+# Release 4.1's part of the README's test command: the patched model and its cases, the patched bench
+# on the stepping's RTL and its failure on release 4.0's, and sign-off's design, bench and coverage
+.PHONY: b1-ci b1-ci-signoff
+b1-ci:
 	$(MAKE) b1-model-check
+	$(MAKE) b1-bench-sim
+	$(MAKE) b1-bench-on-b0
+	$(MAKE) b1-ci-signoff
+
+b1-ci-signoff: $(B1_BUILD)/design.json
+	signoff run signoff/$(B1).toml --only design,bench,coverage -j $(THREADS) --out $(SIGNOFF_OUT)/$(B1)_ci

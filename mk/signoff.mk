@@ -1,5 +1,5 @@
 # Sign-off of the released configurations. SIGNOFF_FLAGS=--record writes each run's figures to
-# runs/signoff.csv, and SIGNOFF_FLAGS_4.0=--record (say) those of one release's run only.
+# runs/signoff.csv, and SIGNOFF_FLAGS_4.1=--record (say) those of one release's run only.
 
 .PHONY: signoff signoff-1.0
 
@@ -14,15 +14,16 @@ signoff-1.0:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
 	exit $$status
 
-# Every release from one command: releases 1.0, 1.1, 2.0, 3.0 and 4.0, each with the parts of its own
+# Every release from one command: releases 1.0, 1.1, 2.0, 3.0, 4.0 and 4.1, each with the parts of its own
 # sign-off target (layout and views, own checks and proofs, the sign-off command), into its own build
 # and sign-off folders. The layouts and checks run one after another, since release 1.1's ECO starts
-# from release 1.0's database and every release compares its LEF with release 1.0's. The sign-off runs
+# from release 1.0's database, release 4.1's stepping from release 4.0's, and every release compares its
+# LEF with an earlier one's. The sign-off runs
 # also run one after another, since each keeps about eight of the 15 cores busy at THREADS. So one
 # release's checks or the next one's layout run beside a sign-off run, two parts at a time.
 SIGNOFF_JOBS := 2
 SIGNOFF_ALL = $(SIGNOFF_OUT)/all
-SIGNOFF_RELEASES := 1.0 1.1 2.0 3.0 4.0
+SIGNOFF_RELEASES := 1.0 1.1 2.0 3.0 4.0 4.1
 
 # Targets of each release's parts, each made by a make of its own, in order
 SIGNOFF_LAYOUT_1.0 := eco views
@@ -30,16 +31,19 @@ SIGNOFF_LAYOUT_1.1 := eco1-views
 SIGNOFF_LAYOUT_2.0 := grade-layout grade-views $(GRADE_BUILD)/design.json
 SIGNOFF_LAYOUT_3.0 := lane1-layout lane1-views $(LANE1_BUILD)/design.json
 SIGNOFF_LAYOUT_4.0 := b0-layout b0-views $(B0_BUILD)/design.json
+SIGNOFF_LAYOUT_4.1 := b1-route b1-views $(B1_BUILD)/design.json $(B1_BUILD)/synth.v
 SIGNOFF_CHECKS_1.0 := checks check-reset-x check-reset-x-netlist check-floorplan
 SIGNOFF_CHECKS_1.1 := eco1-checks eco1-equiv
 SIGNOFF_CHECKS_2.0 := grade-checks grade-equiv
 SIGNOFF_CHECKS_3.0 := lane1-checks lane1-equiv
 SIGNOFF_CHECKS_4.0 := b0-checks b0-equiv
+SIGNOFF_CHECKS_4.1 := b1-checks b1-equiv-route
 SIGNOFF_NAME_1.0 := $(DESIGN)
 SIGNOFF_NAME_1.1 := $(ECO)
 SIGNOFF_NAME_2.0 := $(GRADE)
 SIGNOFF_NAME_3.0 := $(LANE1)
 SIGNOFF_NAME_4.0 := $(B0)
+SIGNOFF_NAME_4.1 := $(B1)
 
 # signoff_part(part, part that must have passed or nothing, commands). The commands' output goes to
 # the part's log and their result to its status file. The part itself never fails, so that the other
@@ -73,6 +77,7 @@ $(eval $(call release_parts,1.1,signoff-1.0-checks,signoff-1.0-run))
 $(eval $(call release_parts,2.0,signoff-1.1-checks,signoff-1.1-run))
 $(eval $(call release_parts,3.0,signoff-2.0-checks,signoff-2.0-run))
 $(eval $(call release_parts,4.0,signoff-3.0-checks,signoff-3.0-run))
+$(eval $(call release_parts,4.1,signoff-4.0-checks,signoff-4.0-run))
 
 SIGNOFF_PARTS := $(foreach release,$(SIGNOFF_RELEASES),$(foreach part,layout checks run,$(release)-$(part)))
 

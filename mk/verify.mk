@@ -40,12 +40,12 @@ ci:
 
 ci-sources:
 	$(MAKE) eco1-src lane1-src $(ECO_BUILD)/design.json $(GRADE_BUILD)/design.json
-	$(MAKE) b0-src b1-src $(B0_BUILD)/design.json
+	$(MAKE) b0-src b1-src $(B0_BUILD)/design.json $(B1_BUILD)/design.json
 
 # The longest chain first: release 1.0's layout and the ECO on it
 ci-parts: ci-route ci-eco1-layout ci-signoff ci-early ci-bench eco1-ci-signoff eco1-ci-bench \
   lane1-ci-layout lane1-ci-signoff grade-ci-layout grade-ci-signoff grade-ci-bench \
-  b0-ci-layout b0-ci-signoff b1-ci-model
+  b0-ci-layout b0-ci-signoff b1-ci
 
 # Release 1.0: its cases, sign-off's function checks, the reset check and the simulator runs
 ci-signoff:

@@ -708,6 +708,64 @@ if {[info exists spare_group_cells]} {
   }
   check [expr {$beyond == 0}] spares [format "%d placed cells farther than %.1f um from a group, the farthest %.2f um (%s)" \
     $beyond $spare_reach [um $worst] $worst_cell]
+
+  # Spare gates in use, ties and flops aside. A gate is unused while its output drives nothing and its inputs sit on its
+  # group's tie nets. A stepping lists the gates that its edit took in CHECK_SPARES_USED (the first
+  # word of each line); those must drive a load, and every other gate must still be unused.
+  set listed {}
+  if {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""} {
+    set file [open $::env(CHECK_SPARES_USED)]
+    foreach line [split [read $file] \n] {
+      if {[string trim $line] ne "" && ![string match #* $line]} {
+        lappend listed [lindex $line 0]
+      }
+    }
+    close $file
+    if {[llength $listed] == 0} {
+      error "$::env(CHECK_SPARES_USED) lists no spare gate"
+    }
+  }
+  set used_by_group [dict create]
+  set unused 0
+  set wrongly_used {}
+  set idle_listed {}
+  foreach inst $spare_cells {
+    if {[$inst findITerm SI] ne "NULL" || [[$inst getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+      continue
+    }
+    regexp {^(spare_g\d+)_} [$inst getName] -> group
+    set loaded 0
+    set tied 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          set loaded 1
+        }
+      } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        if {$net eq "NULL" || [$net getName] ni [list ${group}_low ${group}_high]} {
+          set tied 0
+        }
+      }
+    }
+    set name [$inst getName]
+    if {$name in $listed} {
+      if {!$loaded} {
+        lappend idle_listed $name
+      }
+      dict incr used_by_group $group
+    } elseif {$loaded || !$tied} {
+      lappend wrongly_used $name
+    } else {
+      incr unused
+    }
+  }
+  set missing [lmap name $listed {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]
+  check [expr {[llength $wrongly_used] == 0 && [llength $idle_listed] == 0 && [llength $missing] == 0}] spares \
+    [string trim "[llength $listed] spare gates listed as used in [dict size $used_by_group] groups\
+      ([join [lmap {group count} [lsort -stride 2 -dictionary $used_by_group] {string cat $group " " $count}] ", "]),\
+      $unused unused with tied inputs, [llength $wrongly_used] used but not listed, [llength $idle_listed] listed but\
+      driving nothing, [llength $missing] listed but absent [lrange [concat $wrongly_used $idle_listed $missing] 0 4]"]
 }
 
 # Revision ties: a TIEHI and a TIELO for each bit, side by side in the north band within reach of

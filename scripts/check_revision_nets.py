@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Revision byte of release 4.0: each bit's tie cell must feed the logic in front of its read data flop."""
+"""Revision byte from release 4.0 on: each bit's tie cell must feed the logic in front of its read data flop."""
 
 import argparse
 import gzip
@@ -346,6 +346,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--liberty-folder", default=os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM"))
+    parser.add_argument("--expect", type=lambda text: int(text, 0), metavar="REVISION",
+                        help="the revision that the ties must give, such as 0x03")
     args = parser.parse_args()
 
     try:
@@ -381,6 +383,9 @@ def main():
             revision |= 1 << bit
     if failed:
         print(f"REVISION NETS FAIL: {len(failed)} of {BITS} bits ({', '.join(f'bit {bit}' for bit in failed)})")
+        return 1
+    if args.expect is not None and revision != args.expect:
+        print(f"REVISION NETS FAIL: the ties give revision {revision:#04x}, where {args.expect:#04x} is expected")
         return 1
     print(f"REVISION NETS PASS: {BITS} of {BITS} bits reach their read data flops, revision {revision:#04x}")
     return 0

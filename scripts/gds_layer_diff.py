@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """GDS layers whose geometry differs between two layouts of the same top cell.
 
-    $PYTHON_EXE scripts/gds_layer_diff.py BASE.gds TRIAL.gds [--names LAYERS.lyp]
+    $PYTHON_EXE scripts/gds_layer_diff.py BASE.gds TRIAL.gds [--names LAYERS.lyp] [--allowed M1,V1]
 
 Without --names, the layer names come from the first .lyp in $PLATFORM_DIR/KLayout
-where that is set. Exits 0 with the list, or 2 on a file that cannot be read or
-top cells that do not match.
+where that is set. Exits 0 with the list, 1 where a layer outside --allowed (the
+first word of its name) differs, or 2 on a file that cannot be read or top cells
+that do not match.
 """
 
 import argparse
@@ -193,6 +194,7 @@ def main():
     parser.add_argument("base", help="GDS of the base")
     parser.add_argument("trial", help="GDS to compare with it")
     parser.add_argument("--names", help="KLayout layer properties (.lyp) that name the layers")
+    parser.add_argument("--allowed", help="comma-separated layers that may differ, such as M1,V1,M2")
     args = parser.parse_args()
 
     names_path = args.names
@@ -217,6 +219,14 @@ def main():
             print("%-9s %-22s %8d %12.4f%s" % ("%d/%d" % (layer, datatype), name, pieces, area, note))
     same = ["%d/%d" % result[0] for result in results if not result[2] and not result[6]]
     print("Equal: %s" % " ".join(same))
+    if args.allowed is not None:
+        allowed = set(args.allowed.split(","))
+        others = ["%d/%d %s" % (result[0] + (result[1] or "unnamed",)) for result in differing
+                  if (result[1].split() or [""])[0] not in allowed]
+        if others:
+            print("MASKS FAIL: %d layers outside %s differ: %s" % (len(others), args.allowed, ", ".join(others)))
+            return 1
+        print("MASKS PASS: %d layers differ, all among %s" % (len(differing), args.allowed))
     return 0
 
 

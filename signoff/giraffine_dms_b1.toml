@@ -87,3 +87,34 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# Faults of the stepping's function, each in the stepping's copy and caught by its bench: the term
+# unqualified by the read access (design review S2), a compare without one address bit, ID left at
+# revision 2 and HWCONFIG without bit 4
+[[fault]]
+name = "rtl_term_unqualified"
+build = "patch -d build/giraffine_dms_b1/src -p1 < eco/b1/faults/rtl_term_unqualified.patch"
+fails = "bench"
+
+[[fault]]
+name = "rtl_compare_without_bit5"
+build = "patch -d build/giraffine_dms_b1/src -p1 < eco/b1/faults/rtl_compare_without_bit5.patch"
+fails = "bench"
+
+[[fault]]
+name = "rtl_revision_2"
+build = "patch -d build/giraffine_dms_b1/src -p1 < eco/b1/faults/rtl_revision_2.patch"
+fails = "bench"
+
+[[fault]]
+name = "rtl_hwconfig_bit4_low"
+build = "patch -d build/giraffine_dms_b1/src -p1 < eco/b1/faults/rtl_hwconfig_bit4_low.patch"
+fails = "bench"
+
+# A fault of the edit itself: the term's NOR takes its group's TIELO in place of the read enable. The
+# edit and its routing run again in the copy, and the routed netlist no longer matches the RTL.
+[[fault]]
+name = "edit_term_unqualified"
+build = "patch -p1 < eco/b1/faults/edit_term_unqualified.patch && make b1-fault-route"
+fails = "rtl"
+needs = ["build/giraffine_dms_b0/7_eco.odb", "build/giraffine_dms_b0/7_eco.def", "build/giraffine_dms_b0/synth.v"]

@@ -11,8 +11,8 @@ set out_dir $::env(ECO_DIR)
 
 # Gates of the change, each a spare of its kind, with {pin source}. A source is a net of the base
 # (or a buffered copy of it), another gate, the D net of a read data register, the input of the
-# inverter that drives that D net, or the group's TIEHI. Net names are those of release 4.0's
-# netlist.
+# inverter that drives that D net, or the group's TIEHI or TIELO. Net names are those of release
+# 4.0's netlist.
 # The compare takes the base's address decode and its read enable (_013628_), which is low only on
 # a read access out of reset, so the new term loads, holds and clears as the read data does. The
 # AO22 serves bit 4 as an OR, with its second inputs tied high, since a group has two inverters.
@@ -172,7 +172,7 @@ foreach {role kind pins} $gates {
       data_low {
         set candidates [list [data_low_net $name]]
       }
-      gate - high {
+      gate - high - low {
         continue
       }
       default {
@@ -364,8 +364,8 @@ foreach {role kind pins} $gates {
       gate {
         set net [dict get $outputs $name]
       }
-      high {
-        set net [$block findNet ${group}_high]
+      high - low {
+        set net [$block findNet ${group}_$type]
       }
       default {
         set net [lindex [nearest_tap $source [inst_centre $inst]] 0]

@@ -1,11 +1,15 @@
-# Release 4.1 trial: setup at SS and hold at FF through each gate of the edit, on extracted wires
+# Release 4.1: setup at SS and hold at FF through each gate of the edit, on extracted wires
 
 source [file join [file dirname [info script]] .. .. flow settings.tcl]
 source [file join [file dirname [info script]] .. .. flow 4_0_session.tcl]
 
 load_design [file tail $::env(SLACK_DATABASE)]
 read_spef -corner slow $::env(SLACK_SPEF)
-read_spef -corner fast $::env(SLACK_SPEF)
+if {[info exists ::env(SLACK_SPEF_FAST)] && $::env(SLACK_SPEF_FAST) ne ""} {
+  read_spef -corner fast $::env(SLACK_SPEF_FAST)
+} else {
+  read_spef -corner fast $::env(SLACK_SPEF)
+}
 
 proc worst_path {delay scene args} {
   set paths [find_timing_paths -path_delay $delay {*}$args -scenes $scene -group_path_count 1]
