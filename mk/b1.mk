@@ -189,6 +189,7 @@ b1-edit-list: $(B1_BUILD)/2_route.v $(B1_BUILD)/gates.txt
 # prerequisite, after the fault's patch of the edit script, on the base's files that the copy holds
 .PHONY: b1-fault-route
 b1-fault-route:
+	mkdir -p $(B1_BUILD)/logs
 	$(B1_EDIT_ENV) $(PNR) eco/b1/1_edit.tcl > $(B1_BUILD)/logs/1_edit_fault.log 2>&1 \
 	  || { tail -20 $(B1_BUILD)/logs/1_edit_fault.log; exit 1; }
 	$(B1_ROUTE_ENV) $(PNR) eco/metal/2_route.tcl > $(B1_BUILD)/logs/2_route_fault.log 2>&1 \
