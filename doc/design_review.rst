@@ -333,8 +333,8 @@ The plan for release 4.0, the spare-cell base, and release 4.1, its first metal 
 specification, section Spare-cell base (release 4.0)), was reviewed the same way before the base was built,
 against the control port's RTL, the floorplan scripts and sign-off's handling of frozen layouts. Each finding
 holds for the plan and carries its fix into the base's flow, checks and specification, or into the trial of
-release 4.1's change. The runs named below are the base's recorded sign-off (b0-1) and that trial on a copy of the
-routed base (b1-trial-1).
+release 4.1's change. The runs named below are the base's recorded sign-off (b0-1), the trial on a copy of the
+routed base (b1-trial-1) and release 4.1's recorded sign-off (b1-1).
 
 .. list-table::
    :header-rows: 1
@@ -371,7 +371,10 @@ routed base (b1-trial-1).
        proof, so that the groups could still change before the base was released.
      - the trial's edit and its proof against the patched RTL (b1-trial-1); the base has the read-access
        enable as a net, so the edit took nine spare gates from ``spare_g31`` and ``spare_g33`` and bit 0's
-       revision ties
+       revision ties. In release 4.1, the bench's ``hwconfig_write`` case (``cfg_rdata`` 0 at the acknowledge
+       of a write to 0x0A), sign-off's faults ``rtl_term_unqualified`` (caught by the bench) and
+       ``edit_term_unqualified`` (the edit's NOR on its group's TIELO, caught by the RTL proof), and the
+       proof of the routed netlist (``make b1-equiv-route``), all in b1-1
    * - S3
      - The usual ECO routing removes every wire of a net whose pins change and routes it again on M2 to M4, so the
        buffered ``cfg_addr`` nets that the compare taps lose their M5 to M7 segments across the north band,
@@ -383,7 +386,8 @@ routed base (b1-trial-1).
        list says why.
      - the trial taps ``net4875`` (buffered ``cfg_addr[0]``, wired on M5) and two other nets with M5 wiring;
        the comparison of its routed wires with the base's, and the layer-by-layer comparison of the two GDS
-       files (``make b1-masks``), both in b1-trial-1
+       files (``make b1-masks``), both in b1-trial-1. In release 4.1, sign-off's frozen check on V4 to M9
+       and the mask list, which fails if a layer outside M1 to M4 and V1 to V3 differs (b1-1)
    * - S4
      - Every part that exists reads 0 at 0x0A, and a part that reads ``ID`` 0x0D150003 is already known to be
        the two-lane release 4.1, so ``HWCONFIG`` tells software nothing new yet.
@@ -391,8 +395,10 @@ routed base (b1-trial-1).
      - The interface specification says that 0x0A reads 0 in every release up to 4.0 and that a 0 there
        means running the lane probe. ``HWCONFIG`` is meant as the self-description of every build from
        release 4.1 on, a later stepping of the derivative included.
-     - the interface specification, section Registers; release 4.1's bench patch, which is to read 0x0A,
-       write it and hold a request through ``rst_cfg_n``, is not yet written
+     - the interface specification, sections Registers and Metal stepping (release 4.1); release 4.1's bench
+       patch, which reads 0x0A in every run and its eight one-bit neighbours, writes it and holds a request
+       through ``rst_cfg_n`` (``make b1-bench-sim`` and ``make b1-bench-on-b0`` in CI, sign-off's bench in
+       b1-1)
    * - S5
      - The floorplan script and its check take cell area from the synthesized netlist, and the spares are
        added after global placement, so the utilization ceiling never sees them. The plan's figures were

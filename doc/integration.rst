@@ -686,6 +686,34 @@ V3. A chip that took release 4.0 then needs new masks for those layers only, and
 macro's instances changes. Every view except the LEF abstract is issued again, and the stepping's hand-off
 notes list the masks that differ from release 4.0, from a layer-by-layer comparison of the two GDS files.
 
+Release 4.1
+-----------
+
+Release 4.1 is the first metal stepping of release 4.0. It takes release 4.0's place in the chip with new
+masks for M1 to M4 and V1 to V3 only. The base layers, the cells, the SRAMs, the pins and every wire and via
+from V4 up are release 4.0's, and so is the LEF abstract, which ``make b1-check-lef`` compares with release
+4.0's. A chip that took release 4.0 keeps its floorplan and its masks above V3.
+
+Software reads two changes. ``ID`` reads 0x0D150003, and ``HWCONFIG`` at 0x0A reads 0x04000012: two lanes in
+bits 1:0, the frame signature in bit 4 and 1,024 columns in bits 26:16 (the interface specification, section
+Registers). A driver reads 0x0A first. A nonzero value gives the lane count without the lane probe of section
+Release 3.0, and 0 means an earlier release, for which the probe runs as before.
+
+The hand-off notes hold two generated lists, each made again by every build of the stepping:
+
+* the mask list, ``build/giraffine_dms_b1/masks.txt`` from ``make b1-masks``, which compares release 4.0's and
+  release 4.1's GDS layer by layer and fails if a layer outside M1 to M4 and V1 to V3 differs;
+* the edit list, ``build/giraffine_dms_b1/edit_list.txt`` from ``make b1-edit-list``, with each changed pin, its
+  instance and its old and new nets, and each spare gate used with its group and place. It fails if a cell was
+  added, removed or resized.
+
+The copies committed with run b1-1 are ``doc/release_4.1_masks.txt`` and ``doc/release_4.1_edit_list.txt``.
+``make b1-handoff`` builds every view into ``build/giraffine_dms_b1/views/`` with release 1.0's file, library
+and cell names. Use the release 4.1 Liberty, netlist, SPEF, SDC, GDS and scan order together. The Liberty and
+SDC change at the control port, since the new logic sits between ``cfg_addr`` and the read data registers. The
+netlist and SPEF change on the edited nets. The scan chains and their order are release 4.0's, because the
+stepping takes no spare flop.
+
 What was not checked
 --------------------
 

@@ -588,17 +588,75 @@ base too (section What sign-off leaves out).
   and under the 8 ps of uncertainty already in it. That input is the west-input trim's own target. The trim
   keeps 10 ps of hold there on the flow's extraction, but sign-off's extraction reads 6.8 ps.
 * The RGB outputs keep 42.6 ps of setup at SS on the flow's extraction (sign-off 73.8 ps), against 85.7 ps in
-  release 1.1.
+  release 1.1, because global placement put the output registers at the wrong end of the die (section RGB
+  output slack below).
 * Release 4.1's change, as tried, takes every NOR2, inverter and AO22 of group 31 near the control port. A
   second fix at the read multiplexer would need gates from group 32 as well, 18.4 um away. The seventeen-gate
   form of a qualified read term, for a change that cannot use the read-access enable as a net, needs two
   groups too.
 * The spares' power figures use the flow's default activity and leave out the clock buffers that the tree adds
   for the spare flops.
-* Release 4.1's bench patch does not exist yet, so the trial's netlist was not simulated with a read of 0x0A,
-  a write to it or the new ``ID``.
 * CI lays the base out only through placement, with the revision and floorplan checks and sign-off's early
   check. Sign-off's DRC deck sampled 76 of the die's 378 windows.
+
+RGB output slack
+~~~~~~~~~~~~~~~~
+
+The 43 ps that the RGB outputs lost against release 1.1 come from where global placement put the output
+registers, not from the clock tree. The worst paths of both layouts were read at SS on each layout's own
+extraction, after release 4.0 was released. All 76 ``u_out`` registers, with the rest of the stage 3 tail
+(window, refinement, lane join), sit at the north end of channel E, 220 to 242 um up the die and about 233 um
+from their pins on the south edge. In release 1.1 they sit 4.5 to 12.6 um up, 7 um from their pins on
+average. The clock-to-pin path of ``rgb_pix[8]`` now runs over 228 um of wire through the register, an
+inverter, two repeaters that timing repair added and the port buffer. Release 1.1's worst path has 12.5 um and
+two cells. Timing repair had already moved these cells to SLVT, which gains back 21.5 ps but not the wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst RGB path at SS, flow extraction (ps)
+     - Release 4.0 (``rgb_pix[8]``)
+     - Release 1.1 (``rgb_pix[27]``)
+     - Effect on slack
+   * - launch clock latency
+     - 299.2
+     - 293.3
+     - -5.9
+   * - reference register's early arrival
+     - 249.6
+     - 240.6
+     - +9.0
+   * - clock reconvergence credit
+     - 11.1
+     - 18.3
+     - -7.2
+   * - clock to pin, cells
+     - 213.3
+     - 196.1
+     - -17.2
+   * - clock to pin, wires
+     - 23.7
+     - 1.7
+     - -22.0
+   * - slack
+     - 42.6
+     - 85.7
+     - -43.1
+
+The data path costs 39 ps of the 43, and the clock effects net out to 4 ps. The spare groups and revision ties
+are not the cause, because the tail was already in the north in release 4.0's global placement, before the
+flow adds them. Nor are placement density (0.58 to 0.62) or the frame signature, which were tried at global
+placement with the same result. The two floorplans have the same core, macros and pins, and only the netlist
+differs (812 instances), so the placer's choice decides. Nothing in the flow holds the output registers near
+their pins, and release 1.1 inherited release 1.0's south placement through its ECO. Which netlist difference
+tips release 4.0 north was not isolated.
+
+A next base would hold the 76 output registers (and the lane join) at the south end of channel E with a
+placement region or FIRM places before global placement. Tried at global placement only, that pulled the
+whole tail back south and cut the wire length from 297,046 to 274,933 um. The tree, routing and timing were
+not run with it. A check after global placement that each port register lies within about 20 um of its pin
+would have caught the move at 233 um. The flow's reports should also read the constraints again after the
+extracted wires, as the final stages do, so that their port slack is closer to sign-off's.
 
 What sign-off leaves out
 ------------------------

@@ -1431,8 +1431,99 @@ only the stub to a pin that it left, because routing it anew would lose its M5 t
 for M1 to M4 and V1 to V3 at most, and none for M5 to M9. The masks that differ from the base are listed from
 a comparison of the two GDS files, layer by layer.
 
-The first planned stepping is release 4.1 (B1). It adds a read-only ``HWCONFIG`` register at 0x0A that
-describes the build, and raises the revision to 3 (``ID`` 0x0D150003). Its change was tried on a copy of the
-routed base while the base could still change, and the trial is kept as run record b1-trial-1. The edit took
-nine spare gates from ``spare_g31`` and ``spare_g33`` and bit 0's revision ties. It used every NOR2, inverter
-and AO22 of ``spare_g31``, so that group has no margin left for a larger change near the read path.
+The first stepping is release 4.1 (B1), described in the next section. Its change was tried on a copy of the
+routed base while the base could still change, and the trial is kept as run record b1-trial-1.
+
+Metal stepping (release 4.1)
+----------------------------
+
+Release 4.1 adds a read-only ``HWCONFIG`` register at 0x0A that describes the build, and raises the revision to
+3 (``ID`` 0x0D150003). The interface specification gives the register and what software does with it. The
+change is made on release 4.0's released layout with metal alone, as a chip team makes a B1 stepping: no cell
+is added, removed, moved or resized, the fill stays, and only M1 to M4 and V1 to V3 change. Every target of
+release 4.0 stands, with release 4.0's die, pins and LEF abstract.
+
+The sources are release 4.0's patched copy with the patches in ``eco/b1`` (RTL, model, bench and the reset
+check), which ``make b1-src`` applies to a copy in ``build/giraffine_dms_b1/``. The patched RTL is synthesized
+only as the reference of the proof. The layout starts from release 4.0's final database, which make rebuilds
+or reuses, and stops unless its database and DEF equal the released ones byte for byte and its GDS equals
+them but for the time stamps of its stream (``eco/b1/base.sha256``). The sign-off configuration is
+``signoff/giraffine_dms_b1.toml``, with release 4.0's locked limits, a frozen table that starts from release
+4.0's final DEF and holds the ports, pins, pin order, outline, base layers and every wire and via from V4 up,
+and four goals of 0 cells added, removed, moved and resized.
+
+The logic
+~~~~~~~~~
+
+The read data register of the control port loads only on a read access, holds during a write and clears
+when ``cfg_req`` is low or at reset. A term that ORed ``HWCONFIG`` in front of it would put bits 1, 4 and 26
+on ``cfg_rdata`` at the acknowledge of a write to 0x0A (design review, section Spare-cell base and metal
+stepping review, S2). The base's netlist has the read-access enable as a net (``_013628_``, low only on a
+read out of reset), so the term takes it, and the change is nine gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Spare
+     - Function
+   * - NOR2
+     - ``spare_g31_nor2_3``
+     - first half of the address compare, from two nets of the base's address decode
+   * - NOR2
+     - ``spare_g31_nor2_2``
+     - second half, from ``net4875`` (buffered ``cfg_addr[0]``) and a third decode net
+   * - NAND2
+     - ``spare_g31_nand2_2``
+     - address is not 0x0A
+   * - NOR2
+     - ``spare_g31_nor2_1``
+     - read of ``HWCONFIG``: address is 0x0A and the read-access enable is low
+   * - INV
+     - ``spare_g31_inv_0``
+     - its inverse
+   * - NOR2 and INV
+     - ``spare_g31_nor2_0``, ``spare_g31_inv_1``
+     - bit 1 of the read data, ORed in front of its register
+   * - AO22
+     - ``spare_g31_ao22_0``
+     - bit 4, an OR with the second inputs on the group's TIEHI
+   * - NAND2
+     - ``spare_g33_nand2_3``
+     - bit 26, from the input of the inverter that drove the register's D pin, and now drives that pin
+
+Revision bit 0 moves from its TIELO to its TIEHI, the cell beside it. The gates of group 31 stand at
+x = 47.3 to 48.9 um in the north band row at y = 251.1 to 251.4 um, 12 to 15 um along x plus y from the read
+data registers of bits 1 and 4. Group 33's NAND2 stands at x = 84.9 um, 9.6 um from bit 26's register. Which gates and nets
+took part is decided in ``eco/b1/1_edit.tcl`` from the roles above: each gate takes the free spare of its kind
+that is nearest its sources and loads. ``make b1-edit-list`` writes the list of changed pins, with their old
+and new nets, and of the spare gates used, with group and place.
+
+Routing and masks
+~~~~~~~~~~~~~~~~~
+
+The routing stage (``eco/metal/``) keeps every changed net's wires and adds only the branch to its new pin, or
+cuts only the stub to a pin that it left. Every other net is held as special wiring, and the free space of V4
+to M7 is blocked, so the router can work on M1 to M4 alone. ``net4875`` keeps its M5 wiring across the north
+band, and gains a branch on M2 to M4. The stage's wire comparison then holds every unchanged net word for word
+to the base's DEF. ``make b1-masks`` compares the two GDS files layer by layer and fails if a layer outside
+M1 to M4 and V1 to V3 differs. The stepping needs new masks for M2, M3, M4, V1, V2 and V3. M1 is the same as
+the base's, because no cell moved and no new wire was needed on it.
+
+Spares left
+~~~~~~~~~~~
+
+Group 31 near the control port gave eight of its fifteen gates. It keeps three NAND2, two AOI22, the XOR2, the
+BUFx4 and its two ``clk_cfg`` flops, but no NOR2, inverter or AO22. A second fix at the read multiplexer would
+therefore take gates from groups 30 and 32, 18.4 um to either side in the same row, and the seventeen-gate
+form of a qualified term, for a change that cannot use the read-access enable, would need two groups as
+well. Group 33 keeps 14 of its 15 gates. Over the die 816 of the 825 spare gates and all 110 spare flops are
+left.
+
+Timing
+~~~~~~
+
+The new gates sit on ``clk_cfg`` paths with 4.0 ns, so their setup slack is large and their hold slack is
+set by the short paths into the read data registers. The figures of run b1-1 are in its run record and in the
+release notes. The stepping's own views hold the changed arcs at ``cfg_addr``, with its Liberty held to
+STA within 10 ps.
