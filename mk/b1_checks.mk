@@ -70,7 +70,7 @@ b1-check-revision: $(B1_BUILD)/2_route.v
 b1-check-revision-fault: $(B0_BUILD)/7_eco.v
 	@status=0; $(B1_REVISION_CHECK) $< > $(B1_BUILD)/logs/revision_fault.log 2>&1 || status=$$?; \
 	  tail -1 $(B1_BUILD)/logs/revision_fault.log; \
-	  if [ $$status -eq 0 ] || ! grep -q 'gives revision 0x02, where 0x03' $(B1_BUILD)/logs/revision_fault.log; then \
+	  if [ $$status -eq 0 ] || ! grep -q 'give revision 0x02, where 0x03' $(B1_BUILD)/logs/revision_fault.log; then \
 	    echo "REVISION FAULT FAIL: the check did not fail on revision 2"; exit 1; fi
 	@echo "REVISION FAULT PASS: the check fails on release 4.0's netlist"
 
