@@ -74,7 +74,7 @@ foreach group [lsort -unique [lmap name $gates {regsub {_[a-z0-9]+_\d+$} $name "
     [regsub {spare_g} $group "group "]]
 }
 
-set resolution 0.025
+set resolution 0.03
 if {[info exists ::env(PICTURE_RESOLUTION)]} {
   set resolution $::env(PICTURE_RESOLUTION)
 }

@@ -67,6 +67,23 @@ giraffine_dms_b0,setup_slack_ns,0.023199
 giraffine_dms_b0,synth_cells,48972
 giraffine_dms_b0,timed_endpoints,50766
 giraffine_dms_b0,wire_length_um,399300
+giraffine_dms_b1,bench_extra_latency_cycles,52
+giraffine_dms_b1,bench_lanes,2
+giraffine_dms_b1,bench_pixels_per_cycle,2
+giraffine_dms_b1,cell_area_um2,8726.07
+giraffine_dms_b1,core_area_um2,33034.8
+giraffine_dms_b1,die_area_um2,35292.9
+giraffine_dms_b1,excepted_endpoints,776
+giraffine_dms_b1,exceptions,26
+giraffine_dms_b1,hold_slack_ns,0.006829
+giraffine_dms_b1,max_delays_ns,5.678
+giraffine_dms_b1,period_ns,0.678
+giraffine_dms_b1,pixels_per_lane_cycle,1
+giraffine_dms_b1,power_mw,125.19
+giraffine_dms_b1,setup_slack_ns,0.0232
+giraffine_dms_b1,synth_cells,48715
+giraffine_dms_b1,timed_endpoints,50766
+giraffine_dms_b1,wire_length_um,399460
 giraffine_dms_eco1,bench_extra_latency_cycles,52
 giraffine_dms_eco1,bench_lanes,2
 giraffine_dms_eco1,bench_pixels_per_cycle,2
