@@ -1,9 +1,9 @@
 Giraffine-DMS release notes
 ===========================
 
-Giraffine-DMS is one macro released in five versions, which all build from the same checkout. Each has its
+Giraffine-DMS is one macro released in six versions, which all build from the same checkout. Each has its
 own sign-off configuration in ``signoff/`` and its own build folder, and ``make signoff`` builds and signs off
-all five (run signoff-all-2: 149 minutes from a clean checkout at ``d931f1f``, SIGNOFF PASS for each).
+all six (run signoff-all-3: 243 minutes from a clean checkout at ``eeab805``, SIGNOFF PASS for each).
 
 .. list-table::
    :header-rows: 1
@@ -39,6 +39,11 @@ all five (run signoff-all-2: 149 minutes from a clean checkout at ``d931f1f``, S
      - ``signoff/giraffine_dms_b0.toml``
      - ``build/giraffine_dms_b0/``
      - b0-1, b0-release
+   * - 4.1
+     - the first metal stepping of release 4.0: ``HWCONFIG`` and revision 3 from spare gates, on M1 to M4
+     - ``signoff/giraffine_dms_b1.toml``
+     - ``build/giraffine_dms_b1/``
+     - b1-1, b1-release
 
 The recorded figures of each release are in ``runs/signoff.csv``, and ``runs/`` holds the record of each run.
 Figures that rest on the kit's typical-only SRAM views or on the specification's SRAM power estimates are
@@ -658,17 +663,152 @@ not run with it. A check after global placement that each port register lies wit
 would have caught the move at 233 um. The flow's reports should also read the constraints again after the
 extracted wires, as the final stages do, so that their port slack is closer to sign-off's.
 
+Release 4.1: the first metal stepping
+-------------------------------------
+
+Release 4.1 is release 4.0 with new wiring on M1 to M4, the B1 stepping of the B0 base. It adds the read-only
+``HWCONFIG`` register at 0x0A (0x04000012: two lanes, the frame signature, 1,024 columns) and raises the
+revision to 3 (``ID`` 0x0D150003), so that software can read what an instance is instead of probing it. The
+change took nine spare gates of groups 31 and 33 and bit 0's revision ties. No cell was added, removed, moved
+or resized, the fill stayed, and every wire and via from V4 up is release 4.0's. A chip that holds release 4.0
+takes release 4.1 with new M2, M3, M4, V1, V2 and V3 masks. The design specification's section Metal stepping
+(release 4.1) gives the logic, the gates and where they stand, the masks and the spares left, the interface
+specification (sections Registers and Metal stepping (release 4.1)) what software sees, and the integration
+notes (section Release 4.1) what the chip team receives.
+
+The sources are release 4.0's copy with the patches in ``eco/b1`` for the RTL, the model, the bench and the
+reset check, applied by ``make b1-src``. The bench patch was written from the interface specification before
+the edit and without reading it. It checks ``ID``, a read of 0x0A in every run, the eight addresses one bit
+away from 0x0A, a write to 0x0A (acknowledged, no register changed, ``cfg_rdata`` 0 at its acknowledge), a
+request held through ``rst_cfg_n`` and reads of 0x0A during and between frames. It passes on the stepping's RTL
+and fails on release 4.0's only for ``ID`` and ``HWCONFIG`` (``make b1-bench-sim`` and ``make b1-bench-on-b0``,
+both in CI). The layout starts from release 4.0's released final database, which make rebuilds or keeps and
+holds to the released checksums. The edit (``eco/b1/1_edit.tcl``) rewires the spares, and the metal-only
+routing stage (``eco/metal/``) routes the 23 changed nets on M1 to M4 with every other net held. No repair
+stage runs, because one that added or resized a cell would end the stepping's claim to be metal-only.
+
+``make signoff SIGNOFF_FLAGS_4.1=--record`` at commit ``eeab805``, in a fresh clone with an empty build
+folder and an empty home folder (run signoff-all-3), built and signed off all six releases. Its release 4.1
+part (run b1-1) rebuilt release 4.0 to its released checksums, made the edit and its routing, built the views,
+passed every own check, proved the routed netlist equal to the patched RTL, and ended with SIGNOFF PASS
+(29 checks passed, 5 not applicable, nothing pending) with its figures recorded. ``signoff run
+signoff/giraffine_dms_b1.toml --release`` on that layout (run b1-release) had not finished when this section was written, and its result is in the README's status table. The record is
+``runs/b1-1.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release 4.1 (b1-1)
+     - Target
+     - Measured
+   * - Cells added, removed, moved, resized
+     - 0 each
+     - 0, 0, 0, 0; 55,310 placed cells and 12,062 flops as in release 4.0
+   * - Layers that differ from release 4.0
+     - M1 to M4 and V1 to V3 at most
+     - M2, V1, V2, M3, V3, M4 (``make b1-masks``); V4 to M9 unchanged (sign-off's frozen check)
+   * - Die, pins, layers, offsets
+     - release 4.0's
+     - LEF abstract equal to release 4.0's in size, pins, layers and offsets (``make b1-check-lef``)
+   * - Setup at SS / hold at FF
+     - 0 ps at 678 ps
+     - +23.2 ps / +6.8 ps, as release 4.0
+   * - New paths, on sign-off's extraction
+     - 0 ps
+     - setup +1,424.0 ps at SS, hold +51.0 ps at FF (``make b1-slack-signoff``)
+   * - Abutted pair with 60 ps of skew
+     - 0 ps
+     - setup +23.4 ps, hold +59.6 ps
+   * - Insertion / register skew / port registers, at SS
+     - 380 / 60 / 30 ps
+     - 302.2 ps / 38.2 ps (sign-off 37.2 ps) / 8.7 ps (sign-off 10.1 ps)
+   * - SRAM clock before the registers' mean
+     - 0 to 120 ps
+     - 2.6 to 77.4 ps
+   * - SLVT share
+     - at most 25%
+     - 12.68%
+   * - Revision byte
+     - revision 3, each bit from its own tie
+     - 8 of 8 bits on the routed netlist, revision 0x03 (``make b1-check-revision``)
+   * - Scan chains
+     - full scan, spare flops included
+     - 16 chains of 265 to 794 flops, release 4.0's order
+   * - Liberty at SS, TT and FF against STA
+     - within 10 ps
+     - 0.6 ps
+   * - Routed netlist against the patched RTL
+     - proved equal
+     - ``EQUIVALENT`` (``make b1-equiv-route``)
+   * - Mutants, coverage, faults
+     - 26 of 30, 14 of 20; 90%; all caught
+     - 29 of 30, 19 of 20; 100% lines, 187 of 188 branches; 5 of 5, four in the RTL and one in the edit
+   * - Power at SS; IR drop
+     - reported; at most 2%
+     - 125.2 mW (2.43 mW leakage); 0.58% / 0.92%
+
+.. image:: layout_b1_edit.png
+   :alt: Release 4.1 around its edit, with the spare gates used and the changed nets marked
+
+The picture shows the north band around the edit, drawn by ``make doc/layout_b1_edit.png`` from the routed
+DEF without the other wires. The spare groups are magenta, the nine gates of the edit are marked inside groups
+31 and 33, and the 23 changed nets are drawn in cyan with their whole routes, the tapped nets of the base
+included. The read data registers of bits 1, 4 and 26 sit at the top ends of the new branches.
+
+Two generated lists go with the hand-off set: ``doc/release_4.1_edit_list.txt`` (``make b1-edit-list``, every
+changed pin with its old and new net, and every spare gate used with its group and place) and
+``doc/release_4.1_masks.txt`` (``make b1-masks``, the GDS layers that differ from release 4.0). The hand-off
+set itself comes from ``make b1-handoff`` into ``build/giraffine_dms_b1/views/``.
+
+Closed
+~~~~~~
+
+* the interface specification's ``HWCONFIG`` and revision 3, with what software does when 0x0A reads 0, the
+  design specification's section, the integration notes and the review rows S2 to S4 with their cover;
+* the bench patch, written from the interface specification, with its pass on the stepping's RTL and its
+  failure on release 4.0's, both in CI;
+* sign-off's faults: the term unqualified by the read access, a compare without address bit 5, ``ID`` left at
+  revision 2 and ``HWCONFIG`` without bit 4, each in the stepping's copy and caught by the bench, and the edit's
+  own NOR taken to its group's TIELO in place of the read enable, caught by the RTL proof;
+* the start from release 4.0's released database with its checksums, the edit and the metal-only routing,
+  the edit list and the mask list, the hand-off set with the LEF compared with release 4.0's;
+* every own check on the stepping's layout, with the floorplan check reading the nine gates as used and every
+  other spare gate as unused, the revision check at revision 3 (seen to fail on release 4.0's netlist with
+  ``make b1-check-revision-fault``), the proof of the routed netlist, and the recorded sign-off (b1-1);
+* the DRC windows that hold a changed wire, with extra draws of sign-off's DRC (below).
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+The base's weaknesses stand for the stepping: hold at FF of +6.8 ps on ``sbi_sof[0]``, the RGB outputs' 42.6 ps,
+the spares' power at default activity, and release 1.1's surviving mutants.
+
+* Group 31 near the control port is used up for NOR2, inverter and AO22. A second fix at the read multiplexer
+  needs gates from groups 30 and 32, each 18.4 um away.
+* A development run of the same sign-off under a heavier load counted mutant 109 (lane 1's red and blue valid
+  pipe without its reset) as a survivor, because its proof ran out of time. b1-1 and b0-1 proved it
+  equivalent, so the mutant count depends on the machine's load.
+* The bench expects ``HWCONFIG`` to read 0x04000012, so it can only judge two-lane builds. In Verilator, which
+  sign-off uses, it stops at the first failed check, so sign-off shows only the first of several misses. The
+  held request must be acknowledged within five ``clk_cfg`` edges of the reset's end, one edge more than the
+  block takes. The one-bit neighbours of 0x0A are read while ``ERRORS`` is still 0.
+* CI does not lay out the stepping, because that needs release 4.0's routed layout, which CI does not build.
+* Sign-off's DRC deck drew four of the nine windows that hold changed wiring in b1-1, and two more draws
+  (seeds 1 and 2, over an hour together) three more. Windows (4, 26) and (5, 26), over the read data
+  registers of bits 1 and 4 at the top of the north band, were drawn by no run. The router's check of the whole
+  layout and sign-off's ``routing`` check cover them in part (``runs/b1-1.rst``).
+
 What sign-off leaves out
 ------------------------
 
 Sign-off passes a check with a note where it left part of the check out or rested on an estimate. The table
-lists every such note in the reports of the five releases, with what in this project covers the gap. Both runs
+lists every such note in the reports of the six releases, with what in this project covers the gap. Both runs
 of a release gave the same notes, except the record note, which only the recorded run has. Figures are from the
 sign-off reports unless the last column names another source.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 11 12 12 11 26
+   :widths: 12 12 10 10 10 10 10 26
 
    * - Check and note
      - Release 1.0 (signoff-5, release-1)
@@ -676,6 +816,7 @@ sign-off reports unless the last column names another source.
      - 1.6 GHz grade (grade-1)
      - One-lane derivative (lane1-1)
      - Release 4.0 (b0-1)
+     - Release 4.1 (b1-1)
      - Covered by
    * - ``rtl``: not a full proof, some compare points rest on 20,000 random cycles
      - 1,287 of 37,325 points, all registers: 168 in ``dms_green`` (``product_*_s9``, ``weighted_*_s6``,
@@ -685,6 +826,7 @@ sign-off reports unless the last column names another source.
      - 1,268 of 37,709, from ``g_green[0].u_green.product_high_s9[10]`` on
      - 633 of 27,812: 80 in ``dms_green``, 535 in ``dms_rb``, 18 in ``dms_refine``
      - 1,277 of 37,736: 159 in ``dms_green``, 1,072 in ``dms_rb``, 46 in ``dms_refine``
+     - 1,285 of 37,736: the same registers as in release 4.0
      - ``make equiv-layout`` (1.0) and ``make eco1-equiv`` (1.1). Each proves its netlist equal to its RTL
        with nothing left undecided and no random simulation: all 1,577 compare points, among them the 217
        outputs and the 1,306 SRAM input pins. Registers are not paired one to one in it, so these registers
@@ -697,8 +839,10 @@ sign-off reports unless the last column names another source.
        the spare cells, unused revision ties and buffers left out of the matching. A revision bit that
        synthesis folded into a constant reads the same ``ID``, so no proof sees it. The base's revision check
        finds it instead, by holding each of the eight revision nets to the logic of its own ``cfg_rdata`` bit
-       in the synthesized, placed and ECO netlists.
+       in the synthesized, placed and ECO netlists. For release 4.1 ``make b1-equiv-route`` proves the routed
+       netlist equal to the patched RTL in the same way, and the revision check reads revision 3 from it.
    * - ``rtl``, ``equiv``: compared only with ``scan_en`` at 0, and the 16 ``scan_out`` outputs not compared
+     - as noted
      - as noted
      - as noted
      - as noted
@@ -713,11 +857,13 @@ sign-off reports unless the last column names another source.
      - as noted
      - as noted
      - as noted
+     - as noted
      - The floorplan check holds that no chain mixes clocks, and the scan shift simulation runs both clocks.
        In release 4.0 the spare flops join the chains of their own clock, and the floorplan check holds
        their clocks too.
    * - ``crossings``: an input that the SDC times against a clock is taken as synchronous
      - every input but the clocks
+     - the same
      - the same
      - the same
      - the same
@@ -731,6 +877,7 @@ sign-off reports unless the last column names another source.
      - 194 crossings
      - 194 crossings
      - 194 crossings
+     - 194 crossings
      - No crossing uses Gray code or pulses. The holding registers' stability is checked by the bound checks
        of ``make bench-sim`` and ``make bench-one-lane`` (``make eco1-bench-sim`` in 1.1 and
        ``make lane1-bench-sim`` in 3.0) and the bench's reset sweeps.
@@ -740,12 +887,14 @@ sign-off reports unless the last column names another source.
      - 9
      - none noted (2 proved equivalent)
      - 9
+     - 9
      - Nothing. Each changes only an idle SRAM pin, an unused read, the order of words, or scan mode.
    * - ``mutants``: survivor 3, ``c_hold`` loaded on edges other than the request's
      - survived
      - survived
      - survived
      - survived (number 4)
+     - survived
      - survived
      - The bound holding-register checks of ``make bench-sim``, ``make bench-one-lane``,
        ``make eco1-bench-sim`` and ``make lane1-bench-sim``, which catch it in every run.
@@ -755,12 +904,14 @@ sign-off reports unless the last column names another source.
      - survived
      - survived (number 101)
      - survived
+     - survived
      - Nothing. The word that it loads from an idle SRAM is read again before any pair uses it.
    * - ``mutants``: survivor 26, ``flushing`` stuck at 1 in the flush beat (one lane only)
      - no such survivor
      - no such survivor
      - no such survivor
      - survived
+     - no such survivor
      - no such survivor
      - Nothing in the flow. At one lane ``flush_phase`` is held at 0 whenever ``flushing`` is low, so the
        mutant changes no behaviour, but sign-off's proof of that ran out of time.
@@ -770,6 +921,7 @@ sign-off reports unless the last column names another source.
      - not applicable
      - not applicable
      - not applicable
+     - none: 0 cells added, removed, moved or resized
      - The 114 are the cells that the edit list removes. CI compares the committed ``[frozen]`` table with
        the edit list, and ``make eco1-equiv`` proves the function.
    * - ``routing``: nets with a non-default rule held to the LEF's spacing, not to the rule's
@@ -778,9 +930,11 @@ sign-off reports unless the last column names another source.
      - as noted
      - 26 clock nets with the tree's double spacing (final DEF)
      - 19 clock nets with the tree's double spacing (final DEF)
+     - 19 clock nets, release 4.0's wires
      - Only the router, which kept the rule on all but 29 um of wire near pins (route log). Nothing checks
        it after routing.
    * - ``antenna``: the kit has no antenna rules
+     - not applicable
      - not applicable
      - not applicable
      - not applicable
@@ -793,6 +947,7 @@ sign-off reports unless the last column names another source.
      - 134.6 mW
      - 115.7 mW
      - 125.2 mW
+     - 125.2 mW
      - Nothing.
    * - ``power``: SRAM power is only what Liberty and the estimates state, so power and IR drop are
        estimates
@@ -800,6 +955,7 @@ sign-off reports unless the last column names another source.
      - 91.9 mW of the 124.0 mW
      - 99.5 mW of the 134.6 mW, with the estimates scaled to 625 ps
      - 91.8 mW of the 115.7 mW
+     - 92.0 mW of the 125.2 mW
      - 92.0 mW of the 125.2 mW
      - The specification's estimates of 2.0 mW for each 256x64 and 3.5 mW for each 256x128 SRAM. Nothing
        measures them.
@@ -810,9 +966,11 @@ sign-off reports unless the last column names another source.
      - VDD 0.64%, VSS 1.00%
      - VDD 0.57%, VSS 0.92%, 11 straps
      - VDD 0.58%, VSS 0.92%
+     - VDD 0.58%, VSS 0.92%
      - Nothing in the block. Dynamic drop and the chip's grid down to the straps are the chip's, and the
        integration notes give it what is left of the 2%.
    * - ``drc``, ``lvs``: the SRAMs are black boxes, taken as their LEF pins
+     - 14 macros
      - 14 macros
      - 14 macros
      - 14 macros
@@ -825,17 +983,23 @@ sign-off reports unless the last column names another source.
      - 302 windows not checked
      - 65 of 325 windows, 260 not checked
      - 76 of 378 windows, 302 not checked
+     - 76 of 378 windows in b1-1, 4 of them among the 9 with changed wiring; 7 of the 9 after two more draws
      - In part. Sign-off's ``routing`` check holds every wire of the whole die to the technology LEF's rules,
-       but the deck's own rules were not run on the other windows, since no run drew them (``--seed``).
+       but the deck's own rules were not run on the other windows, since no run drew them (``--seed``). For
+       release 4.1, ``scripts/drc_windows.py`` lists the nine windows that hold changed wiring, and two more
+       draws (seeds 1 and 2) passed on seven of them; windows (4, 26) and (5, 26) were drawn by no run
+       (``runs/b1-1.rst``).
    * - ``drc``: markers in rules that stock blocks break too are not judged
      - 70,565 markers in 13 rules
      - 71,912 markers in 13 rules
      - 72,184 markers in 14 rules
      - 62,459 markers in 13 rules
      - 72,950 markers in 14 rules
+     - 72,950 markers in 14 rules
      - Nothing.
    * - ``lvs``: no LVS deck for ASAP7, so metal and vias are traced to the cells' pins and no device is
        extracted
+     - as noted
      - as noted
      - as noted
      - as noted
@@ -848,6 +1012,7 @@ sign-off reports unless the last column names another source.
      - 54.32 pF
      - 37.44 pF
      - 62.28 pF
+     - 62.32 pF
      - Nothing. Setup at SS and hold at FF rest on the same extraction.
    * - ``slack``: paths that touch the SRAMs are estimates, since their views are typical only
      - SRAM inputs +125.2 ps setup at SS and +20.4 ps hold at FF, read data +58.2 ps hold at SS
@@ -856,9 +1021,11 @@ sign-off reports unless the last column names another source.
        extraction)
      - SRAM inputs +139.3 ps setup at SS and +23.3 ps hold at FF, read data +69.1 ps hold at SS (flow extraction)
      - SRAM inputs +100.5 ps setup at SS and +20.6 ps hold at FF, read data +67.5 ps hold at SS
+     - as release 4.0: no path to or from an SRAM changed
      - The functional constraints derate the SRAM arcs by 10%, twice the cells' 5%, and the SRAM clock window
        of the design specification bounds both sides. The figures are still estimates.
    * - ``electrical``: neither Liberty nor the SDC limits fanout
+     - as noted
      - as noted
      - as noted
      - as noted
@@ -871,34 +1038,41 @@ sign-off reports unless the last column names another source.
      - not applicable
      - not applicable
      - not applicable
+     - not applicable
      - No view is committed. The own checks hold the built views: Liberty against STA (0.5 ps in releases 1.0
        and 1.1, 0.6 ps in 4.0), the hand-off SDC (within 0.001 ps), LEF pin offsets and pin order. Release
-       1.1's LEF equals release 1.0's byte for byte, and release 4.0's has release 1.0's size, pins, layers
-       and offsets (``make b0-check-lef``).
+       1.1's LEF equals release 1.0's byte for byte, release 4.0's has release 1.0's size, pins, layers
+       and offsets (``make b0-check-lef``), and release 4.1's has release 4.0's (``make b1-check-lef``).
    * - ``faults``: the project's copies lack built files over 1 MB, since the project is over 3 GB
      - not noted
      - not noted
      - 153 files left out (grade-1)
      - not noted
      - 419 files left out (b0-1)
+     - 456 files left out (b1-1)
      - Nothing is needed. The faults are patches of the sources or the cases, rebuilt and caught by the bench
        in each copy: the grade's five, and the derivative's five, which are release 1.1's four (the RTL ones
        patched into the derivative's own copy) and a beat taken in the cycle after a row beat, which only one
        lane exposes. Release 4.0's five are release 1.1's four, patched into the base's copy, and revision
-       bit 0 moved to its TIEHI, which the bench catches as ``ID`` revision 3.
+       bit 0 moved to its TIEHI, which the bench catches as ``ID`` revision 3. Release 4.1's four RTL faults
+       are patches of its copy, and its edit fault reruns the edit and routing from release 4.0's database and
+       DEF, which its ``needs`` list names.
    * - ``record``: figures written to ``runs/signoff.csv``, not compared
      - 17 figures (signoff-5)
      - 17 figures (eco1-1)
      - 17 figures (grade-1)
      - 17 figures (lane1-1)
      - 17 figures (b0-1)
+     - 17 figures (b1-1)
      - The release runs compared all 19 recorded figures within their bounds (release-1, release-1.1,
-       grade-release, lane1-release). Release 4.0's are compared by its release run, b0-release.
+       grade-release, lane1-release, b0-release). Release 4.1's are compared by its release run,
+       b1-release.
 
 The other notes leave nothing out: the listed constant outputs (27, lane 3 of ``sbo``) and unread inputs (18,
 ``cfg_wdata[31:14]``) of ``structure``, which the interface specification fixes, and ``levels`` and the
 ``frozen`` check of releases 1.0, 2.0, 3.0 and 4.0, which have nothing to judge in a design of one level that
-freezes nothing.
+freezes nothing. Release 4.1's ``frozen`` check judged its table in full: ports, pins, pin order, outline,
+base layers and V4 to M9 unchanged, 22 nets rerouted.
 
 The layout proofs of the grade, the derivative and the base cover the registers that sign-off's RTL
 comparison rests on random cycles, as release 1.0's and 1.1's do. The grade's SRAM figures in the slack row are

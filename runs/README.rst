@@ -257,3 +257,33 @@ and the fix.
      - 0
      - 0 router, 0 DRC deck
      - 8,726
+   * - b1-1
+     - ``eeab805``
+     - release 4.1, the metal stepping: edit and routing on release 4.0's released layout, whole sign-off of
+       ``giraffine_dms_b1`` from a clean checkout (in signoff-all-3), recorded, SIGNOFF PASS; 0 cells added,
+       removed, moved or resized, masks M2 to M4 and V1 to V3; two more DRC draws (seeds 1 and 2) passed
+     - +23.2 (new paths +1,424.0)
+     - 0
+     - +6.8 (new paths +51.0)
+     - 0
+     - 0 router, 0 DRC deck (7 of 9 changed windows drawn)
+     - 8,726
+   * - signoff-all-3
+     - ``eeab805``
+     - ``make signoff``: releases 1.0 to 4.1 built and signed off from a clean checkout, all SIGNOFF PASS,
+       release 4.1 recorded, netlists and final DEFs of 1.0 to 4.0 equal to the released ones
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - b1-release
+     - ``eeab805`` (layout of b1-1)
+     - release 4.1 release bars, started on b1-1's layout; its result is in the README's status table
+     - +23.2
+     - 0
+     - +6.8
+     - 0
+     - 0 router, 0 DRC deck
+     - 8,726
