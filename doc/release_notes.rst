@@ -692,7 +692,8 @@ folder and an empty home folder (run signoff-all-3), built and signed off all si
 part (run b1-1) rebuilt release 4.0 to its released checksums, made the edit and its routing, built the views,
 passed every own check, proved the routed netlist equal to the patched RTL, and ended with SIGNOFF PASS
 (29 checks passed, 5 not applicable, nothing pending) with its figures recorded. ``signoff run
-signoff/giraffine_dms_b1.toml --release`` on that layout (run b1-release) had not finished when this section was written, and its result is in the README's status table. The record is
+signoff/giraffine_dms_b1.toml --release`` on that layout (run b1-release) passed every release bar with the record compared (SIGNOFF PASS, 30 passed, 4 not applicable, 19 of 19
+recorded figures). The record is
 ``runs/b1-1.rst``.
 
 .. list-table::

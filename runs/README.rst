@@ -280,7 +280,7 @@ and the fix.
      - 
    * - b1-release
      - ``eeab805`` (layout of b1-1)
-     - release 4.1 release bars, started on b1-1's layout; its result is in the README's status table
+     - release 4.1 release bars, SIGNOFF PASS, record 19 of 19
      - +23.2
      - 0
      - +6.8

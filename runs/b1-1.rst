@@ -323,6 +323,18 @@ layout in the routing stage (0 violations) and sign-off's ``routing`` check, whi
 to the technology LEF's rules. The script was seen to fail on a missing run folder, a DEF cut short, a window
 file moved off the grid, a report without a drc entry and an unlisted changed net.
 
+Release run
+-----------
+
+``signoff run signoff/giraffine_dms_b1.toml --release`` in the same clone on b1-1's layout, at the lowest
+priority beside a CI run (run b1-release, 55 minutes), passed every release bar with the record compared:
+
+.. code-block:: text
+
+   PASS  faults       5 of 5 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS giraffine_dms_b1: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
 What was not run
 ----------------
 
