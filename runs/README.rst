@@ -287,3 +287,14 @@ and the fix.
      - 0
      - 0 router, 0 DRC deck
      - 8,726
+   * - power-1
+     - ``eeab805`` (report of b1-1)
+     - power breakdown of release 4.1 at SS from sign-off's instance list: macros' views 58.0 mW and estimates
+       34.0 mW of 125.2, logic leakage 0.63 mW against the macros' 1.80 mW, two seldom-loading registers
+       (0.4 mW) the only cause for another clock gate
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
