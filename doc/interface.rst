@@ -12,7 +12,8 @@ clock, and section 1.6 GHz grade says what that changes. Release 3.0, the one-la
 1.1's registers and one processing lane, and its section gives the pace that one lane needs and a probe that
 tells software how many lanes an instance has. Release 4.0, the spare-cell base, is release 1.1 at the ports
 and registers and differs only inside its layout. Release 4.1 is a metal stepping of release 4.0 that adds the
-read-only register ``HWCONFIG`` and raises the revision to 3.
+read-only register ``HWCONFIG`` and raises the revision to 3. Release 5.0, the lower-power base, is release 4.1
+at the ports and registers with the revision raised to 4.
 
 Ports
 -----
@@ -192,9 +193,9 @@ acknowledged like any other.
      - ``ID``
      - RO
      - 31:0
-     - 0x0D150001 (1.0), 0x0D150002 (1.1, 2.0, 3.0 and 4.0), 0x0D150003 (4.1)
+     - 0x0D150001 (1.0), 0x0D150002 (1.1, 2.0, 3.0 and 4.0), 0x0D150003 (4.1), 0x0D150004 (5.0)
      - block identifier and revision (revision 2 is release 1.1, the 1.6 GHz grade, the one-lane
-       derivative and the spare-cell base; revision 3 is release 4.1)
+       derivative and the spare-cell base; revision 3 is release 4.1, revision 4 release 5.0)
    * - 0x01
      - ``HEIGHT``
      - RW
@@ -248,24 +249,24 @@ acknowledged like any other.
      - RO
      - 31:0
      - 0
-     - signature of the last frame that reached ``rgb_eof`` (releases 1.1 to 4.1)
+     - signature of the last frame that reached ``rgb_eof`` (releases 1.1 to 5.0)
    * - 0x0A
      - ``HWCONFIG``
      - RO
      - 1:0, 4, 26:16
      - 2, 1, 1,024
-     - processing lanes, frame signature present, stripe width in columns (release 4.1; reads 0 in every
-       earlier release)
+     - processing lanes, frame signature present, stripe width in columns (releases 4.1 and 5.0; reads 0
+       in every earlier release)
 
-In release 1.0 address 0x09 is unmapped and reads 0. Address 0x0A is unmapped and reads 0 in every release
-up to 4.0. From release 4.1 on, every build describes itself in ``HWCONFIG``: release 4.1 reads 0x04000012,
-and a later stepping of the one-lane derivative would read 1 in bits 1:0. The bits that the table does not
-name read 0. Software must take a 0 at 0x0A to mean that the instance does not describe itself, and run the
-lane probe (section One-lane derivative) if it needs the lane count. ``HWCONFIG`` is read-only like ``ID``:
-a write to 0x0A is acknowledged, changes no register, and ``cfg_rdata`` stays 0 through its acknowledge as for
-any write. The counters are 16 bits, saturate at 65,535 and are cleared only by the pixel reset. Registers 0x04
-to 0x08 read a copy that the status handshake refreshes about every 30 ns, so a read returns a value at most
-two round trips old.
+In release 1.0 address 0x09 is unmapped and reads 0. Address 0x0A is unmapped and reads 0 in every release up to
+4.0. From release 4.1 on, every build describes itself in ``HWCONFIG``: releases 4.1 and 5.0 read 0x04000012,
+and a later stepping of the one-lane derivative would read 1 in bits 1:0. The bits that the table does not name
+read 0. Software must take a 0 at 0x0A to mean that the instance does not describe itself, and run the lane
+probe (section One-lane derivative) if it needs the lane count. ``HWCONFIG`` is read-only like ``ID``: a write
+to 0x0A is acknowledged, changes no register, and ``cfg_rdata`` stays 0 through its acknowledge as for any
+write. The counters are 16 bits, saturate at 65,535 and are cleared only by the pixel reset. Registers 0x04 to
+0x08 read a copy that the status handshake refreshes about every 30 ns, so a read returns a value at most two
+round trips old.
 
 Frame signature
 ---------------
@@ -588,3 +589,15 @@ same value as one between frames.
 The stepping's logic sits on the ``clk_cfg`` read path, so the timing arcs from ``cfg_addr`` change, and the
 control port must be timed with release 4.1's Liberty models.
 
+Lower-power base (release 5.0)
+------------------------------
+
+Release 5.0 is the macro laid out again as a base with spare cells, with release 4.1's function and less
+power. Its ports, pins, pin order, frame signature, reset behaviour and port budgets at 678 ps are release
+4.1's. ``ID`` reads 0x0D150004 (revision 4), ``HWCONFIG`` reads 0x04000012 as in release 4.1, and every other
+address reads as in release 4.1. Software drives it as release 4.1, and only ``ID`` tells the two apart.
+
+In functional mode each SRAM macro is clocked only in the cycles in which it is accessed, and nothing at the
+ports or registers shows this. The revision byte comes from tie cells as in release 4.0. The base has hand-off
+views of its own, so the stripe bus, the RGB outputs and the control port must be timed with release 5.0's
+Liberty models.
