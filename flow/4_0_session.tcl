@@ -251,3 +251,107 @@ proc trim_west_hold {keep update} {
   }
   puts "West input hold cells taken a size down: $trimmed"
 }
+
+# SRAM clock gates: for each SRAM, its clock's lead over the registers' mean at
+# SS and FF, the setup slack of its gate's enable, the worst hold of its inputs
+# and the largest slew from the gate to its clock pin, with the distances
+# from the gate to its enable register and to the SRAM
+proc report_sram_gates {pattern} {
+  set block [ord::get_db_block]
+  set means {}
+  foreach scene {slow fast} {
+    set arrivals [dict values [register_arrivals clk_pix $scene]]
+    lappend means [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  set worst_enable 1e9
+  set worst_hold 1e9
+  set worst_slew 0.0
+  set leads {slow {} fast {}}
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    incr count
+    set gate [string map {\\ {}} [$inst getName]]
+    lassign [$inst getLocation] gate_x gate_y
+
+    # Buffers from the gate to the SRAM
+    set slew [get_property [get_pins $gate/GCLK] slew_max]
+    set buffers 0
+    set net [[$inst findITerm GCLK] getNet]
+    set sram ""
+    while {$sram eq ""} {
+      set sink ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set sink [$iterm getInst]
+        }
+      }
+      if {$sink eq "" || [incr buffers] > 8} {
+        error "no SRAM behind $gate"
+      }
+      if {[[$sink getMaster] isBlock] || [string match fakeram* [[$sink getMaster] getName]]} {
+        set sram $sink
+        incr buffers -1
+      } else {
+        set slew [expr {max($slew, [get_property [get_pins [string map {\\ {}} [$sink getName]]/Y] slew_max])}]
+        set net [[$sink findITerm Y] getNet]
+      }
+    }
+    set name [string map {\\ {}} [$sram getName]]
+    set clock_pin [get_pins $name/clk]
+    set slew [expr {max($slew, [get_property $clock_pin slew_max])}]
+    lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
+
+    # Enable register, behind inverters or buffers
+    set register ""
+    set net [[$inst findITerm ENA] getNet]
+    while {$register eq ""} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [$driver findITerm A] eq "NULL" && [$driver findITerm CLK] eq "NULL"} {
+        error "no enable register found behind $gate"
+      }
+      if {[$driver findITerm CLK] ne "NULL"} {
+        set register $driver
+      } else {
+        set net [[$driver findITerm A] getNet]
+      }
+    }
+    lassign [$register getLocation] register_x register_y
+
+    set lead {}
+    foreach scene {slow fast} mean $means {
+      set value [expr {$mean - [clock_arrival $clock_pin $scene clk_pix]}]
+      lappend lead $value
+      dict lappend leads $scene $value
+    }
+    set enable [get_property [get_pins $gate/ENA] slack_max]
+    set hold 1e9
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+      set slack [get_property $pin slack_min]
+      if {[get_property $pin is_clock] == 0 && [string is double -strict $slack]} {
+        set hold [expr {min($hold, $slack)}]
+      }
+    }
+    set worst_enable [expr {min($worst_enable, $enable)}]
+    set worst_hold [expr {min($worst_hold, $hold)}]
+    set worst_slew [expr {max($worst_slew, $slew)}]
+    puts [format "SRAM %s: leads by %.1f ps (SS), %.1f ps (FF), enable setup %.1f ps, input hold %.1f ps, clock slew %.1f ps, %d buffers, gate %.1f um from its enable register and %.1f um from the SRAM pin" \
+      $name {*}$lead $enable $hold $slew $buffers \
+      [ord::dbu_to_microns [expr {abs($register_x - $gate_x) + abs($register_y - $gate_y)}]] \
+      [ord::dbu_to_microns [expr {abs($pin_x - $gate_x) + abs($pin_y - $gate_y)}]]]
+  }
+  if {$count == 0} {
+    error "no SRAM clock gate named like $pattern"
+  }
+  puts [format "SRAM clock gates: %d, leads %.1f to %.1f ps (SS) and %.1f to %.1f ps (FF), worst enable setup %.1f ps, worst SRAM input hold %.1f ps, largest clock slew %.1f ps" \
+    $count [tcl::mathfunc::min {*}[dict get $leads slow]] [tcl::mathfunc::max {*}[dict get $leads slow]] \
+    [tcl::mathfunc::min {*}[dict get $leads fast]] [tcl::mathfunc::max {*}[dict get $leads fast]] \
+    $worst_enable $worst_hold $worst_slew]
+}

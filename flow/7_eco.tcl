@@ -154,6 +154,9 @@ report_clock_skew -digits 1
 report_port_skew
 report_corners
 report_design_area
+if {[info exists sram_clock_gates]} {
+  report_sram_gates $sram_clock_gates
+}
 
 if {$violations > 0} {
   error "$violations router violations left, listed in $build_dir/7_eco_drc.rpt"

@@ -258,6 +258,30 @@ for {set strip_top [$core yMax]} {$strip_top > $band_bottom} {incr strip_top -$r
     }
   }
 }
+
+# Groups beside the read multiplexer, in one row across the centre of its read data registers and
+# revision ties
+if {[info exists spare_read_groups]} {
+  set read_insts $read_registers
+  dict for {key ties} $revision_pairs {
+    lappend read_insts {*}[dict values $ties]
+  }
+  set x_sum 0
+  set y_sum 0
+  foreach inst $read_insts {
+    lassign [center_of $inst] x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  set read_x [expr {$x_sum / [llength $read_insts]}]
+  set read_y [expr {$y_sum / [llength $read_insts]}]
+  set read_pitch [ord::microns_to_dbu $spare_read_pitch]
+  for {set k 0} {$k < $spare_read_groups} {incr k} {
+    lappend group_sites [list [expr {round($read_x + ($k - ($spare_read_groups - 1) / 2.0) * $read_pitch)}] $read_y 1]
+  }
+  puts [format "Read multiplexer at (%.3f, %.3f), from %d registers and ties: %d groups beside it" \
+    [ord::dbu_to_microns $read_x] [ord::dbu_to_microns $read_y] [llength $read_insts] $spare_read_groups]
+}
 if {[llength $group_sites] != $spare_group_count} {
   error "the grid holds [llength $group_sites] spare groups, and the floorplan counted $spare_group_count"
 }

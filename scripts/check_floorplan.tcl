@@ -766,6 +766,105 @@ if {[info exists spare_group_cells]} {
       ([join [lmap {group count} [lsort -stride 2 -dictionary $used_by_group] {string cat $group " " $count}] ", "]),\
       $unused unused with tied inputs, [llength $wrongly_used] used but not listed, [llength $idle_listed] listed but\
       driving nothing, [llength $missing] listed but absent [lrange [concat $wrongly_used $idle_listed $missing] 0 4]"]
+
+  # Fixes at the read multiplexer: the free gates of the groups within reach of the centre of its read
+  # data registers and revision ties, taken nearest first, a whole group for a fix where it holds
+  # one and otherwise a set of leftover groups. The count is a lower bound on the best partition.
+  if {[info exists spare_read_fix]} {
+    set read_insts {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[string match $revision_read_pattern $name] || ([string match $revision_tie_pattern $name] \
+          && [[$inst getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW})} {
+        lappend read_insts $inst
+      }
+    }
+    if {[llength $read_insts] == 0} {
+      error "no read data register or revision tie matches $revision_read_pattern or $revision_tie_pattern"
+    }
+    set x_sum 0
+    set y_sum 0
+    foreach inst $read_insts {
+      set box [$inst getBBox]
+      incr x_sum [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y_sum [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set read_x [expr {$x_sum / [llength $read_insts]}]
+    set read_y [expr {$y_sum / [llength $read_insts]}]
+
+    set free [dict create]
+    foreach inst $spare_cells {
+      if {[$inst findITerm SI] ne "NULL" || [[$inst getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW} \
+          || [$inst getName] in $listed} {
+        continue
+      }
+      regexp {^spare_g(\d+)_} [$inst getName] -> index
+      set idle 1
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+          if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            set idle 0
+          }
+        } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+          if {$net eq "NULL" || [$net getName] ni [list spare_g${index}_low spare_g${index}_high]} {
+            set idle 0
+          }
+        }
+      }
+      if {$idle} {
+        dict incr free $index,[[$inst getMaster] getName]
+      }
+    }
+
+    set near {}
+    set reach [ord::microns_to_dbu $spare_reach]
+    dict for {index group_box} $group_boxes {
+      lassign $group_box x0 y0 x1 y1
+      set distance [expr {max($x0 - $read_x, 0, $read_x - $x1) + max($y0 - $read_y, 0, $read_y - $y1)}]
+      if {$distance <= $reach} {
+        lappend near [list $index $distance]
+      }
+    }
+    set near [lsort -integer -index 1 $near]
+    proc holds {gates} {
+      foreach {master_name count} $::spare_read_fix {
+        if {![dict exists $gates $master_name] || [dict get $gates $master_name] < $count} {
+          return 0
+        }
+      }
+      return 1
+    }
+    set fixes {}
+    set pool [dict create]
+    set pooled {}
+    foreach entry $near {
+      set index [lindex $entry 0]
+      set gates [dict create]
+      foreach {master_name count} $spare_read_fix {
+        set key $index,$master_name$spare_cell_suffix
+        dict set gates $master_name [expr {[dict exists $free $key] ? [dict get $free $key] : 0}]
+      }
+      if {[holds $gates]} {
+        lappend fixes spare_g$index
+        continue
+      }
+      dict for {master_name count} $gates {
+        dict incr pool $master_name $count
+      }
+      lappend pooled spare_g$index
+      if {[holds $pool]} {
+        lappend fixes [join $pooled +]
+        set pool [dict create]
+        set pooled {}
+      }
+    }
+    check [expr {[llength $fixes] >= $spare_read_fixes}] spares [format \
+      "%d of %d fixes of %s at the read multiplexer (%.3f, %.3f), in %s from the %d groups within %.1f um (%s)" \
+      [llength $fixes] $spare_read_fixes $spare_read_fix [um $read_x] [um $read_y] \
+      [expr {[llength $fixes] > 0 ? [join $fixes ", "] : "none"}] [llength $near] $spare_reach \
+      [join [lmap entry $near {format "spare_g%d %.1f um" [lindex $entry 0] [um [lindex $entry 1]]}] ", "]]
+  }
 }
 
 # Revision ties: a TIEHI and a TIELO for each bit, side by side in the north band within reach of
