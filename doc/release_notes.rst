@@ -796,8 +796,8 @@ the spares' power at default activity, and release 1.1's surviving mutants.
 * CI does not lay out the stepping, because that needs release 4.0's routed layout, which CI does not build.
 * Sign-off's DRC deck drew four of the nine windows that hold changed wiring in b1-1, and two more draws
   (seeds 1 and 2, over an hour together) three more. Windows (4, 26) and (5, 26), over the read data
-  registers of bits 1 and 4 at the top of the north band, were drawn by no run. The router's check of the whole
-  layout and sign-off's ``routing`` check cover them in part (``runs/b1-1.rst``).
+  registers of bits 1 and 4 at the top of the north band, were drawn later by seeds 15 and 4, and passed, after
+  twelve other seeds had drawn neither (``runs/b1-1.rst``). All nine have now been checked by the deck.
 
 What sign-off leaves out
 ------------------------
@@ -984,12 +984,11 @@ sign-off reports unless the last column names another source.
      - 302 windows not checked
      - 65 of 325 windows, 260 not checked
      - 76 of 378 windows, 302 not checked
-     - 76 of 378 windows in b1-1, 4 of them among the 9 with changed wiring; 7 of the 9 after two more draws
+     - 76 of 378 windows in b1-1, 4 of them among the 9 with changed wiring; all 9 after four more draws
      - In part. Sign-off's ``routing`` check holds every wire of the whole die to the technology LEF's rules,
        but the deck's own rules were not run on the other windows, since no run drew them (``--seed``). For
-       release 4.1, ``scripts/drc_windows.py`` lists the nine windows that hold changed wiring, and two more
-       draws (seeds 1 and 2) passed on seven of them; windows (4, 26) and (5, 26) were drawn by no run
-       (``runs/b1-1.rst``).
+       release 4.1, ``scripts/drc_windows.py`` lists the nine windows that hold changed wiring, and four more
+       draws (seeds 1, 2, 4 and 15) passed on the ones b1-1 left, all nine together (``runs/b1-1.rst``).
    * - ``drc``: markers in rules that stock blocks break too are not judged
      - 70,565 markers in 13 rules
      - 71,912 markers in 13 rules

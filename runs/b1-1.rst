@@ -260,21 +260,29 @@ the north band between x = 38 and 95 um. The recorded run drew four of them. Two
      - b1-1 (seed 0)
      - seed 1
      - seed 2
+     - seed 4
+     - seed 15
    * - 4, 25
      - 38.0 to 47.4
      - 246.0 to 255.8
      - PASS
      - PASS
      - PASS
+     - 
+     - 
    * - 5, 25
      - 47.4 to 56.9
      - 246.0 to 255.8
      - PASS
      - PASS
      - 
+     - PASS
+     - 
    * - 6, 25
      - 56.9 to 66.4
      - 246.0 to 255.8
+     - 
+     - PASS
      - 
      - PASS
      - 
@@ -284,17 +292,23 @@ the north band between x = 38 and 95 um. The recorded run drew four of them. Two
      - PASS
      - PASS
      - 
+     - 
+     - 
    * - 8, 25
      - 75.9 to 85.4
      - 246.0 to 255.8
      - 
      - PASS
      - 
+     - 
+     - PASS
    * - 9, 25
      - 85.4 to 94.9
      - 246.0 to 255.8
      - 
      - 
+     - PASS
+     - PASS
      - PASS
    * - 4, 26
      - 38.0 to 47.4
@@ -302,11 +316,15 @@ the north band between x = 38 and 95 um. The recorded run drew four of them. Two
      - 
      - 
      - 
+     - 
+     - PASS
    * - 5, 26
      - 47.4 to 56.9
      - 255.8 to 265.7
      - 
      - 
+     - 
+     - PASS
      - 
    * - 9, 26
      - 85.4 to 94.9
@@ -314,14 +332,25 @@ the north band between x = 38 and 95 um. The recorded run drew four of them. Two
      - PASS
      - 
      - 
+     - PASS
+     - 
 
-Seed 1 took 41 minutes at 4 threads beside other runs (drc 2,481 s) and seed 2 about 24 minutes (1,453 s),
-so the two took over an hour and no further seed was run. Windows (4, 26) and (5, 26), at the top of the
-north band over the read data registers of bits 1 and 4 and ``net4875``'s M5 run, were drawn by no run, so the
-kit's deck did not check the new wiring there. What covers them in part is the router's check of the whole
-layout in the routing stage (0 violations) and sign-off's ``routing`` check, which holds every wire of the die
-to the technology LEF's rules. The script was seen to fail on a missing run folder, a DEF cut short, a window
-file moved off the grid, a report without a drc entry and an unlisted changed net.
+Seed 1 took 41 minutes at 4 threads beside other runs (drc 2,481 s) and seed 2 about 24 minutes (1,453 s).
+Windows (4, 26) and (5, 26), at the top of the north band over the read data registers of bits 1 and 4 and
+``net4875``'s M5 run, were drawn by none of these three runs. More draws of sign-off's ``drc`` check then ran
+on the same layout at commit ``8a90275``, each with its own ``--out`` and at 2 to 4 threads beside the release 5.0
+work. A draw's windows are known once its window files are cut, a few minutes into the run, so a seed that
+drew neither window was stopped there and gave no verdict: seeds 3, 5 to 14. Seed 4 drew (5, 26) and seed 15
+drew (4, 26), and both ran to the end (drc 1,661 s and 2,685 s) and passed. Every one of the nine changed
+windows has now been drawn and passed by the kit's deck. The script was seen to fail on a missing run folder,
+a DEF cut short, a window file moved off the grid, a report without a drc entry and an unlisted changed net.
+
+.. code-block:: text
+
+   $ python3 scripts/drc_windows.py build/giraffine_dms_b0/7_eco.def build/giraffine_dms_b1/2_route.def \
+       --run build/signoff/giraffine_dms_b1_drc_seed4 --run build/signoff/giraffine_dms_b1_drc_seed15 --require-all
+   4      26    37.954-47.443    255.840-265.680   2 pass     _013637_ _013658_ b1_data_1 b1_data_4 net4875
+   5      26    47.443-56.931    255.840-265.680   1 pass     _013603_ _013613_ _013628_ b1_data_1 net4875
 
 Release run
 -----------

@@ -68,7 +68,7 @@ record of each.
 | 2.0 | `make grade-signoff` from a clean checkout | `b91fb2d` | grade-1, grade-release | SIGNOFF PASS with every own check and four equivalence proofs passed; release bars passed, 19 of 19 recorded figures | nothing |
 | 3.0 | `make lane1-signoff` from a clean checkout | `03e6d8c`; release run again at `75a261e` | lane1-floorplan-1, lane1-1, lane1-release, lane1-release-2 | SIGNOFF PASS with every own check and four equivalence proofs passed; release bars passed, 19 of 19 recorded figures, again with the die-area goal from the locked limits | nothing |
 | 4.0 | `make signoff SIGNOFF_FLAGS_4.0=--record` from a clean checkout | `d931f1f`, release run on its layout | b0-1 (in signoff-all-2), b0-release, b1-trial-1 | SIGNOFF PASS with every own check, four equivalence proofs and the revision check passed; release bars passed, 19 of 19 recorded figures | nothing |
-| 4.1 | `make signoff SIGNOFF_FLAGS_4.1=--record` from a clean checkout | `eeab805`, release run on its layout | b1-1 (in signoff-all-3), b1-release | SIGNOFF PASS with every own check, the proof of the routed netlist and the revision check passed, 17 figures recorded; release bars passed, 19 of 19 recorded figures | two of the nine DRC windows with changed wiring drawn by no run |
+| 4.1 | `make signoff SIGNOFF_FLAGS_4.1=--record` from a clean checkout | `eeab805`, release run on its layout | b1-1 (in signoff-all-3), b1-release | SIGNOFF PASS with every own check, the proof of the routed netlist and the revision check passed, 17 figures recorded; release bars passed, 19 of 19 recorded figures | none: all nine DRC windows with changed wiring passed the deck after four more draws (seeds 1, 2, 4, 15) |
 
 Closed:
 - release 1.0: the design and interface specifications, the integration notes, the design review table and
