@@ -2,7 +2,7 @@ Deliberate test bug: release 5.0's 256x64 model ORs a write into the old word, a
 
 --- a/eco/c0/models/fakeram_256x64.v
 +++ b/eco/c0/models/fakeram_256x64.v
-@@ -33,7 +33,7 @@
+@@ -56,7 +56,7 @@
  
        // A write replaces the word. The kit's model ORs it into the old word instead.
        if (we_in) begin

@@ -1,4 +1,27 @@
 // Release 5.0's simulation model of the kit's abstract fakeram_256x128 macro, with a check of its gated clock
+
+// The design's scan_en, for the clock check of both models. The macro has no such pin, and the model must
+// also build on its own, so a probe bound into the top copies the port into a package variable. Both
+// models carry this part once, under a guard.
+`ifndef DMS_SRAM_CLOCK_CHECK
+`define DMS_SRAM_CLOCK_CHECK
+package dms_sram_clock_check;
+  logic scan_en;
+endpackage
+
+module dms_scan_en_probe (
+  input scan_en
+);
+
+  always @(*) begin
+    dms_sram_clock_check::scan_en = scan_en;
+  end
+
+endmodule
+
+bind giraffine_dms dms_scan_en_probe u_sram_clock_check (.scan_en (scan_en));
+`endif
+
 module fakeram_256x128 (
   rd_out,
   addr_in,
@@ -60,7 +83,8 @@ module fakeram_256x128 (
   end
 
   always @(posedge clk) begin
-    if (clock_started && !clock_error_reported && clk === 1'b1 && ce_in === 1'b0 && giraffine_dms.scan_en === 1'b0) begin
+    if (clock_started && !clock_error_reported && clk === 1'b1 && ce_in === 1'b0
+        && dms_sram_clock_check::scan_en === 1'b0) begin
       $error("%m: clock edge with ce_in low while scan_en is low");
       clock_error_reported <= 1'b1;
     end
