@@ -14,16 +14,20 @@ signoff-1.0:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
 	exit $$status
 
-# Every release from one command: releases 1.0, 1.1, 2.0, 3.0, 4.0 and 4.1, each with the parts of its own
-# sign-off target (layout and views, own checks and proofs, the sign-off command), into its own build
-# and sign-off folders. The layouts and checks run one after another, since release 1.1's ECO starts
-# from release 1.0's database, release 4.1's stepping from release 4.0's, and every release compares its
-# LEF with an earlier one's. The sign-off runs
-# also run one after another, since each keeps about eight of the 15 cores busy at THREADS. So one
-# release's checks or the next one's layout run beside a sign-off run, two parts at a time.
-SIGNOFF_JOBS := 2
+# Every release from one command: releases 1.0, 1.1, 2.0, 3.0, 4.0, 4.1 and 5.0, each with the parts of
+# its own sign-off target (layout and views, own checks and proofs, the sign-off command), into its own
+# build and sign-off folders. Only real dependencies order the parts: release 1.1's ECO starts from
+# release 1.0's database and release 4.1's stepping from release 4.0's, and the checks of every release
+# compare LEFs with release 1.0's (or 4.0's) views. Everything else runs side by side, up to
+# SIGNOFF_JOBS parts at a time, each sign-off run on SIGNOFF_CORES cores, so that four runs together keep
+# the 15 cores busy. The layouts keep THREADS, which their results depend on. The sources of every
+# release are made first, since several copies start from the same patched copy.
+SIGNOFF_JOBS := 4
+SIGNOFF_CORES := 4
 SIGNOFF_ALL = $(SIGNOFF_OUT)/all
-SIGNOFF_RELEASES := 1.0 1.1 2.0 3.0 4.0 4.1
+# Longest chains first, so that release 5.0's run starts early and the pairs that wait on each other
+# start at once
+SIGNOFF_RELEASES := 5.0 4.0 1.0 4.1 1.1 2.0 3.0
 
 # Targets of each release's parts, each made by a make of its own, in order
 SIGNOFF_LAYOUT_1.0 := eco views
@@ -32,18 +36,21 @@ SIGNOFF_LAYOUT_2.0 := grade-layout grade-views $(GRADE_BUILD)/design.json
 SIGNOFF_LAYOUT_3.0 := lane1-layout lane1-views $(LANE1_BUILD)/design.json
 SIGNOFF_LAYOUT_4.0 := b0-layout b0-views $(B0_BUILD)/design.json
 SIGNOFF_LAYOUT_4.1 := b1-route b1-views $(B1_BUILD)/design.json $(B1_BUILD)/synth.v
+SIGNOFF_LAYOUT_5.0 := c0-layout c0-views $(C0_BUILD)/design.json
 SIGNOFF_CHECKS_1.0 := checks check-reset-x check-reset-x-netlist check-floorplan
 SIGNOFF_CHECKS_1.1 := eco1-checks eco1-equiv
 SIGNOFF_CHECKS_2.0 := grade-checks grade-equiv
 SIGNOFF_CHECKS_3.0 := lane1-checks lane1-equiv
 SIGNOFF_CHECKS_4.0 := b0-checks b0-equiv
 SIGNOFF_CHECKS_4.1 := b1-checks b1-equiv-route
+SIGNOFF_CHECKS_5.0 := c0-checks c0-equiv c0-own-checks
 SIGNOFF_NAME_1.0 := $(DESIGN)
 SIGNOFF_NAME_1.1 := $(ECO)
 SIGNOFF_NAME_2.0 := $(GRADE)
 SIGNOFF_NAME_3.0 := $(LANE1)
 SIGNOFF_NAME_4.0 := $(B0)
 SIGNOFF_NAME_4.1 := $(B1)
+SIGNOFF_NAME_5.0 := $(C0)
 
 # signoff_part(part, part that must have passed or nothing, commands). The commands' output goes to
 # the part's log and their result to its status file. The part itself never fails, so that the other
@@ -58,35 +65,43 @@ signoff_part = @mkdir -p $(SIGNOFF_ALL); \
     [ $$result = PASS ] || grep -E 'FAIL|Error' $(SIGNOFF_ALL)/$(1).log | tail -5 | sed 's/^/  /'; \
   fi
 
-# release_parts(release, part that its layout waits for, run that its run waits for)
+.PHONY: signoff-sources
+signoff-sources:
+	$(call signoff_part,sources,,$(MAKE) eco1-src lane1-src b0-src b1-src c0-src)
+
+# release_parts(release, layout part that its layout starts from or nothing, checks part before its
+# own). The checks parts run one after another, since they share the project's check scripts' outputs.
 define release_parts
 .PHONY: signoff-$(1)-layout signoff-$(1)-checks signoff-$(1)-run
-signoff-$(1)-layout: $(2)
-	$$(call signoff_part,$(1)-layout,,for target in $$(SIGNOFF_LAYOUT_$(1)); do $$(MAKE) $$$$target || exit 1; done)
+signoff-$(1)-layout: signoff-sources $(if $(2),signoff-$(2)-layout)
+	$$(call signoff_part,$(1)-layout,$(if $(2),$(2)-layout,sources),for target in $$(SIGNOFF_LAYOUT_$(1)); do $$(MAKE) $$$$target || exit 1; done)
 
-signoff-$(1)-checks: signoff-$(1)-layout
+signoff-$(1)-checks: signoff-$(1)-layout signoff-1.0-layout $(if $(2),signoff-$(2)-layout) $(if $(3),signoff-$(3)-checks)
 	$$(call signoff_part,$(1)-checks,$(1)-layout,status=0; \
 	  for target in $$(SIGNOFF_CHECKS_$(1)); do $$(MAKE) -k $$$$target || status=1; done; exit $$$$status)
 
-signoff-$(1)-run: signoff-$(1)-layout $(3)
-	$$(call signoff_part,$(1)-run,$(1)-layout,signoff run signoff/$$(SIGNOFF_NAME_$(1)).toml -j $$(THREADS) \
+signoff-$(1)-run: signoff-$(1)-layout
+	$$(call signoff_part,$(1)-run,$(1)-layout,signoff run signoff/$$(SIGNOFF_NAME_$(1)).toml -j $$(SIGNOFF_CORES) \
 	  $$(SIGNOFF_FLAGS) $$(SIGNOFF_FLAGS_$(1)) --out $$(SIGNOFF_OUT)/$$(SIGNOFF_NAME_$(1)))
 endef
-$(eval $(call release_parts,1.0,,))
-$(eval $(call release_parts,1.1,signoff-1.0-checks,signoff-1.0-run))
-$(eval $(call release_parts,2.0,signoff-1.1-checks,signoff-1.1-run))
-$(eval $(call release_parts,3.0,signoff-2.0-checks,signoff-2.0-run))
-$(eval $(call release_parts,4.0,signoff-3.0-checks,signoff-3.0-run))
-$(eval $(call release_parts,4.1,signoff-4.0-checks,signoff-4.0-run))
+$(eval $(call release_parts,5.0,,))
+$(eval $(call release_parts,1.0,,5.0))
+$(eval $(call release_parts,4.0,,1.0))
+$(eval $(call release_parts,1.1,1.0,4.0))
+$(eval $(call release_parts,4.1,4.0,1.1))
+$(eval $(call release_parts,2.0,,4.1))
+$(eval $(call release_parts,3.0,,2.0))
 
-SIGNOFF_PARTS := $(foreach release,$(SIGNOFF_RELEASES),$(foreach part,layout checks run,$(release)-$(part)))
+# Runs first: they are the longest parts
+SIGNOFF_PARTS := $(foreach part,layout run checks,$(foreach release,$(SIGNOFF_RELEASES),$(release)-$(part)))
 
 signoff:
 	rm -rf $(SIGNOFF_ALL)
-	$(MAKE) -j$(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_PARTS))
-	@echo "Sign-off of every release, logs in $(SIGNOFF_ALL):"; \
+	@start=$$(date +%s); \
+	$(MAKE) -j$(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_PARTS)); \
+	echo "Sign-off of every release took $$(( ($$(date +%s) - start) / 60 )) minutes, logs in $(SIGNOFF_ALL):"; \
 	status=0; \
-	for part in $(SIGNOFF_PARTS); do \
+	for part in sources $(SIGNOFF_PARTS); do \
 	  result=$$(cat $(SIGNOFF_ALL)/$$part.status 2>/dev/null || echo "NOT RUN"); \
 	  printf '  %-12s %s\n' $$part "$$result"; \
 	  [ "$$result" = PASS ] || status=1; \
