@@ -19,11 +19,12 @@ signoff-1.0:
 # build and sign-off folders. Only real dependencies order the parts: release 1.1's ECO starts from
 # release 1.0's database and release 4.1's stepping from release 4.0's, and the checks of every release
 # compare LEFs with release 1.0's (or 4.0's) views. Everything else runs side by side, up to
-# SIGNOFF_JOBS parts at a time, each sign-off run on SIGNOFF_CORES cores, so that four runs together keep
-# the 15 cores busy. The layouts keep THREADS, which their results depend on. The sources of every
-# release are made first, since several copies start from the same patched copy.
-SIGNOFF_JOBS := 4
-SIGNOFF_CORES := 4
+# SIGNOFF_JOBS parts at a time, each sign-off run on SIGNOFF_CORES cores, so that three runs together keep
+# the 15 cores busy. A sign-off run takes up to about 10 GB at its peak, and four side by side ran the
+# 47 GB machine out of memory. The layouts keep THREADS, which their results depend on. The sources of
+# every release are made first, since several copies start from the same patched copy.
+SIGNOFF_JOBS := 3
+SIGNOFF_CORES := 5
 SIGNOFF_ALL = $(SIGNOFF_OUT)/all
 # Longest chains first, so that release 5.0's run starts early and the pairs that wait on each other
 # start at once
