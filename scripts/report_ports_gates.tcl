@@ -1,4 +1,5 @@
-# Setup at SS and hold at FF overall, at the RGB outputs and at the enables of the SRAM clock gates,
+# Setup at SS and hold at FF overall, at the RGB outputs, at the SRAMs' inputs and read data and at
+# the enables of the SRAM clock gates,
 # on a routed database with the given extraction of each corner
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
@@ -36,11 +37,31 @@ puts "\nWorst slack, setup at SS and hold at FF, func mode"
 report_group overall
 report_group rgb_outputs -to [get_ports rgb_*]
 
+# The SRAM macros' data inputs (setup at SS, hold at FF) and their read data
+set macros [get_cells -quiet -hierarchical *u_macro]
+if {[llength $macros] == 0} {
+  error "no SRAM macros (*u_macro) in the design"
+}
+set macro_inputs {}
+foreach pin [get_pins -of_objects $macros -filter "direction == input"] {
+  if {![get_property $pin is_clock]} {
+    lappend macro_inputs $pin
+  }
+}
+report_group sram_inputs -to $macro_inputs
+report_group sram_read_data -from [get_pins -of_objects $macros -filter "direction == output"]
+
 # SRAM clock gates, where the design has them
 set gates [get_cells -quiet -hierarchical *u_clock_gate.u_cell]
 if {[llength $gates] > 0} {
   set worst ""
-  foreach gate [lsort [get_full_name $gates]] {
+  set names {}
+  foreach gate_object $gates {
+    lappend names [get_full_name $gate_object]
+  }
+  set enables {}
+  foreach gate [lsort $names] {
+    lappend enables $gate/ENA
     lassign [worst_slack max slow -to [get_pins $gate/ENA]] setup path
     puts [format "GATE %-56s enable setup %7.1f ps" $gate $setup]
     if {$worst eq "" || $setup < $worst} {
@@ -48,6 +69,6 @@ if {[llength $gates] > 0} {
     }
   }
   puts [format "SRAM gate enables: %d gates, worst setup at SS %.1f ps" [llength $gates] $worst]
-  report_group gate_enables -to [get_pins -of_objects $gates -filter "name == ENA"]
+  report_group gate_enables -to [get_pins $enables]
 }
 puts "REPORT DONE"
