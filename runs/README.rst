@@ -298,3 +298,35 @@ and the fix.
      - 
      - 
      - 
+   * - c0-1
+     - ``537e9b7``
+     - release 5.0, the lower-power base: synthesis, every layout stage with the SRAM clock gates, port regions
+       and 57 spare groups, views, own checks, four proofs, whole sign-off of ``giraffine_dms_c0`` from a clean
+       checkout (in signoff-all-4), recorded, SIGNOFF PASS; power 102.54 mW against the goal of 110 (125.19 in
+       release 4.1); power breakdown and slack on sign-off's extraction against releases 1.1 and 4.0
+     - +17.3 (gate enables +195.7)
+     - 0
+     - +14.7
+     - 0
+     - 0 router, 0 DRC deck
+     - 8,867
+   * - signoff-all-4
+     - ``537e9b7``
+     - ``make signoff``: releases 1.0 to 5.0 built and signed off from a clean checkout in 117 minutes, three
+       parts side by side, all SIGNOFF PASS, release 5.0 recorded, netlists and final DEFs of 1.0 to 4.1 equal
+       to the released ones
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - c0-release
+     - ``537e9b7`` (layout of c0-1)
+     - release 5.0 release bars, SIGNOFF PASS, record 19 of 19, power goal 102.54 mW of 110
+     - +17.3
+     - 0
+     - +14.7
+     - 0
+     - 0 router, 0 DRC deck
+     - 8,867

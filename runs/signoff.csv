@@ -84,6 +84,23 @@ giraffine_dms_b1,setup_slack_ns,0.0232
 giraffine_dms_b1,synth_cells,48715
 giraffine_dms_b1,timed_endpoints,50766
 giraffine_dms_b1,wire_length_um,399460
+giraffine_dms_c0,bench_extra_latency_cycles,52
+giraffine_dms_c0,bench_lanes,2
+giraffine_dms_c0,bench_pixels_per_cycle,2
+giraffine_dms_c0,cell_area_um2,8867.03
+giraffine_dms_c0,core_area_um2,33034.8
+giraffine_dms_c0,die_area_um2,35292.9
+giraffine_dms_c0,excepted_endpoints,776
+giraffine_dms_c0,exceptions,26
+giraffine_dms_c0,hold_slack_ns,0.014743
+giraffine_dms_c0,max_delays_ns,5.678
+giraffine_dms_c0,period_ns,0.678
+giraffine_dms_c0,pixels_per_lane_cycle,1
+giraffine_dms_c0,power_mw,102.54
+giraffine_dms_c0,setup_slack_ns,0.01731
+giraffine_dms_c0,synth_cells,49584
+giraffine_dms_c0,timed_endpoints,50858
+giraffine_dms_c0,wire_length_um,381913
 giraffine_dms_eco1,bench_extra_latency_cycles,52
 giraffine_dms_eco1,bench_lanes,2
 giraffine_dms_eco1,bench_pixels_per_cycle,2
