@@ -411,3 +411,74 @@ routed base (b1-trial-1) and release 4.1's recorded sign-off (b1-1).
        which counts the placed groups under the ceiling (b0-1)
 
 S1 to S5 in this table are the base's findings, not the S1 to S3 of release 1.0's table at the top.
+
+Lower-power base review
+-----------------------
+
+The plan for release 5.0, the lower-power base (design specification, section Lower-power base (release
+5.0)), was reviewed against the RTL of ``dms_icg`` and ``dms_linebuf``, the clock-tree stage of the flow, the
+macros' Liberty views and sign-off's rules for the bench, and each finding carries its fix into the base. The
+runs named below are release 4.1's power breakdown (power-1) and release 5.0's recorded sign-off (c0-1), which
+ran inside ``make signoff`` (signoff-all-4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - An ICGx1 driving a macro's clock pin, its 25 fF and its wire takes about 167 ps with a 329 ps slew at SS,
+       beyond the macro's 227 ps and the 60 ps clock slew limit. Its extra delay moves the macros' clocks out of
+       the window of 0 to 120 ps before the registers' mean, and the macros' 50 ps input hold fails.
+     - serious
+     - The gate stands at a tap of the register tree with a BUFx16f between it and the macro, and a second one
+       at the macro beyond 40 um. The tap is chosen from the measured delay of gate and buffer and the wire's
+       cost, for a lead of 25 to 90 ps at SS and FF.
+     - the clock-tree check at every corner and mode on release 5.0's routed layout (SRAM clocks 28.6 to
+       80.4 ps ahead of the registers' mean), sign-off's ``clocks``, ``electrical`` and ``slack`` checks with
+       the macros' input hold (c0-1)
+   * - C2
+     - A gate enable stuck high changes no output, so the bench cannot see it. Sign-off's bench may not reach
+       inside the design, and the locked macro models serve releases 1.0 to 4.1, whose macros see an edge
+       without chip enable in every idle cycle.
+     - serious
+     - Release 5.0 has its own copies of the two macro models, named only in its sign-off configuration, which
+       report an edge with ``ce_in`` low while ``scan_en`` is low. ``scan_en`` reaches them through a probe
+       bound into the top, so that each model still builds on its own. A project script counts each macro's
+       edges per frame against the line buffers' accesses, outside sign-off's bench.
+     - sign-off's faults ``gate_enable_stuck_high`` (caught by the models' check) and
+       ``gate_enable_other_row`` (c0-1); ``make c0-bench-on-b1``, which needs every run to fail on release
+       4.1's RTL on the models' check and some on ``ID``, and ``make c0-sram-edges`` with its failure on
+       release 4.1's RTL (``make c0-sram-edges-on-b1``), both in CI
+   * - C3
+     - The gate's clock leads the registers' mean by up to 120 ps plus the gate's and buffer's delay, and its
+       enable setup is 55 to 80 ps at SS, which leaves about 400 ps. A row's ``ram_ce`` flop drives up to three
+       macros across two columns with up to 400 ps of wire and gates, so an enable taken from it fails setup.
+     - serious
+     - Each gate's enable comes from a copy of the chip-enable flop, kept apart in synthesis and placed beside
+       the gate before the tree is built.
+     - sign-off's setup at SS (``slack``), and the worst setup at the 14 enables on sign-off's extraction in
+       the run record (``make c0-slack-signoff``, c0-1)
+   * - C4
+     - The plan counted the macros' 1.80 mW of leakage as the logic's, and gave the 110 mW target levers it does
+       not have: the logic leaks about 0.6 mW, and the read data registers already load only after a read.
+     - serious
+     - Leakage is given in two parts, no threshold swap runs after routing, a register group is gated only where
+       the breakdown shows a cause, and the saving is shown by an estimate on the placed design with its tree
+       before routing.
+     - the breakdown of release 4.1 (power-1), ``make c0-power-estimate`` on the placed design with its tree
+       (102.2 mW), and sign-off's locked power goal (c0-1)
+   * - C5
+     - Six releases took 243 minutes in one ``make signoff``, so a seventh laid out one after another would not
+       fit, and a CI part for release 5.0 like release 4.1's would take CI past 30 minutes.
+     - serious for the schedule
+     - ``make signoff`` runs the releases' parts side by side with only their real dependencies. Release 4.0's
+       placement, its function checks and the 1.6 GHz grade's placement move from CI to ``make signoff``,
+       which lays both out in full.
+     - the measured times of ``make signoff`` (signoff-all-4) and of CI in the README
+
+C1 to C5 are the lower-power base's findings.

@@ -714,6 +714,40 @@ SDC change at the control port, since the new logic sits between ``cfg_addr`` an
 netlist and SPEF change on the edited nets. The scan chains and their order are release 4.0's, because the
 stepping takes no spare flop.
 
+Release 5.0
+-----------
+
+Release 5.0 takes release 4.1's place with the same pins and the same function. ``ID`` reads 0x0D150004 and
+``HWCONFIG`` 0x04000012, so a driver that reads 0x0A first treats it as release 4.1. The die, the 406 pins with
+their layers and offsets and the M9 supply straps are release 1.0's, and ``make c0-check-lef`` compares the LEF
+abstract with release 1.0's. Inside, it is a new layout of every layer, with each SRAM behind a clock gate of its
+own, 57 spare groups (1,083 cells) and the 16 revision ties. ``make c0-handoff`` builds its views into
+``build/giraffine_dms_c0/views/`` with release 1.0's file, library and cell names. Use the release 5.0 Liberty,
+netlist, SPEF, SDC, GDS and scan order together, never mixed with release 4.1's. The 16 scan chains hold 269 to 795
+flops, 18 more than release 4.1's in all (the gates' 14 enable flops and the new spare groups' four), so a
+tester's shift count grows to 795.
+
+Power
+~~~~~
+
+The chip's power budget per instance at SS on the bench's workload is 102.5 mW (run c0-1), of which
+2.42 mW is leakage, against 125.2 mW for releases 4.0 and 4.1. A row of four instances takes about
+410 mW. The SRAM part is still an estimate on the kit's abstract views, which charge every clock edge of a
+macro the same whether it is accessed or not, plus the specification's fixed 34 mW for the 14 macros. A
+compiled SRAM that draws less on an idle edge would lower every release's figure and shrink release 5.0's
+saving, so the budget is an upper bound. The static drop stays within the 2% per rail that the chip shares
+(c0-1: 0.46% on VDD and 0.65% on VSS, against 0.58% and 0.92% in release 4.1).
+
+Clock balancing
+~~~~~~~~~~~~~~~
+
+Nothing changes in how the chip balances ``clk_pix``. The SRAM clock gates sit inside the macro, between its
+register tree and its SRAMs, and the chip sees only the ``clk_pix`` pin with its insertion. The Liberty models
+carry the new insertion (the registers' mean arrival at SS is 274 ps in sign-off's clock check, against 278 ps in release
+4.1; the largest insertion, SRAMs included, is 287.9 ps against 302.2 ps), so a chip tree that read release 4.1's models must read release 5.0's
+again before it is balanced. In scan shift the gates are open by ``scan_en``, as every other gate is, and the
+SRAMs are not accessed.
+
 What was not checked
 --------------------
 

@@ -1,9 +1,9 @@
 Giraffine-DMS release notes
 ===========================
 
-Giraffine-DMS is one macro released in six versions, which all build from the same checkout. Each has its
+Giraffine-DMS is one macro released in seven versions, which all build from the same checkout. Each has its
 own sign-off configuration in ``signoff/`` and its own build folder, and ``make signoff`` builds and signs off
-all six (run signoff-all-3: 243 minutes from a clean checkout at ``eeab805``, SIGNOFF PASS for each).
+all seven (run signoff-all-4: 117 minutes from a clean checkout at ``537e9b7``, SIGNOFF PASS for each).
 
 .. list-table::
    :header-rows: 1
@@ -44,6 +44,12 @@ all six (run signoff-all-3: 243 minutes from a clean checkout at ``eeab805``, SI
      - ``signoff/giraffine_dms_b1.toml``
      - ``build/giraffine_dms_b1/``
      - b1-1, b1-release
+   * - 5.0
+     - the lower-power base: release 4.1's function with revision 4 and each SRAM behind a clock gate, in
+       release 1.0's die and pins
+     - ``signoff/giraffine_dms_c0.toml``
+     - ``build/giraffine_dms_c0/``
+     - c0-1, c0-release
 
 The recorded figures of each release are in ``runs/signoff.csv``, and ``runs/`` holds the record of each run.
 Figures that rest on the kit's typical-only SRAM views or on the specification's SRAM power estimates are
@@ -799,17 +805,193 @@ the spares' power at default activity, and release 1.1's surviving mutants.
   registers of bits 1 and 4 at the top of the north band, were drawn later by seeds 15 and 4, and passed, after
   twelve other seeds had drawn neither (``runs/b1-1.rst``). All nine have now been checked by the deck.
 
+Release 5.0: the lower-power base
+---------------------------------
+
+Release 5.0 is the macro built again as a third base, C0, to cut its power. It has release 4.1's function
+(``HWCONFIG`` 0x04000012) with ``ID`` 0x0D150004, in release 1.0's die with release 1.0's pins, and it carries
+spare groups and a revision byte from tie cells as release 4.0 does, so that its own later fixes cost only metal.
+Each of the 14 SRAMs is clocked only at the edges where its chip enable is high, through a clock gate of its own
+at a tap of the register tree with a BUFx16f to the macro. The port registers stand beside their pins, two more
+spare groups stand at the control port's read multiplexer, and hold is repaired to 16 ps on the flow's
+extraction. The design specification's section Lower-power base (release 5.0) gives the power breakdown, the
+gates, the spares and the port registers, and the integration notes (section Release 5.0) the chip's power
+budget per instance.
+
+The sources are release 4.1's copy with the patches in ``eco/c0`` for the RTL, the model and cases, the bench
+and the reset check, applied by ``make c0-src``. The bench patch was written from the interface specification.
+Release 5.0 has its own copies of the two SRAM models (``eco/c0/models``), named only in its sign-off
+configuration, which report a clock edge with ``ce_in`` low while ``scan_en`` is low. The bench with them passes
+on release 5.0's RTL and fails on release 4.1's, on the models' check in every run and on ``ID`` in four
+(``make c0-bench-sim`` and ``make c0-bench-on-b1``, both in CI). ``make c0-sram-edges`` counts every macro's
+edges per frame of the workload against the line buffers' accesses: every edge is an access and every access
+has its edge, 21,760 per frame in each raw or green buffer and 13,056 in each RGB channel, which is 2.5 and 1.5
+per valid cycle. The same count fails on release 4.1's RTL, where every idle cycle is an edge.
+
+``make signoff SIGNOFF_FLAGS_5.0=--record`` at commit ``537e9b7``, in a fresh clone with an empty build
+folder and an empty home folder (run signoff-all-4), built and signed off all seven releases. Its release 5.0
+part (run c0-1) built the copy, synthesized and laid it out, built the views, passed every own check, proved the
+synthesized, placed, final and ECO netlists equal to release 5.0's RTL, and ended with SIGNOFF PASS (28 checks
+passed, 6 not applicable, nothing pending) with its figures recorded and sign-off's power at 102.54 mW against
+the locked goal of 110 mW. ``signoff run
+signoff/giraffine_dms_c0.toml --release`` on that layout (run c0-release) passed every release bar with the
+record compared (SIGNOFF PASS, 29 passed, 5 not applicable, 19 of 19 recorded figures). The record is ``runs/c0-1.rst``, with the before-and-after table against
+b1-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release 5.0 (c0-1)
+     - Target
+     - Release 4.1 (b1-1)
+     - Release 5.0
+   * - Power at SS on the workload (sign-off)
+     - at most 110 mW
+     - 125.2 mW
+     - 102.5 mW: macros' views 35.2, SRAM estimates 34.0, logic 33.3 (tree and gates 7.5, flops 18.4)
+   * - Leakage: macros, logic
+     - reported
+     - 1.80, 0.63 mW
+     - 1.80, 0.61 mW
+   * - SRAM clock edges per frame: raw or green macro, RGB macro
+     - accesses only
+     - 8,768, 8,768 (every cycle)
+     - 5,376, 6,401 to 6,655: every edge an access (``make c0-sram-edges``)
+   * - Setup at SS / hold at FF
+     - 0 ps at 678 ps
+     - +23.2 ps / +6.8 ps
+     - +17.3 ps / +14.7 ps
+   * - Gate enables' worst setup at SS
+     - 0 ps
+     - no gates
+     - +195.7 ps on sign-off's extraction (``make c0-slack-signoff``)
+   * - SRAM clock before the registers' mean
+     - 0 to 120 ps at every corner
+     - 2.6 to 77.4 ps
+     - 28.6 to 80.4 ps; largest macro clock slew 43.2 ps
+   * - Insertion / register skew / port registers, at SS
+     - 380 / 60 / 30 ps
+     - 302.2 / 38.2 / 8.7 ps
+     - 287.9 / 28.7 / 12.5 ps
+   * - RGB output setup at SS (sign-off)
+     - 0 ps
+     - +73.8 ps (release 4.0's paths)
+     - +88.9 ps
+   * - Port registers from their pins
+     - at most 40 um
+     - 214 of 298 over 40 um (release 4.0's placement)
+     - 0 over; farthest 27.1 um, RGB 13.4 um
+   * - Spare fixes of release 4.1's size at the read multiplexer
+     - at least 3 within 20 um
+     - group 31 used by release 4.1
+     - 4, in groups 55, 56, 31 and 32
+   * - Utilization at the floorplan, spares included
+     - at most 66%
+     - 63.64%
+     - 63.91%, 57 groups of 19 cells
+   * - SLVT share
+     - at most 25%
+     - 12.68%
+     - 12.37%
+   * - Die, pins, layers, offsets
+     - release 1.0's
+     - release 4.0's
+     - LEF abstract equal to release 1.0's in size, pins, layers and offsets (``make c0-check-lef``)
+   * - Revision byte
+     - revision 4, each bit from its own tie
+     - 0x03
+     - 8 of 8 bits in the synthesized, placed and ECO netlists, 0x04
+   * - Scan chains
+     - full scan
+     - 16 chains of 265 to 794 flops
+     - 16 chains of 269 to 795 flops
+   * - Liberty at SS, TT and FF against STA
+     - within 10 ps
+     - 0.6 ps
+     - 0.5 ps
+   * - Abutted pair with 60 ps of skew
+     - 0 ps
+     - setup +23.4 ps, hold +59.6 ps
+     - setup +60.1 ps, hold +71.0 ps
+   * - Netlists against the RTL
+     - proved equal
+     - routed netlist ``EQUIVALENT``
+     - synthesized, placed, final and ECO netlists ``EQUIVALENT`` (``make c0-equiv``)
+   * - Mutants, coverage, faults
+     - 26 of 30, 14 of 20; 90%; all caught
+     - 29 of 30, 19 of 20; 100% lines, 187 of 188 branches; 5 of 5
+     - 29 of 30, 19 of 20; 548 of 548 lines, 189 of 190 branches; 8 of 8
+   * - IR drop, VDD and VSS
+     - at most 2%
+     - 0.58%, 0.92%
+     - 0.46%, 0.65%
+
+.. image:: layout_c0.png
+   :alt: Release 5.0's routed layout with the SRAM clock gates, the spare groups and the revision ties marked
+
+The picture is the routed layout without its wires, drawn by ``make doc/layout_c0.png``. Each SRAM's clock
+gate and its buffers are marked and labelled "gate", the spare groups are magenta and the revision ties sit in
+the north band beside the read multiplexer. Most gates stand in the channels beside their macros. The gate of
+the raw buffer's row 0 stands 160 um north of its macro, where the register tree has a tap early enough, and
+its wire has a second BUFx16f at the macro.
+
+Closed
+~~~~~~
+
+* the breakdown of release 4.1's power (power-1), with leakage in two parts and the register groups, which
+  found no cause for another gate worth its risk;
+* ``ID`` revision 4 in the interface specification, the bench patch written from it, release 5.0's own SRAM
+  models with their check, and the edge count, each with its failure on release 4.1's RTL in CI;
+* the SRAM clock gates with their enable flops, at taps chosen for the SRAM window with the gate's and buffer's
+  delay, and the gates' enable setup and the SRAM window at every corner;
+* the spare groups at the read multiplexer, with the floorplan check that needs three fixes of release 4.1's
+  size within reach (seen to fail on release 4.0);
+* the port registers held beside their pins, with the port-distance check and its bound (seen to fail on
+  release 4.0's placement), and the RGB output slack compared with releases 1.1 and 4.0;
+* hold repaired to 16 ps on the flow's extraction for sign-off's;
+* the power estimate on the placed design with its tree before routing (102.2 mW);
+* sign-off's faults: release 1.1's four in the base's copy and its own model, a gate enable stuck high, a gate
+  enable from another row, ``ID`` at revision 3 and a revision bit on the wrong tie;
+* every own check on the layout and views, the four proofs, and the recorded sign-off and release run;
+* ``make signoff`` for all seven releases side by side (signoff-all-4).
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The saving rests on the kit's abstract SRAM views, which charge 1.345 pJ on every clock edge whether the chip
+  enable is high or not. A compiled SRAM that draws less on an idle edge would make every release's figure lower
+  and release 5.0's saving smaller, and no such view was available to weigh the gates against.
+* Setup at SS is +17.3 ps at sign-off, thinner than release 4.1's +23.2 ps, on a scan input into a flop's scan
+  data pin in the ``func`` mode. Hold at FF is +14.7 ps, where the flow repaired to 16 ps on its own
+  extraction, so sign-off read 0.9 ps less than the flow.
+* The RGB outputs keep +88.9 ps at sign-off, 15 ps more than release 4.0 but less than release 1.1's (at
+  least +99.7 ps), although their registers now stand beside their pins. The worst path's inverter also drives
+  two other cells, and the flow sized the path only to its margin (run c0-1, section Slack on sign-off's
+  extraction).
+* The SRAM models' clock check sees a gate that opens without an access only in release 5.0's own models,
+  which only its sign-off configuration names; the locked models of releases 1.0 to 4.1 do not check it. The
+  edge count (``make c0-sram-edges``) runs on the RTL. Sign-off's gate-level runs (24 runs on the final
+  netlist, passed in c0-1) load the same models, and their build holds the check; in Verilator, which sign-off
+  uses, the package's ``scan_en`` starts at 0, so the check is armed there. In a four-state simulator it stays
+  silent until the probe writes ``scan_en``, and no fault was planted at gate level to show it firing there.
+* Two registers that seldom load, ``u_cfg_cdc.s_hold`` and ``u_frame.counts`` (about 0.4 mW together), are still
+  clocked in every cycle (design specification, section Lower-power base (release 5.0)).
+* Mutants ``c_hold`` and ``read_done`` survive as in release 1.1.
+* CI does not lay out release 5.0; ``make signoff`` does. Sign-off's DRC deck ran on 76 of the die's 378
+  windows, and release 5.0 is a new layout of every layer, so the other 302 windows were held only to the
+  technology LEF's rules by sign-off's routing check.
+
 What sign-off leaves out
 ------------------------
 
 Sign-off passes a check with a note where it left part of the check out or rested on an estimate. The table
-lists every such note in the reports of the six releases, with what in this project covers the gap. Both runs
+lists every such note in the reports of the seven releases, with what in this project covers the gap. Both runs
 of a release gave the same notes, except the record note, which only the recorded run has. Figures are from the
 sign-off reports unless the last column names another source.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 12 10 10 10 10 10 26
+   :widths: 11 11 9 9 9 9 9 9 24
 
    * - Check and note
      - Release 1.0 (signoff-5, release-1)
@@ -818,6 +1000,7 @@ sign-off reports unless the last column names another source.
      - One-lane derivative (lane1-1)
      - Release 4.0 (b0-1)
      - Release 4.1 (b1-1)
+     - Release 5.0 (c0-1)
      - Covered by
    * - ``rtl``: not a full proof, some compare points rest on 20,000 random cycles
      - 1,287 of 37,325 points, all registers: 168 in ``dms_green`` (``product_*_s9``, ``weighted_*_s6``,
@@ -828,6 +1011,7 @@ sign-off reports unless the last column names another source.
      - 633 of 27,812: 80 in ``dms_green``, 535 in ``dms_rb``, 18 in ``dms_refine``
      - 1,277 of 37,736: 159 in ``dms_green``, 1,072 in ``dms_rb``, 46 in ``dms_refine``
      - 1,285 of 37,736: the same registers as in release 4.0
+     - 1,273 of 37,803: 153 in ``dms_green``, 1,076 in ``dms_rb``, 44 in ``dms_refine``
      - ``make equiv-layout`` (1.0) and ``make eco1-equiv`` (1.1). Each proves its netlist equal to its RTL
        with nothing left undecided and no random simulation: all 1,577 compare points, among them the 217
        outputs and the 1,306 SRAM input pins. Registers are not paired one to one in it, so these registers
@@ -841,8 +1025,11 @@ sign-off reports unless the last column names another source.
        synthesis folded into a constant reads the same ``ID``, so no proof sees it. The base's revision check
        finds it instead, by holding each of the eight revision nets to the logic of its own ``cfg_rdata`` bit
        in the synthesized, placed and ECO netlists. For release 4.1 ``make b1-equiv-route`` proves the routed
-       netlist equal to the patched RTL in the same way, and the revision check reads revision 3 from it.
+       netlist equal to the patched RTL in the same way, and the revision check reads revision 3 from it. For
+       release 5.0 ``make c0-equiv`` proves the synthesized, placed, final and ECO netlists equal to its RTL,
+       with the 14 gates' enable flops matched like any register, and the revision check reads revision 4.
    * - ``rtl``, ``equiv``: compared only with ``scan_en`` at 0, and the 16 ``scan_out`` outputs not compared
+     - as noted
      - as noted
      - as noted
      - as noted
@@ -859,11 +1046,13 @@ sign-off reports unless the last column names another source.
      - as noted
      - as noted
      - as noted
+     - as noted
      - The floorplan check holds that no chain mixes clocks, and the scan shift simulation runs both clocks.
        In release 4.0 the spare flops join the chains of their own clock, and the floorplan check holds
        their clocks too.
    * - ``crossings``: an input that the SDC times against a clock is taken as synchronous
      - every input but the clocks
+     - the same
      - the same
      - the same
      - the same
@@ -879,6 +1068,7 @@ sign-off reports unless the last column names another source.
      - 194 crossings
      - 194 crossings
      - 194 crossings
+     - 194 crossings
      - No crossing uses Gray code or pulses. The holding registers' stability is checked by the bound checks
        of ``make bench-sim`` and ``make bench-one-lane`` (``make eco1-bench-sim`` in 1.1 and
        ``make lane1-bench-sim`` in 3.0) and the bench's reset sweeps.
@@ -889,12 +1079,14 @@ sign-off reports unless the last column names another source.
      - none noted (2 proved equivalent)
      - 9
      - 9
+     - 9
      - Nothing. Each changes only an idle SRAM pin, an unused read, the order of words, or scan mode.
    * - ``mutants``: survivor 3, ``c_hold`` loaded on edges other than the request's
      - survived
      - survived
      - survived
      - survived (number 4)
+     - survived
      - survived
      - survived
      - The bound holding-register checks of ``make bench-sim``, ``make bench-one-lane``,
@@ -906,12 +1098,14 @@ sign-off reports unless the last column names another source.
      - survived (number 101)
      - survived
      - survived
+     - survived
      - Nothing. The word that it loads from an idle SRAM is read again before any pair uses it.
    * - ``mutants``: survivor 26, ``flushing`` stuck at 1 in the flush beat (one lane only)
      - no such survivor
      - no such survivor
      - no such survivor
      - survived
+     - no such survivor
      - no such survivor
      - no such survivor
      - Nothing in the flow. At one lane ``flush_phase`` is held at 0 whenever ``flushing`` is low, so the
@@ -923,6 +1117,7 @@ sign-off reports unless the last column names another source.
      - not applicable
      - not applicable
      - none: 0 cells added, removed, moved or resized
+     - not applicable
      - The 114 are the cells that the edit list removes. CI compares the committed ``[frozen]`` table with
        the edit list, and ``make eco1-equiv`` proves the function.
    * - ``routing``: nets with a non-default rule held to the LEF's spacing, not to the rule's
@@ -932,9 +1127,11 @@ sign-off reports unless the last column names another source.
      - 26 clock nets with the tree's double spacing (final DEF)
      - 19 clock nets with the tree's double spacing (final DEF)
      - 19 clock nets, release 4.0's wires
+     - 28 clock nets with the tree's double spacing (final DEF), the SRAM gates' nets among them
      - Only the router, which kept the rule on all but 29 um of wire near pins (route log). Nothing checks
        it after routing.
    * - ``antenna``: the kit has no antenna rules
+     - not applicable
      - not applicable
      - not applicable
      - not applicable
@@ -949,6 +1146,7 @@ sign-off reports unless the last column names another source.
      - 115.7 mW
      - 125.2 mW
      - 125.2 mW
+     - 102.5 mW
      - Nothing.
    * - ``power``: SRAM power is only what Liberty and the estimates state, so power and IR drop are
        estimates
@@ -958,6 +1156,7 @@ sign-off reports unless the last column names another source.
      - 91.8 mW of the 115.7 mW
      - 92.0 mW of the 125.2 mW
      - 92.0 mW of the 125.2 mW
+     - 69.2 mW of the 102.5 mW
      - The specification's estimates of 2.0 mW for each 256x64 and 3.5 mW for each 256x128 SRAM. Nothing
        measures them.
    * - ``ir``: static, with ideal supplies at the M9 straps of each net (12 in releases 1.0 to 2.0 and
@@ -968,9 +1167,11 @@ sign-off reports unless the last column names another source.
      - VDD 0.57%, VSS 0.92%, 11 straps
      - VDD 0.58%, VSS 0.92%
      - VDD 0.58%, VSS 0.92%
+     - VDD 0.46%, VSS 0.65%
      - Nothing in the block. Dynamic drop and the chip's grid down to the straps are the chip's, and the
        integration notes give it what is left of the 2%.
    * - ``drc``, ``lvs``: the SRAMs are black boxes, taken as their LEF pins
+     - 14 macros
      - 14 macros
      - 14 macros
      - 14 macros
@@ -985,6 +1186,7 @@ sign-off reports unless the last column names another source.
      - 65 of 325 windows, 260 not checked
      - 76 of 378 windows, 302 not checked
      - 76 of 378 windows in b1-1, 4 of them among the 9 with changed wiring; all 9 after four more draws
+     - 76 of 378 windows, 302 not checked, in a new layout of every layer
      - In part. Sign-off's ``routing`` check holds every wire of the whole die to the technology LEF's rules,
        but the deck's own rules were not run on the other windows, since no run drew them (``--seed``). For
        release 4.1, ``scripts/drc_windows.py`` lists the nine windows that hold changed wiring, and four more
@@ -996,9 +1198,11 @@ sign-off reports unless the last column names another source.
      - 62,459 markers in 13 rules
      - 72,950 markers in 14 rules
      - 72,950 markers in 14 rules
+     - 72,611 markers in 13 rules
      - Nothing.
    * - ``lvs``: no LVS deck for ASAP7, so metal and vias are traced to the cells' pins and no device is
        extracted
+     - as noted
      - as noted
      - as noted
      - as noted
@@ -1013,6 +1217,7 @@ sign-off reports unless the last column names another source.
      - 37.44 pF
      - 62.28 pF
      - 62.32 pF
+     - 59.07 pF
      - Nothing. Setup at SS and hold at FF rest on the same extraction.
    * - ``slack``: paths that touch the SRAMs are estimates, since their views are typical only
      - SRAM inputs +125.2 ps setup at SS and +20.4 ps hold at FF, read data +58.2 ps hold at SS
@@ -1022,9 +1227,12 @@ sign-off reports unless the last column names another source.
      - SRAM inputs +139.3 ps setup at SS and +23.3 ps hold at FF, read data +69.1 ps hold at SS (flow extraction)
      - SRAM inputs +100.5 ps setup at SS and +20.6 ps hold at FF, read data +67.5 ps hold at SS
      - as release 4.0: no path to or from an SRAM changed
+     - SRAM inputs +103.6 ps setup at SS and +23.8 ps hold at FF, read data +120.5 ps hold at FF
+       (``make c0-slack-signoff``)
      - The functional constraints derate the SRAM arcs by 10%, twice the cells' 5%, and the SRAM clock window
        of the design specification bounds both sides. The figures are still estimates.
    * - ``electrical``: neither Liberty nor the SDC limits fanout
+     - as noted
      - as noted
      - as noted
      - as noted
@@ -1039,10 +1247,12 @@ sign-off reports unless the last column names another source.
      - not applicable
      - not applicable
      - not applicable
+     - not applicable
      - No view is committed. The own checks hold the built views: Liberty against STA (0.5 ps in releases 1.0
        and 1.1, 0.6 ps in 4.0), the hand-off SDC (within 0.001 ps), LEF pin offsets and pin order. Release
        1.1's LEF equals release 1.0's byte for byte, release 4.0's has release 1.0's size, pins, layers
-       and offsets (``make b0-check-lef``), and release 4.1's has release 4.0's (``make b1-check-lef``).
+       and offsets (``make b0-check-lef``), release 4.1's has release 4.0's (``make b1-check-lef``), and
+       release 5.0's has release 1.0's (``make c0-check-lef``), with its Liberty within 0.5 ps of STA.
    * - ``faults``: the project's copies lack built files over 1 MB, since the project is over 3 GB
      - not noted
      - not noted
@@ -1050,13 +1260,16 @@ sign-off reports unless the last column names another source.
      - not noted
      - 419 files left out (b0-1)
      - 456 files left out (b1-1)
+     - 368 files left out (c0-1)
      - Nothing is needed. The faults are patches of the sources or the cases, rebuilt and caught by the bench
        in each copy: the grade's five, and the derivative's five, which are release 1.1's four (the RTL ones
        patched into the derivative's own copy) and a beat taken in the cycle after a row beat, which only one
        lane exposes. Release 4.0's five are release 1.1's four, patched into the base's copy, and revision
        bit 0 moved to its TIEHI, which the bench catches as ``ID`` revision 3. Release 4.1's four RTL faults
        are patches of its copy, and its edit fault reruns the edit and routing from release 4.0's database and
-       DEF, which its ``needs`` list names.
+       DEF, which its ``needs`` list names. Release 5.0's eight are release 1.1's four in its copy and its own
+       SRAM model, a gate enable stuck high and one from another row (both caught by its models' clock check),
+       ``ID`` at revision 3 and a revision bit on the wrong tie.
    * - ``record``: figures written to ``runs/signoff.csv``, not compared
      - 17 figures (signoff-5)
      - 17 figures (eco1-1)
@@ -1064,13 +1277,14 @@ sign-off reports unless the last column names another source.
      - 17 figures (lane1-1)
      - 17 figures (b0-1)
      - 17 figures (b1-1)
+     - 17 figures (c0-1)
      - The release runs compared all 19 recorded figures within their bounds (release-1, release-1.1,
        grade-release, lane1-release, b0-release). Release 4.1's are compared by its release run,
-       b1-release.
+       b1-release, and release 5.0's by c0-release.
 
 The other notes leave nothing out: the listed constant outputs (27, lane 3 of ``sbo``) and unread inputs (18,
 ``cfg_wdata[31:14]``) of ``structure``, which the interface specification fixes, and ``levels`` and the
-``frozen`` check of releases 1.0, 2.0, 3.0 and 4.0, which have nothing to judge in a design of one level that
+``frozen`` check of releases 1.0, 2.0, 3.0, 4.0 and 5.0, which have nothing to judge in a design of one level that
 freezes nothing. Release 4.1's ``frozen`` check judged its table in full: ports, pins, pin order, outline,
 base layers and V4 to M9 unchanged, 22 nets rerouted.
 

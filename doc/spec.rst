@@ -1527,3 +1527,113 @@ The new gates sit on ``clk_cfg`` paths with 4.0 ns, so their setup slack is larg
 set by the short paths into the read data registers. The figures of run b1-1 are in its run record and in the
 release notes. The stepping's own views hold the changed arcs at ``cfg_addr``, with its Liberty held to
 STA within 10 ps.
+
+Lower-power base (release 5.0)
+------------------------------
+
+Release 5.0 is the macro built again as a third base, C0, to cut its power. It has release 4.1's function
+with ``HWCONFIG`` in the RTL and ``ID`` 0x0D150004 (revision 4), release 1.0's die and pins, and spare groups and
+a revision byte from tie cells as in release 4.0, so the chip can take it in place of release 4.1. Every
+target of release 4.0 stands, and sign-off's power at SS on the locked bench's workload must be at most
+110 mW, against 125.2 mW in releases 4.0 and 4.1. The sources are release 4.1's patched copy with the patches
+in ``eco/c0`` (RTL, model and cases, bench, reset check), which ``make c0-src`` applies to a copy in
+``build/giraffine_dms_c0/``. The sign-off configuration is ``signoff/giraffine_dms_c0.toml`` with its locked
+limits.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Run power-1 split release 4.1's 125.2 mW (run b1-1) by instance. The 14 SRAM macros take 58.0 mW from their
+Liberty views and 34.0 mW from the fixed estimates that sign-off adds for them (2.0 mW per 256x64 and 3.5 mW per
+256x128). The views charge 1.345 pJ on every rising and every falling edge of the clock pin, whether the chip
+enable is high or not, so the macros' clocks alone cost 14 x 2 x 1.345 pJ x 1.475 GHz = 55.5 mW. The logic takes
+33.2 mW, of which the clock tree is 7.2 mW and the flops 18.7 mW. Of the 2.43 mW of leakage, the macros take
+1.80 mW and the logic 0.63 mW, too little to pay for a threshold swap after routing, so the flow keeps release
+4.0's choice of cells.
+
+A line buffer reads word ``w`` of every stored row on the even beat of a pair and writes the oldest row on the
+odd beat. The macros of a raw or green buffer are therefore accessed 2.5 times in 4 cycles while streaming, and
+those of an RGB channel 1.5 times in 2. Between frames, in reset and in scan shift no macro is accessed. The
+logic's registers are already gated by their valid bits and read strobes, and the breakdown found only two
+free-running enable registers that seldom load (``u_cfg_cdc.s_hold`` and ``u_frame.counts``, about 0.4 mW
+together). We left them alone, since the SRAM gates meet the goal with room and 0.4 mW is below the spread
+between layouts of the same function.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each macro is clocked only at the edges where its chip enable is high. ``dms_sram_gate`` holds the kit's
+ICGx1 with its test enable on ``scan_en``, as every other gate of the design, and an enable flop of its own
+that loads the same value as the row's ``ram_ce`` flop. The copy is needed for timing. The gate's clock leads
+the registers' mean by the SRAM's lead plus the gate's and buffer's delay, and a row's ``ram_ce`` drives up to
+three macros across two columns, so its own wire would not meet the gate's setup. Synthesis keeps the copies
+apart, since registers keep their names. In scan shift the gates are open and the macros see no access, since
+the wrapper holds ``ce_in`` low while ``scan_en`` is high.
+
+Before the tree is built the layout takes the gates' clock pins off it, and moves each enable flop beside its
+gate. After the tree each gate stands at a tap of the ungated register tree, beside the buffer whose input net it
+joins, and drives a BUFx16f beside it, which drives the wire to the macro's clock pin. An ICGx1 on that pin
+would take about 167 ps with a 329 ps slew at SS. The tap is chosen from the whole ungated tree below its root
+net, from the measured delay of gate and buffer (about 75 ps at SS and 40 ps at FF) and the fitted cost of the
+wire to the macro, so that the macro's clock leads the registers' mean by 25 to 90 ps at both corners, and the
+choice is measured again for up to four rounds. A wire longer than 40 um gets a second BUFx16f at the macro,
+since at FF such a wire took as long as at SS. Two macros have one, for runs of 79.1 and 160.1 um (green row
+2 and raw row 0); the other gates stand 9.2 to 33.7 um from their macro's pin.
+
+In the routed layout of run c0-1 the macros' clocks lead the registers' mean by 49.6 to 80.4 ps at SS and 28.6 to
+50.8 ps at FF, inside the window of 0 to 120 ps, and the largest clock slew at a macro pin is 43.2 ps. The enable
+flops stand 0.6 to 2.6 um from their gates, and the worst setup at a gate's enable is +191.9 ps at SS on the
+flow's extraction and +195.7 ps on sign-off's (``make c0-slack-signoff``). The SRAMs' data inputs keep +23.8 ps
+of hold at FF on sign-off's extraction, against +20.6 ps in release 4.0.
+
+Spares at the read multiplexer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare groups are release 4.0's, with two more (``spare_g55`` and ``spare_g56``) placed beside the read
+multiplexer, centred on its read data registers and revision ties, 8 um apart along the row. Release 4.1's fix
+took four NOR2, two NAND2, two inverters and one AO22, which a group holds whole. Four groups now lie within
+20 um of the read multiplexer (``spare_g55`` 1.5 um, ``spare_g56`` 2.2 um, ``spare_g31`` 5.9 um and
+``spare_g32`` 16.7 um), so two more fixes of that size find gates without sharing a group. The floorplan check
+counts the fixes that the free gates of those groups can hold, each from a group or a set of groups of its own,
+and fails under three. The 57 groups hold 1,083 cells (131.3 um2), and utilization with them is 63.91%.
+
+Port registers
+~~~~~~~~~~~~~~
+
+Release 4.0's placer put the RGB output registers at the north end of channel E, about 233 um from their pins on
+the south edge, and the stripe-bus registers up to 132 um from theirs. Release 5.0 holds the registers of each
+port group (``rgb_*``, ``sbi_*``, ``sbo_*`` and ``cfg_*``) in a placement region 5.4 um deep along the span of the
+group's pins and 1 um beyond each end, before global placement. No point of the widest region, the control
+port's at 30.4 um long, lies more than 39.1 um from a pin of its group along x plus y. The port-distance check
+(``make c0-check-port-distance``) bounds every port register's distance from its pin at 40 um, that figure
+rounded up, so it fails only when a register leaves its region or a region grows. It fails on release 4.0's
+placement (214 of 298 registers over the bound). In release 5.0 the farthest register stands 27.1 um from its
+pin, and the RGB output registers within 13.4 um. Sign-off gives the RGB outputs +88.9 ps of setup at SS, against
++73.8 ps in release 4.0 and at least +99.7 ps in release 1.1. The wire is gone, but the worst path's inverter
+also drives two other cells and the flow sizes a path only to its margin, so release 1.1's figure
+was not reached (the run record of c0-1 gives the paths).
+
+Hold margin
+~~~~~~~~~~~
+
+On release 4.0's routed layout, sign-off's parasitics gave up to 4.9 ps less hold at FF than the flow's own, and
+sign-off's timing 0.4 ps less again. The routed hold repair of release 5.0 therefore works to 16 ps, where
+release 4.0's worked to 9 ps, so that about 10 ps remain at sign-off.
+
+Power
+~~~~~
+
+Sign-off's power at SS on the workload is 102.54 mW in release 5.0 (run c0-1), against 125.19 mW in release
+4.1 (run b1-1), with the locked goal at 110 mW. The macros' views fell from 57.97 to 35.24 mW, the
+specification's estimates stay at 34.0 mW, and the logic is 33.30 mW against 33.22 mW: the 14 gates and their
+buffers add 0.29 mW to the clock tree, and the other groups move by less than 0.35 mW each. Leakage is
+2.42 mW, 1.80 mW of it the macros'. The power estimate with the workload's activity on the placed design with its
+tree (``make c0-power-estimate``) read 102.2 mW before routing, and on release 4.0's tree 125.4 mW against
+sign-off's routed 125.2 mW. The macros' clock pins see
+1.095 edges per cycle in the raw and green buffers and 1.314 in the RGB channels, so the saving exceeds the
+17.9 mW that the access rule gives while streaming, because the workload also idles between frames and in
+reset.
+
+The saving rests on the SRAMs' abstract views, which charge every clock edge the same. A compiled SRAM usually
+draws far less on an edge with its chip enable low than on an access, and with such a macro the gates would
+save less. They still remove the edges, the pin load and the last branch of the tree in every idle cycle.
