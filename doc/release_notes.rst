@@ -826,17 +826,16 @@ on release 5.0's RTL and fails on release 4.1's, on the models' check in every r
 (``make c0-bench-sim`` and ``make c0-bench-on-b1``, both in CI). ``make c0-sram-edges`` counts every macro's
 edges per frame of the workload against the line buffers' accesses: every edge is an access and every access
 has its edge, 21,760 per frame in each raw or green buffer and 13,056 in each RGB channel, which is 2.5 and 1.5
-per valid cycle. The same count fails on release 4.1's RTL, where every idle cycle is an edge.
+per valid beat. The same count fails on release 4.1's RTL, where every idle cycle is an edge.
 
 ``make signoff SIGNOFF_FLAGS_5.0=--record`` at commit ``537e9b7``, in a fresh clone with an empty build
 folder and an empty home folder (run signoff-all-4), built and signed off all seven releases. Its release 5.0
 part (run c0-1) built the copy, synthesized and laid it out, built the views, passed every own check, proved the
 synthesized, placed, final and ECO netlists equal to release 5.0's RTL, and ended with SIGNOFF PASS (28 checks
 passed, 6 not applicable, nothing pending) with its figures recorded and sign-off's power at 102.54 mW against
-the locked goal of 110 mW. ``signoff run
-signoff/giraffine_dms_c0.toml --release`` on that layout (run c0-release) passed every release bar with the
-record compared (SIGNOFF PASS, 29 passed, 5 not applicable, 19 of 19 recorded figures). The record is ``runs/c0-1.rst``, with the before-and-after table against
-b1-1.
+the locked goal of 110 mW. ``signoff run signoff/giraffine_dms_c0.toml --release`` on that layout (run
+c0-release) passed every release bar with the record compared (SIGNOFF PASS, 29 passed, 5 not applicable, 19 of
+19 recorded figures). The record is ``runs/c0-1.rst``, with the before-and-after table against b1-1.
 
 .. list-table::
    :header-rows: 1
