@@ -140,10 +140,10 @@ keep CI within 30 minutes, parts that need a layout or repeat the same sources r
 builds every release in full: release 4.0's synthesis with its proof and revision checks, its placement with
 the spare groups and sign-off's design, bench and coverage checks in its configuration (release 1.1's sources
 with the revision ties), the 1.6 GHz grade's synthesis and placement with their proofs, and the clock tree, routing and ECO stages of the grade,
-the derivative and both bases, with the stepping's edit and routing. `.ci/run` took 17 minutes (1,039 s) on the 15-core machine from a clean checkout at commit
-`537e9b7`, with an empty home folder, at the lowest priority beside the layouts and first sign-off runs of
-`make signoff` (run signoff-all-4). The commits after `537e9b7` change documents, run records and the slack report
-(`scripts/report_ports_gates.tcl`), which CI does not run.
+the derivative and both bases, with the stepping's edit and routing. `.ci/run` took 11 minutes (682 s) on the 15-core machine from a clean checkout at commit
+`60572d3`, with an empty home folder and nothing else running, and 17 minutes (1,039 s) at `537e9b7` at the
+lowest priority beside the layouts and first sign-off runs of `make signoff` (run signoff-all-4). The commit
+after `60572d3` changes only this paragraph.
 
 | Command | Does |
 |---|---|
