@@ -66,6 +66,96 @@ proc load_design {database {tree_built 1}} {
   unset_dont_use $::hold_cells
 }
 
+# Sign-off times each corner in a session of its own, where the port budgets' reference register is
+# the one nearest that corner's mean arrival, and it counts from that register's late arrival for
+# setup and its early arrival for hold. With both corners loaded, the constraints pick one register
+# for both corners and the layout tool counts from its early arrival in a setup check too, which on
+# release 5.0 put the RGB outputs 29 ps below sign-off's slack. Where port_reference_per_corner is
+# set, this reads the constraints again with each port delay given against the clock edge, with
+# sign-off's reference arrival added: the late arrival at SS of the register nearest the mean there
+# for -max, and the early arrival at FF of the one nearest the mean there for -min, the corners
+# where setup and hold bind. The arrivals are those of the current parasitics, so a stage calls it
+# once its wires are estimated or extracted.
+proc update_port_reference {} {
+  if {![info exists ::port_reference_per_corner] || !$::clock_tree_built} {
+    return
+  }
+  set ::port_references [dict create]
+  foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+    foreach {scene side} {slow late fast early} {
+      set arrivals [register_arrivals $clock $scene]
+      if {![dict size $arrivals]} {
+        continue
+      }
+      set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+      set best ""
+      foreach name [lsort [dict keys $arrivals]] {
+        set offset [expr {abs([dict get $arrivals $name] - $mean)}]
+        if {$best eq "" || $offset < $best_offset} {
+          set best $name
+          set best_offset $offset
+        }
+      }
+      lassign [clock_arrival_range [get_pins $best] $scene $clock] early late
+      dict set ::port_references $clock $scene [set $side]
+      puts [format "Port reference of %s at %s: %s, %.1f ps from the mean of %d registers, %s arrival %.1f ps" \
+        $clock $scene $best $best_offset [dict size $arrivals] $side [set $side]]
+    }
+  }
+  foreach command {set_input_delay set_output_delay} {
+    rename ::$command ::port_reference_$command
+    proc ::$command {args} [string map [list COMMAND $command SIGN [expr {$command eq "set_input_delay" ? "+" : "-"}]] {
+      set flags {}
+      set positional {}
+      set clock ""
+      set referenced 0
+      for {set i 0} {$i < [llength $args]} {incr i} {
+        set word [lindex $args $i]
+        switch -- $word {
+          -clock { set clock [get_name [get_clocks [lindex $args [incr i]]]] }
+          -reference_pin { incr i; set referenced 1 }
+          default {
+            if {[string match -* $word] && ![string is double -strict $word]} {
+              lappend flags $word
+            } else {
+              lappend positional $word
+            }
+          }
+        }
+      }
+      if {!$referenced} {
+        return [::port_reference_COMMAND {*}$args]
+      }
+      lassign $positional delay objects
+      set roles {}
+      set others {}
+      foreach flag $flags {
+        if {$flag in {-max -min}} {
+          lappend roles $flag
+        } else {
+          lappend others $flag
+        }
+      }
+      if {![llength $roles]} {
+        set roles {-max -min}
+      }
+      foreach role $roles {
+        set scene [expr {$role eq "-max" ? "slow" : "fast"}]
+        set value [expr {$delay SIGN [dict get $::port_references $clock $scene]}]
+        ::port_reference_COMMAND -clock $clock $role {*}$others $value $objects
+      }
+    }]
+  }
+  set status [catch {read_sdc $::sdc_file} message]
+  foreach command {set_input_delay set_output_delay} {
+    rename ::$command {}
+    rename ::port_reference_$command ::$command
+  }
+  if {$status} {
+    error $message
+  }
+}
+
 # Steps that only the layout tool's own commands can take stand in its hooks,
 # which a stage runs where they exist
 proc run_hook {name} {
@@ -97,6 +187,15 @@ proc clock_arrival {pin scene clock} {
     return [expr {($early + $late) / 2}]
   }
   return ""
+}
+
+# Early and late clock arrival at a register clock pin
+proc clock_arrival_range {pin scene clock} {
+  sta::with_output_to_variable report {report_arrival -scene $scene -digits 3 $pin}
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $report -> early late]} {
+    return [list $early $late]
+  }
+  error "no arrival of $clock at [get_full_name $pin] at $scene"
 }
 
 # Registers of the pixel clock on port paths, by interface. Sign-off holds

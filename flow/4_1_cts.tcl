@@ -542,6 +542,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+update_port_reference
 report_clock_latency -digits 1
 report_clock_skew -digits 1
 

@@ -11,6 +11,7 @@ load_design 4_cts.odb
 global_route -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+update_port_reference
 report_corners
 
 # Repairs on global routes, which are rerouted where they changed. Hold gets

@@ -21,6 +21,7 @@ write_def $build_dir/5_route.def
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/5_route.spef
 read_spef $build_dir/5_route.spef
+update_port_reference
 report_clock_latency -digits 1
 report_clock_skew -digits 1
 report_port_skew

@@ -41,6 +41,7 @@ write_spef $build_dir/6_final.spef
 read_spef $build_dir/6_final.spef
 if {[info exists port_reference_on_wires]} {
   read_sdc $sdc_file
+  update_port_reference
 }
 report_clock_latency -digits 1
 report_clock_skew -digits 1

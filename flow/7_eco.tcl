@@ -28,6 +28,7 @@ if {$signoff_parasitics ne ""} {
 # A grade times its port paths from the mean arrival on these wires
 if {[info exists port_reference_on_wires]} {
   read_sdc $sdc_file
+  update_port_reference
 }
 report_corners
 
