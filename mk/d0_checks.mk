@@ -194,3 +194,10 @@ d0-port-slack:
 	  REPORT_SPEF=$(basename $(PORT_SLACK_DATABASE)).spef REPORT_SPEF_FAST=$(basename $(PORT_SLACK_DATABASE)).spef \
 	  $(PNR) scripts/report_port_groups.tcl > $(PORT_SLACK_LOG) 2>&1 || { tail -20 $(PORT_SLACK_LOG); exit 1; }
 	python3 scripts/port_slack_compare.py --flow $(PORT_SLACK_LOG) --signoff $(PORT_SLACK_RUN)
+
+# The base's layout with the SRAM clock gates and their enable flops numbered, the spare groups and the
+# revision ties marked, and a legend
+doc/layout_d0.png: $(D0_BUILD)/7_eco.odb flow/picture_d0.tcl $(D0_SETTINGS_FILE)
+	PICTURE_DEF=$(D0_BUILD)/7_eco.def PICTURE_PNG=$(abspath $@) LAYOUT_SETTINGS=$(D0_SETTINGS_FILE) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture_d0.tcl > $(D0_BUILD)/logs/picture_d0.log 2>&1 \
+	  || { tail -20 $(D0_BUILD)/logs/picture_d0.log; exit 1; }

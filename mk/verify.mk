@@ -42,11 +42,13 @@ ci-sources:
 	$(MAKE) eco1-src lane1-src $(ECO_BUILD)/design.json $(GRADE_BUILD)/design.json
 	$(MAKE) b0-src b1-src $(B0_BUILD)/design.json $(B1_BUILD)/design.json
 	$(MAKE) c0-src $(C0_BUILD)/design.json
+	$(MAKE) d0-src $(D0_BUILD)/design.json
 
-# The longest chain first: release 1.0's layout and the ECO on it. Release 4.0's placement with its
-# proofs and early check, its function checks (release 1.1's sources with the revision ties) and the
-# 1.6 GHz grade's placement run in make signoff only, which lays both out in full.
-ci-parts: ci-route ci-eco1-layout ci-signoff ci-early ci-bench eco1-ci-signoff eco1-ci-bench \
+# The longest chains first: release 1.0's layout and the ECO on it, and release 6.0's layout through
+# detailed routing. Release 4.0's placement with its proofs and early check, its function checks
+# (release 1.1's sources with the revision ties) and the 1.6 GHz grade's placement run in make signoff
+# only, which lays both out in full.
+ci-parts: ci-route d0-ci ci-eco1-layout ci-signoff ci-early ci-bench eco1-ci-signoff eco1-ci-bench \
   lane1-ci-layout lane1-ci-signoff grade-ci-signoff grade-ci-bench b1-ci c0-ci
 
 # Release 1.0: its cases, sign-off's function checks, the reset check and the simulator runs
