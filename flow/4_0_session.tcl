@@ -67,20 +67,24 @@ proc load_design {database {tree_built 1}} {
 }
 
 # Sign-off times each corner in a session of its own, where the port budgets' reference register is
-# the one nearest that corner's mean arrival, and it counts from that register's late arrival for
-# setup and its early arrival for hold. With both corners loaded, the constraints pick one register
-# for both corners and the layout tool counts from its early arrival in a setup check too, which on
-# release 5.0 put the RGB outputs 29 ps below sign-off's slack. Where port_reference_per_corner is
-# set, this reads the constraints again with each port delay given against the clock edge, with
-# sign-off's reference arrival added: the late arrival at SS of the register nearest the mean there
-# for -max, and the early arrival at FF of the one nearest the mean there for -min, the corners
-# where setup and hold bind. The arrivals are those of the current parasitics, so a stage calls it
-# once its wires are estimated or extracted.
+# the one nearest that corner's mean arrival. It counts an output's budget from that register's late
+# arrival for setup and its early arrival for hold. With both corners loaded, the constraints pick one
+# register for both corners, and the layout tool counts an output's setup budget from its early
+# arrival, which on release 5.0 put the RGB outputs 29 ps below sign-off's slack. Where
+# port_reference_per_corner is set, this reads the constraints again. Each output delay is given
+# against the clock edge with sign-off's reference arrival added: the late arrival at SS of the
+# register nearest the mean there for -max, the early arrival at FF of the one nearest the mean there
+# for -min, the corners where setup and hold bind. Each input delay keeps a reference register, which
+# the layout tool times at every corner as sign-off does: the one nearest the mean at SS for -max and
+# at FF for -min. A fixed input arrival from FF would make every input's hold at SS look 150 ps
+# harder than it is. The arrivals are those of the current parasitics, so a stage calls this once
+# its wires are estimated or extracted.
 proc update_port_reference {} {
   if {![info exists ::port_reference_per_corner] || !$::clock_tree_built} {
     return
   }
   set ::port_references [dict create]
+  set ::port_reference_pins [dict create]
   foreach clock [lmap clock [all_clocks] {get_name $clock}] {
     foreach {scene side} {slow late fast early} {
       set arrivals [register_arrivals $clock $scene]
@@ -98,13 +102,14 @@ proc update_port_reference {} {
       }
       lassign [clock_arrival_range [get_pins $best] $scene $clock] early late
       dict set ::port_references $clock $scene [set $side]
+      dict set ::port_reference_pins $clock $scene $best
       puts [format "Port reference of %s at %s: %s, %.1f ps from the mean of %d registers, %s arrival %.1f ps" \
         $clock $scene $best $best_offset [dict size $arrivals] $side [set $side]]
     }
   }
   foreach command {set_input_delay set_output_delay} {
     rename ::$command ::port_reference_$command
-    proc ::$command {args} [string map [list COMMAND $command SIGN [expr {$command eq "set_input_delay" ? "+" : "-"}]] {
+    proc ::$command {args} [string map [list COMMAND $command] {
       set flags {}
       set positional {}
       set clock ""
@@ -141,8 +146,12 @@ proc update_port_reference {} {
       }
       foreach role $roles {
         set scene [expr {$role eq "-max" ? "slow" : "fast"}]
-        set value [expr {$delay SIGN [dict get $::port_references $clock $scene]}]
-        ::port_reference_COMMAND -clock $clock $role {*}$others $value $objects
+        if {"COMMAND" eq "set_input_delay"} {
+          ::port_reference_COMMAND -clock $clock -reference_pin [get_pins [dict get $::port_reference_pins $clock $scene]] \
+            $role {*}$others $delay $objects
+        } else {
+          ::port_reference_COMMAND -clock $clock $role {*}$others [expr {$delay - [dict get $::port_references $clock $scene]}] $objects
+        }
       }
     }]
   }

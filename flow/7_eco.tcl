@@ -61,7 +61,11 @@ global_route -start_incremental
 if {$limit_violations > 0} {
   repair_design
 }
-if {$setup_slack < 0} {
+if {[info exists eco_setup_margin]} {
+  if {$setup_slack < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+  }
+} elseif {$setup_slack < 0} {
   repair_timing -setup
 }
 if {[info exists eco_hold_margin]} {

@@ -35,6 +35,10 @@ set place_density 0.68
 # Port budgets as sign-off times them: against the register nearest each corner's mean arrival,
 # from its late arrival at SS for setup and its early arrival at FF for hold
 set port_reference_per_corner 1
+# The routed repair also works to a setup margin. On routed layouts of this floorplan sign-off's
+# extraction gave the scan inputs' long wires into their chain heads 6.9 to 7.2 ps less setup than the
+# flow's, with 2 fF more on the last net and 2 ps more setup time at the flop.
+set eco_setup_margin 10.0
 
 # Spare cells
 # The channels' rows are 22.4 um wide here, so a group down the middle of a channel reaches 11.2 um

@@ -86,9 +86,11 @@ d0-check-floorplan-ceiling:
 	    echo "CEILING TRIAL FAIL: the check fails on more than utilization:"; echo "$$failed"; exit 1; fi; \
 	  echo "$$failed"; echo "CEILING TRIAL PASS: with a ceiling of $$low% the check fails on utilization ($$figure%) alone"
 
-# The committed pin table must still be release 3.0's routed pins
-d0-check-pin-table: $(LANE1_BUILD)/7_eco.def
-	python3 scripts/pin_table.py $< --label "release 3.0's routed DEF (make lane1-layout)" --check flow/pins_1lane.tcl
+# The committed pin table must still be release 3.0's routed pins. Release 3.0's layout is made by its
+# own part of make signoff, so this only reads it.
+d0-check-pin-table:
+	python3 scripts/pin_table.py $(LANE1_BUILD)/7_eco.def --label "release 3.0's routed DEF (make lane1-layout)" \
+	  --check flow/pins_1lane.tcl
 
 # The base's layout to GDS, its hand-off set and every own check on it
 d0-handoff: d0-layout

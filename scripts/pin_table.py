@@ -9,7 +9,10 @@ import sys
 
 
 def pins(path):
-    text = open(path).read()
+    try:
+        text = open(path).read()
+    except OSError as error:
+        sys.exit(f"PIN TABLE FAIL: {error}")
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     if not units:
         sys.exit(f"pin_table: no UNITS line in {path}")
