@@ -42,8 +42,10 @@ Settings common to the three, over release 5.0's:
   section Compact base (release 6.0)).
 
 Every run used 4 threads from the same netlist, ``make d0-grt`` with ``D0_SETTINGS_FILE`` and
-``D0_LAYOUT_BUILD`` set for B and C, at commit ``938285c``'s settings. Arrangement A was run again at 8
-threads in the release's own folder and gave the same global route to the last figure.
+``D0_LAYOUT_BUILD`` set for B and C, with the flow of the release (port budgets as sign-off times them, the
+routed setup margin). An earlier round of the three at commit ``938285c`` gave the same placements and the
+same order of the arrangements. Its clock-tree stage padded every input's hold at SS for budgets taken from
+FF, which the flow no longer does (design specification, section Compact base (release 6.0), Port timing).
 
 Results at global routing
 -------------------------
@@ -71,33 +73,39 @@ the map and reads up to 1.65 times it. ``make d0-congestion`` gives the same tab
      - 0
      - 0
    * - router, tightest area
-     - 116%, over the RGB column's pins at (45.6, 85.5)
-     - 111%, channel 2 at (84.4, 98.0)
-     - 118%, over an SRAM at (51.3, 85.5)
+     - 112%, over the RGB column at (51.3, 85.5)
+     - 110%, channel 2 at (84.4, 98.0)
+     - 119%, over a green column at (62.7, 85.5)
      - 102%, over an SRAM
      - 97%, channel 1
+   * - map at the router's tightest area
+     - 81.4% (M6)
+     - 104.2% (M3)
+     - 80.7% (M6)
+     - 64.6% (M6)
+     - 84.1% (M3)
    * - router, share of the die over 100%
      - 0.4%
-     - 0.5%
-     - 1.3%
+     - 0.4%
+     - 1.7%
      - 0.0%
      - 0.0%
    * - map, fullest tile: channel 1 / channel 2
-     - 93.0% / 88.9%
-     - 102.8% / 101.6%
-     - 109.1% / 91.2%
+     - 91.5% / 86.9%
+     - 103.8% / 103.8%
+     - 109.9% / 90.4%
      - 90.9% / 88.2% (87.7% in channel 3)
      - 83.9% / 83.1%
    * - map, fullest tile: above the green columns / north band / SRAM pin strips
-     - 84.4% / 81.6% / 79.8%
-     - 76.3% / 78.3% / 78.8%
-     - 82.1% / 83.9% / 96.0%
+     - 79.6% / 78.3% / 83.4%
+     - 76.8% / 78.3% / 76.0%
+     - 82.1% / 82.6% / 86.7%
      - 75.3% / 71.5% / 76.0%
      - 75.0% / 68.2% / 74.0%
    * - map, mean tile: channel 1 / channel 2
-     - 50.5% / 46.2%
-     - 51.6% / 58.4%
-     - 59.7% / 47.6%
+     - 51.0% / 46.4%
+     - 51.6% / 58.7%
+     - 59.9% / 47.6%
      - 41.7% / 45.8%
      - 41.2% / 36.2%
    * - worst setup after placement, SS (ps)
@@ -107,27 +115,27 @@ the map and reads up to 1.65 times it. ``make d0-congestion`` gives the same tab
      - +13.2
      - +10.2
    * - worst setup / hold at global routing (ps)
-     - +4.0 / +2.2
-     - +4.2 / +5.5
-     - +1.1 / -1.5
+     - +14.0 / +9.1
+     - +17.0 / +9.2
+     - +20.3 / +9.7
      - +14.9 / +8.6
      - +16.9 / +8.9
    * - global-route wire (um)
-     - 458,328
-     - 523,296
-     - 509,257
+     - 463,069
+     - 522,603
+     - 513,842
      - 490,746
      - 327,444
    * - SRAM clocks ahead of the registers' mean behind the gates, after the tree, SS / FF (ps)
-     - 51.5 to 93.3 / 24.6 to 57.1
+     - 51.9 to 93.0 / 24.6 to 56.8
      - 37.4 to 87.9 / 24.7 to 47.3
-     - 52.9 to 90.7 / 27.2 to 56.2
+     - 52.9 to 90.8 / 27.2 to 56.2
      - 43.9 to 83.4 / 20.1 to 52.7
      - 5.0 to 73.5 (no gates)
    * - gate enables' worst setup / SRAM inputs' worst hold after the tree (ps)
-     - +165.8 / +21.3
-     - +169.0 / +17.4
-     - +155.5 / +22.6
+     - +165.5 / +19.2
+     - +169.0 / +17.6
+     - +157.2 / +22.6
      - +177.5 / +18.9
      - 
    * - LEF abstract of the placed layout against release 3.0's (``make d0-check-lef-trial``)
@@ -142,12 +150,14 @@ a tile below the tallest one: x 62.4 to 122.6 um in A, the green columns and the
 between them. The router's hold figure at global routing is before the ECO stage's hold repair, which
 works to 16 ps on extracted wires.
 
-Arrangement A is taken. It has the least wire (12% less than B and 10% less than C, and 7% less than
-release 5.0 in its larger die), the lowest map figures in both channels and no channel tile over 93%,
-and the router's tightest area lies over the RGB column's pin edge, where release 5.0's also lay (102%)
-and routed clean. B and C stretch the red and blue stages across the middle columns; their channels read
-over 100% on the map, and C's router count is over 100% on 1.3% of the die. All three keep every SRAM
-clock inside the window of 0 to 120 ps before the registers' mean after the tree.
+Arrangement A is taken. It has the least wire (11% less than B and 10% less than C, and 6% less than
+release 5.0 in its larger die), the lowest map figures in both channels and no channel tile over 92%.
+The router's tightest area lies over the RGB column, where release 5.0's also lay (102%) and routed
+clean, and the map reads 81% there. B and C stretch the red and blue stages across the middle columns;
+B's channels and C's first channel read over 100% on the map, and C's router count is over 100% on 1.7%
+of the die. B and C gain 3 and 6 ps of setup at global routing, which the routed repair of A more than
+makes up (run d0-1). All three keep every SRAM clock inside the window of 0 to 120 ps before the
+registers' mean after the tree.
 
 A then routed in detail without a violation (``make d0-layout``, 8 threads): 43 violations after the
 first pass, none after the third. Its figures after routing are in run d0-1.
