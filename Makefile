@@ -15,6 +15,10 @@ export NETLIST
 export SDC_FILE := $(SDC)
 export THREADS
 
+# Python writes no byte-code beside the scripts it imports, so that the checks leave the source copies
+# as they were made
+export PYTHONDONTWRITEBYTECODE := 1
+
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl tools/tools.mk
 
 .PHONY: synth floorplan place check-floorplan picture clean FORCE

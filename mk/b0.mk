@@ -7,31 +7,21 @@ B0_SRC := $(B0_BUILD)/src
 B0_PATCHES := $(sort $(wildcard eco/b0/*.patch))
 B0_SDC := constraints/$(DESIGN).func.sdc
 B0_SHIFT_SDC := constraints/$(DESIGN).shift.sdc
-# Release 1.1's patched copy, which mk/eco1.mk makes. This file is read before that one, and a
-# prerequisite takes its value when the rule is read.
-B0_FROM := build/giraffine_dms_eco1/src
 
 .PHONY: b0-src b0-synth b0-check-revision
 
 b0-src: $(B0_SRC)/.patched
 
-# The base's sources: release 1.1's patched copy with the revision wrapper patched in. Made again
-# whenever release 1.1's copy or a patch of the base changes content.
-$(B0_BUILD)/src.stamp: $(B0_FROM)/.patched FORCE
-	@mkdir -p $(B0_BUILD)
-	@new=$$(mktemp $@.XXXXXX) || exit 1; \
-	  ( cd $(B0_FROM) && find . -type f ! -name .patched | LC_ALL=C sort | xargs sha256sum ) > $$new \
-	  && sha256sum $(B0_PATCHES) mk/b0.mk >> $$new || { rm -f $$new; exit 1; }; \
-	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+# The base's sources: the committed files with release 1.1's patches and the revision wrapper, and the
+# limits that the base's bench reads
+B0_SOURCE_PATCHES = $(ECO_PATCHES) $(B0_PATCHES)
+B0_COPIED_FILES = $(call source_files,$(SOURCE_COPIED) signoff/giraffine_dms.limits.toml)
+
+$(B0_BUILD)/src.stamp: FORCE
+	$(call source_key,$@,$(B0_SOURCE_PATCHES) $(B0_COPIED_FILES) mk/eco1.mk mk/b0.mk)
 
 $(B0_SRC)/.patched: $(B0_BUILD)/src.stamp
-	@rm -rf $(B0_SRC)
-	@mkdir -p $(B0_SRC)
-	@cd $(B0_FROM) && tar cf - --exclude=./.patched . | tar xf - -C $(abspath $(B0_SRC))
-	@for patch in $(B0_PATCHES); do \
-	  echo "b0: applying $$patch"; \
-	  patch -p1 -s -d $(B0_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
-	done
+	$(call source_copy,$(B0_SRC),$(B0_COPIED_FILES),$(B0_SOURCE_PATCHES),b0)
 	@touch $@
 
 # Synthesis of the base's copy at 678 ps with release 1.1's constraints. Every netlist of the base is

@@ -9,23 +9,17 @@ B1_PATCHES := $(sort $(wildcard eco/b1/*.patch))
 
 b1-src: $(B1_SRC)/.patched
 
-# The stepping's sources: release 4.0's patched copy with the stepping's patches. Made again whenever
-# release 4.0's copy or a patch of the stepping changes content.
-$(B1_BUILD)/src.stamp: $(B0_SRC)/.patched FORCE
-	@mkdir -p $(B1_BUILD)
-	@new=$$(mktemp $@.XXXXXX) || exit 1; \
-	  ( cd $(B0_SRC) && find . -type f ! -name .patched | LC_ALL=C sort | xargs sha256sum ) > $$new \
-	  && sha256sum $(B1_PATCHES) mk/b1.mk >> $$new || { rm -f $$new; exit 1; }; \
-	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+# The stepping's sources: the committed files with the patches of releases 1.1 and 4.0 and the
+# stepping's own, and the limits that its bench reads. Release 4.0's copy is made with it, since the
+# bench on release 4.0's RTL reads that copy.
+B1_SOURCE_PATCHES = $(B0_SOURCE_PATCHES) $(B1_PATCHES)
+B1_COPIED_FILES = $(call source_files,$(SOURCE_COPIED) signoff/giraffine_dms.limits.toml)
 
-$(B1_SRC)/.patched: $(B1_BUILD)/src.stamp
-	@rm -rf $(B1_SRC)
-	@mkdir -p $(B1_SRC)
-	@cd $(B0_SRC) && tar cf - --exclude=./.patched . | tar xf - -C $(abspath $(B1_SRC))
-	@for patch in $(B1_PATCHES); do \
-	  echo "b1: applying $$patch"; \
-	  patch -p1 -s -d $(B1_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
-	done
+$(B1_BUILD)/src.stamp: FORCE
+	$(call source_key,$@,$(B1_SOURCE_PATCHES) $(B1_COPIED_FILES) mk/eco1.mk mk/b1.mk)
+
+$(B1_SRC)/.patched: $(B1_BUILD)/src.stamp | $(B0_SRC)/.patched
+	$(call source_copy,$(B1_SRC),$(B1_COPIED_FILES),$(B1_SOURCE_PATCHES),b1)
 	@touch $@
 
 # The copy's cases must be what its model generates. Other builds' case sets are left out.

@@ -12,23 +12,14 @@ C0_SHIFT_SDC := constraints/$(DESIGN).shift.sdc
 
 c0-src: $(C0_SRC)/.patched
 
-# The base's sources: release 4.1's patched copy with release 5.0's patches. Made again whenever release
-# 4.1's copy or a patch of release 5.0 changes content.
-$(C0_BUILD)/src.stamp: $(B1_SRC)/.patched FORCE
-	@mkdir -p $(C0_BUILD)
-	@new=$$(mktemp $@.XXXXXX) || exit 1; \
-	  ( cd $(B1_SRC) && find . -type f ! -name .patched | LC_ALL=C sort | xargs sha256sum ) > $$new \
-	  && sha256sum $(C0_PATCHES) mk/c0.mk >> $$new || { rm -f $$new; exit 1; }; \
-	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+# The base's sources: the committed files with the patches of releases 1.1, 4.0, 4.1 and 5.0
+C0_SOURCE_PATCHES = $(B1_SOURCE_PATCHES) $(C0_PATCHES)
+
+$(C0_BUILD)/src.stamp: FORCE
+	$(call source_key,$@,$(C0_SOURCE_PATCHES) $(call source_files,$(SOURCE_COPIED)) mk/eco1.mk mk/c0.mk)
 
 $(C0_SRC)/.patched: $(C0_BUILD)/src.stamp
-	@rm -rf $(C0_SRC)
-	@mkdir -p $(C0_SRC)
-	@cd $(B1_SRC) && tar cf - --exclude=./.patched . | tar xf - -C $(abspath $(C0_SRC))
-	@for patch in $(C0_PATCHES); do \
-	  echo "c0: applying $$patch"; \
-	  patch -p1 -s -d $(C0_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
-	done
+	$(call source_copy,$(C0_SRC),$(call source_files,$(SOURCE_COPIED)),$(C0_SOURCE_PATCHES),c0)
 	@touch $@
 
 # The copy's cases must be what its model generates. Other builds' case sets are left out.

@@ -12,23 +12,14 @@ D0_SHIFT_SDC := constraints/$(DESIGN).shift.sdc
 
 d0-src: $(D0_SRC)/.patched
 
-# The base's sources: release 5.0's patched copy with release 6.0's patches. Made again whenever
-# release 5.0's copy or a patch of release 6.0 changes content.
-$(D0_BUILD)/src.stamp: $(C0_SRC)/.patched FORCE
-	@mkdir -p $(D0_BUILD)
-	@new=$$(mktemp $@.XXXXXX) || exit 1; \
-	  ( cd $(C0_SRC) && find . -type f ! -name .patched | LC_ALL=C sort | xargs sha256sum ) > $$new \
-	  && sha256sum $(D0_PATCHES) mk/d0.mk >> $$new || { rm -f $$new; exit 1; }; \
-	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+# The base's sources: the committed files with the patches of releases 1.1, 4.0, 4.1, 5.0 and 6.0
+D0_SOURCE_PATCHES = $(C0_SOURCE_PATCHES) $(D0_PATCHES)
+
+$(D0_BUILD)/src.stamp: FORCE
+	$(call source_key,$@,$(D0_SOURCE_PATCHES) $(call source_files,$(SOURCE_COPIED)) mk/eco1.mk mk/d0.mk)
 
 $(D0_SRC)/.patched: $(D0_BUILD)/src.stamp
-	@rm -rf $(D0_SRC)
-	@mkdir -p $(D0_SRC)
-	@cd $(C0_SRC) && tar cf - --exclude=./.patched . | tar xf - -C $(abspath $(D0_SRC))
-	@for patch in $(D0_PATCHES); do \
-	  echo "d0: applying $$patch"; \
-	  patch -p1 -s -d $(D0_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
-	done
+	$(call source_copy,$(D0_SRC),$(call source_files,$(SOURCE_COPIED)),$(D0_SOURCE_PATCHES),d0)
 	@touch $@
 
 # The copy's cases must be what its model generates. Other builds' case sets are left out.

@@ -4,30 +4,57 @@ ECO := giraffine_dms_eco1
 ECO_BUILD := build/$(ECO)
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := rtl tb model tests scripts signoff constraints tools design.json
-ECO_COPIED_FILES = $(shell git ls-files $(ECO_COPIED) 2>/dev/null || find $(ECO_COPIED) -type f)
+
+# Source copies
+# Each release builds from a copy of the committed sources with its patches applied. A copy holds only
+# what its stages read there: the RTL, bench, model, cases and generator, the design description, the
+# bench and reset-check scripts with the simulator hook, the equivalence script and the configuration
+# that names the bench's SRAM models. Other builds' case sets are read in the checkout and stay out.
+# A copy's key is taken from the checkout alone, so that nothing a run writes into a copy can change it.
+SOURCE_COPIED := rtl tb model tests/gen_cases.py tests/cases design.json scripts/bench_sim.py \
+  scripts/check_reset_x.sh scripts/check_reset_x.sv scripts/check_reset_x_netlist.py scripts/clock_period.py \
+  scripts/netlist_sim.py signoff/giraffine_dms.toml tools/equiv.sh tools/sim_four_state.sh
+SOURCE_LEFT_OUT := tests/cases/grade_1600 tests/cases/one_lane
+
+# Tracked files under the given paths, or every file there outside a git checkout
+source_files = $(shell git ls-files -- $(1) $(foreach path,$(SOURCE_LEFT_OUT),':!$(path)') 2>/dev/null \
+  || find $(1) -type f $(foreach path,$(SOURCE_LEFT_OUT),! -path '$(path)/*') ! -path '*/__pycache__/*' | LC_ALL=C sort)
+
+# source_key(stamp, inputs) writes the inputs' checksums and rewrites the stamp only when they differ.
+# Parts of make ci that run side by side all read the stamps, so each writes to a file of its own first.
+define source_key
+@mkdir -p $(dir $(1))
+@new=$$(mktemp $(1).XXXXXX) || exit 1; \
+  sha256sum $(2) > $$new || { rm -f $$new; exit 1; }; \
+  if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); fi
+endef
+
+# source_copy(folder, files, patches, name) copies the files and applies the patches in order
+define source_copy
+@rm -rf $(1)
+@mkdir -p $(1)
+@tar cf - $(2) | tar xf - -C $(1)
+@for patch in $(3); do \
+  echo "$(4): applying $$patch"; \
+  patch -p1 -s -d $(1) --no-backup-if-mismatch < $$patch || exit 1; \
+done
+endef
+
+# Release 1.1's copy also holds the constraints that its synthesis reads, and the limits that its bench
+# and the 1.6 GHz grade's bench read there
+ECO_COPIED := $(SOURCE_COPIED) constraints/giraffine_dms.func.sdc signoff/giraffine_dms.limits.toml \
+  signoff/giraffine_dms_1600.limits.toml
+ECO_COPIED_FILES = $(call source_files,$(ECO_COPIED))
 
 .PHONY: eco1-src
 
 eco1-src: $(ECO_SRC)/.patched
 
-# The patched copy of the sources. It is made again whenever a patch or a copied file changes content.
-# Parts of make ci that run side by side all read this stamp, so each writes its checksums to a file
-# of its own first.
 $(ECO_BUILD)/src.stamp: FORCE
-	@mkdir -p $(ECO_BUILD)
-	@new=$$(mktemp $@.XXXXXX) || exit 1; \
-	  sha256sum $(ECO_PATCHES) $(ECO_COPIED_FILES) > $$new || { rm -f $$new; exit 1; }; \
-	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+	$(call source_key,$@,$(ECO_PATCHES) $(ECO_COPIED_FILES) mk/eco1.mk)
 
 $(ECO_SRC)/.patched: $(ECO_BUILD)/src.stamp
-	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	@tar cf - $(ECO_COPIED_FILES) | tar xf - -C $(ECO_SRC)
-	@for patch in $(ECO_PATCHES); do \
-	  echo "applying $$patch"; \
-	  patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
-	done
+	$(call source_copy,$(ECO_SRC),$(ECO_COPIED_FILES),$(ECO_PATCHES),eco1)
 	@touch $@
 
 # Step 1: the patched copy, synthesized with the frozen synthesis script and settings

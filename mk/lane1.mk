@@ -10,25 +10,20 @@ LANE1_SHIFT_SDC := constraints/$(DESIGN).shift.sdc
 
 lane1-src: $(LANE1_SRC)/.made
 
-# The derivative's sources: release 1.1's patched copy with LANES set to 1 in the top, so that they
-# elaborate to one lane as read. Made again whenever release 1.1's copy changes content; the edit
-# must take exactly once, or the copy is refused.
-$(LANE1_BUILD)/src.stamp: $(ECO_SRC)/.patched FORCE
-	@mkdir -p $(LANE1_BUILD)
-	@cd $(ECO_SRC) && find . -type f ! -name .patched | LC_ALL=C sort | xargs sha256sum > $(abspath $@).new
-	@sha256sum mk/lane1.mk >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# The derivative's sources: the committed files with release 1.1's patches and LANES set to 1 in the
+# top, so that they elaborate to one lane as read. The edit must take exactly once, or the copy is
+# refused.
+$(LANE1_BUILD)/src.stamp: FORCE
+	$(call source_key,$@,$(ECO_PATCHES) $(call source_files,$(SOURCE_COPIED)) mk/eco1.mk mk/lane1.mk)
 
 $(LANE1_SRC)/.made: $(LANE1_BUILD)/src.stamp
-	@rm -rf $(LANE1_SRC)
-	@mkdir -p $(LANE1_SRC)
-	@cd $(ECO_SRC) && tar cf - --exclude=./.patched . | tar xf - -C $(abspath $(LANE1_SRC))
+	$(call source_copy,$(LANE1_SRC),$(call source_files,$(SOURCE_COPIED)),$(ECO_PATCHES),lane1)
 	@sed -i 's/^  parameter LANES = 2,$$/  parameter LANES = 1,/' $(LANE1_SRC)/rtl/giraffine_dms.v
 	@test "$$(grep -c '^  parameter LANES = 1,$$' $(LANE1_SRC)/rtl/giraffine_dms.v)" = 1 \
 	  || { echo "lane1: the top of the copy does not set LANES to 1"; exit 1; }
 	@! grep -q 'parameter LANES = 2' $(LANE1_SRC)/rtl/giraffine_dms.v \
 	  || { echo "lane1: the top of the copy still sets two lanes"; exit 1; }
-	@echo "lane1: sources made from release 1.1's copy with LANES = 1"
+	@echo "lane1: sources made from the committed files with release 1.1's patches and LANES = 1"
 	@touch $@
 
 # Synthesis of the derivative's copy at 678 ps with release 1.1's constraints

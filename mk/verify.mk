@@ -77,3 +77,43 @@ ci-route: ci-place
 
 ci-eco1-layout: ci-route
 	$(MAKE) eco1-ci-layout
+
+# Source keys
+# A run of the checks must leave the source copies and their keys as it found them. source-keys-record
+# makes the copies and writes the checksums of their keys, of the synthesis keys that hash their RTL and
+# of every file in them. source-keys-check takes the keys again from the checkout and fails on a key
+# that changed, on a file that a run wrote into a copy and on a copy that a second make makes again.
+SOURCE_KEYS_RECORD := build/source_keys
+SOURCE_COPY_TARGETS := eco1-src lane1-src b0-src b1-src c0-src d0-src
+SOURCE_MARKERS = $(ECO_SRC)/.patched $(LANE1_SRC)/.made $(B0_SRC)/.patched $(B1_SRC)/.patched \
+  $(C0_SRC)/.patched $(D0_SRC)/.patched
+SOURCE_BUILDS = $(ECO_BUILD) $(LANE1_BUILD) $(B0_BUILD) $(B1_BUILD) $(C0_BUILD) $(D0_BUILD)
+SOURCE_KEYS = $(addsuffix /src.stamp,$(SOURCE_BUILDS)) $(addsuffix /synth.stamp,$(SOURCE_BUILDS) $(GRADE_BUILD))
+SOURCE_COPY_SUMS = find $(dir $(SOURCE_MARKERS)) -type f | LC_ALL=C sort | xargs sha256sum
+
+.PHONY: source-keys-record source-keys-check
+
+source-keys-record:
+	$(MAKE) --no-print-directory $(SOURCE_COPY_TARGETS)
+	$(MAKE) --no-print-directory $(SOURCE_KEYS)
+	@sha256sum $(SOURCE_KEYS) > $(SOURCE_KEYS_RECORD).keys
+	@$(SOURCE_COPY_SUMS) > $(SOURCE_KEYS_RECORD).copies
+	@echo "source keys recorded: $(words $(SOURCE_KEYS)) keys in $(SOURCE_KEYS_RECORD).keys," \
+	  "$$(wc -l < $(SOURCE_KEYS_RECORD).copies) files of $(words $(SOURCE_MARKERS)) copies in $(SOURCE_KEYS_RECORD).copies"
+
+# The synthesis keys depend on the copies, so the copies' times are taken before any make
+source-keys-check:
+	@test -s $(SOURCE_KEYS_RECORD).keys && test -s $(SOURCE_KEYS_RECORD).copies \
+	  || { echo "SOURCE KEYS FAIL: no record in $(SOURCE_KEYS_RECORD).*, make source-keys-record first"; exit 1; }
+	@stat -c '%n %.9Y' $(SOURCE_MARKERS) > $(SOURCE_KEYS_RECORD).times
+	@status=0; \
+	  $(MAKE) --no-print-directory $(SOURCE_KEYS) || status=1; \
+	  sha256sum $(SOURCE_KEYS) | diff $(SOURCE_KEYS_RECORD).keys - \
+	    || { echo "SOURCE KEYS FAIL: keys differ from the record (< recorded, > now)"; status=1; }; \
+	  $(SOURCE_COPY_SUMS) | diff $(SOURCE_KEYS_RECORD).copies - \
+	    || { echo "SOURCE KEYS FAIL: files in the copies differ from the record (< recorded, > now)"; status=1; }; \
+	  $(MAKE) --no-print-directory $(SOURCE_COPY_TARGETS) || status=1; \
+	  stat -c '%n %.9Y' $(SOURCE_MARKERS) | diff $(SOURCE_KEYS_RECORD).times - \
+	    || { echo "SOURCE KEYS FAIL: make made a copy again"; status=1; }; \
+	  [ $$status -eq 0 ] || exit 1; \
+	  echo "SOURCE KEYS PASS: $(words $(SOURCE_KEYS)) keys and $(words $(SOURCE_MARKERS)) copies as recorded, none made again"
