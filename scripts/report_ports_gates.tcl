@@ -14,6 +14,7 @@ read_spef -corner fast $::env(REPORT_SPEF_FAST)
 # they are read, so they are read again on the extracted wires
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+update_port_reference
 
 proc worst_slack {delay scene args} {
   set paths [find_timing_paths -path_delay $delay {*}$args -scenes $scene -group_path_count 1 -sort_by_slack]
