@@ -16,6 +16,7 @@ GROUPS = [
     ("control_outputs", "out", ["cfg_ack", "cfg_rdata*"]),
     ("pixel_reset", "in", ["rst_pix_n"]),
     ("config_reset", "in", ["rst_cfg_n"]),
+    ("scan_inputs", "in", ["scan_in*"]),
     ("scan_outputs", "out", ["scan_out*"]),
 ]
 

@@ -33,6 +33,7 @@ foreach {group option ports} [list \
   control_outputs -to $control_outputs \
   pixel_reset -from [get_ports rst_pix_n] \
   config_reset -from [get_ports rst_cfg_n] \
+  scan_inputs -from [get_ports scan_in*] \
   scan_outputs -to [get_ports scan_out*]] {
   lassign [worst_slack max slow $option $ports] setup setup_path
   lassign [worst_slack min fast $option $ports] hold hold_path
