@@ -482,3 +482,56 @@ ran inside ``make signoff`` (signoff-all-4).
      - the measured times of ``make signoff`` (signoff-all-4) and of CI in the README
 
 C1 to C5 are the lower-power base's findings.
+
+Compact base review
+-------------------
+
+The plan for release 6.0, the compact base (design specification, section Compact base (release 6.0)), was
+checked against the pin and spare scripts, the settings, the locked limits of releases 3.0 and 5.0 and the run
+records of releases 3.0 and 5.0, and each finding carries its fix into the base. The runs named below are the
+floorplan study (d0-floorplan-1) and release 6.0's recorded sign-off (d0-1), which ran inside
+``make signoff`` (signoff-all-5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Release 5.0's netlist fills release 3.0's core to 72.8%, while the first outline was drawn at 63% and
+       the settings of releases 3.0 and 5.0 cap utilization at 63.5% and 66%. A ceiling set from each
+       floorplan would pass whatever is placed.
+     - serious
+     - The 63% stands for the first outline, which release 1.0 met. Release 6.0 is an area recovery with every
+       other target unchanged, the design specification states the departure and its reason, and the floorplan
+       check holds a ceiling of 73.5% fixed from the first floorplan (72.70%).
+     - ``make d0-check-floorplan`` on every build, and ``make d0-check-floorplan-ceiling``, which needs the
+       check to fail on utilization alone with the ceiling one point under the figure (d0-1)
+   * - A2
+     - The routing evidence was on two scales: release 1.0's 99% is the router's count and release 3.0's 84%
+       and 83% the project's congestion map, which counts the straps. Two lanes' red and blue stages, about
+       27,000 cells, sit in one channel in arrangement A, whose rows beside the green columns hold about
+       3,770 um2.
+     - serious
+     - The map and the router's own count run on release 5.0's and release 3.0's global routes first, and
+       three arrangements go to global routing and are read on that scale in each channel and above the green
+       columns. If none closes, no third footprint is made and release 5.0 stays the two-lane part.
+     - ``make congestion-scale`` (the router's tightest area 1.10 to 1.18 times the map's fullest channel
+       tile), ``make d0-congestion`` on each trial, and run d0-floorplan-1
+   * - A3
+     - The pin script centres the stripe bus on the band above the tallest column, so an arrangement whose
+       tallest column is a green pair under an RGB macro (210.19 um against 210.38 um) moves all 216 stripe
+       pins by two M4 tracks. Release 5.0's LEF differs from release 3.0's in size and every pin, so a check
+       that fails on it shows nothing about a shift of two tracks.
+     - serious
+     - Every pin is placed from a table of release 3.0's released positions, whatever the arrangement, and the
+       LEF check is seeded with copies of release 3.0's LEF that carry one fault each.
+     - ``make d0-check-lef`` (d0-1) and ``make d0-check-lef-trial`` on the three arrangements
+       (d0-floorplan-1), ``make d0-check-lef-faults`` (one stripe pin one M4 track north, one RGB pin on M4, the
+       die one site narrower, each caught), ``make d0-check-pin-table``
+
+A1 to A3 are the compact base's findings.

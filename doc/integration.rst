@@ -748,6 +748,44 @@ carry the new insertion (the registers' mean arrival at SS is 274 ps in sign-off
 again before it is balanced. In scan shift the gates are open by ``scan_en``, as every other gate is, and the
 SRAMs are not accessed.
 
+Release 6.0
+-----------
+
+Release 6.0 is release 5.0's function with two lanes in release 3.0's footprint. Its die of 124.74 x 249.48 um,
+its 406 pins with their layers and offsets and its M9 supply straps are release 3.0's, and ``make d0-check-lef``
+compares its LEF abstract with release 3.0's. A chip's floorplan therefore takes either lane count in the same
+place, and a row of four instances is 499 um wide in place of release 5.0's 531 um. The pins stand at release
+3.0's places, not at release 5.0's: the stripe bus on M4 in the north band of both edges, the control port on
+the north edge and the RGB stream on the south edge under the first channel. A chip that took release 5.0 must
+route its stripe bus, RGB stream and control port to the new places. Instances of release 6.0 abut each other
+as release 3.0's do. A row holds one lane count only, as for release 3.0, since the stripe bus carries a
+different number of lanes.
+
+``ID`` reads 0x0D150005 and ``HWCONFIG`` 0x04000012. Release 3.0 in the same place reads 0x0D150002 and 0 at
+0x0A, so a driver reads 0x0A first and needs the lane probe of section Release 3.0 only for a zero there.
+Inside, the layout is new: each SRAM behind its own clock gate as in release 5.0, 49 spare groups (931 cells)
+and the 16 revision ties. ``make d0-handoff`` builds the views into ``build/giraffine_dms_d0/views/`` with
+release 1.0's file, library and cell names. Use the release 6.0 Liberty, netlist, SPEF, SDC, GDS and scan order
+together, never mixed with release 3.0's or 5.0's. The 16 scan chains hold 269 to 794 flops.
+
+Power
+~~~~~
+
+The chip's power budget per instance at SS on the bench's workload is 102.2 mW (run d0-1), against 102.5 mW
+for release 5.0 and 115.7 mW for the one-lane release 3.0 in the same place. A row of four instances takes
+about 409 mW in 12% less area. As for release 5.0, the SRAM part is an estimate on the kit's abstract views
+plus the specification's fixed 34 mW, so the budget is an upper bound. The static drop stays within the 2% per
+rail that the chip shares (d0-1: 0.44% on VDD and 0.67% on VSS, against 0.46% and 0.65% in release 5.0).
+
+Clock balancing
+~~~~~~~~~~~~~~~
+
+The chip balances ``clk_pix`` to the instance's clock pin as before, and only the insertion in the Liberty
+models changes: the registers' mean arrival at SS is 291 ps in sign-off's clock check, against 274 ps in
+release 5.0, and the largest insertion, SRAMs included, is 303.2 ps against 287.9 ps. A
+chip tree that read release 3.0's or 5.0's models must read release 6.0's again before it is balanced. In scan
+shift the SRAM gates are open by ``scan_en`` and the SRAMs are not accessed, as in release 5.0.
+
 What was not checked
 --------------------
 

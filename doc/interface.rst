@@ -13,7 +13,8 @@ clock, and section 1.6 GHz grade says what that changes. Release 3.0, the one-la
 tells software how many lanes an instance has. Release 4.0, the spare-cell base, is release 1.1 at the ports
 and registers and differs only inside its layout. Release 4.1 is a metal stepping of release 4.0 that adds the
 read-only register ``HWCONFIG`` and raises the revision to 3. Release 5.0, the lower-power base, is release 4.1
-at the ports and registers with the revision raised to 4.
+at the ports and registers with the revision raised to 4. Release 6.0, the compact base, is release 5.0 at the
+ports and registers with the revision raised to 5, in the one-lane derivative's die and pins.
 
 Ports
 -----
@@ -193,9 +194,11 @@ acknowledged like any other.
      - ``ID``
      - RO
      - 31:0
-     - 0x0D150001 (1.0), 0x0D150002 (1.1, 2.0, 3.0 and 4.0), 0x0D150003 (4.1), 0x0D150004 (5.0)
+     - 0x0D150001 (1.0), 0x0D150002 (1.1, 2.0, 3.0 and 4.0), 0x0D150003 (4.1), 0x0D150004 (5.0),
+       0x0D150005 (6.0)
      - block identifier and revision (revision 2 is release 1.1, the 1.6 GHz grade, the one-lane
-       derivative and the spare-cell base; revision 3 is release 4.1, revision 4 release 5.0)
+       derivative and the spare-cell base; revision 3 is release 4.1, revision 4 release 5.0, revision 5
+       release 6.0)
    * - 0x01
      - ``HEIGHT``
      - RW
@@ -259,7 +262,7 @@ acknowledged like any other.
        in every earlier release)
 
 In release 1.0 address 0x09 is unmapped and reads 0. Address 0x0A is unmapped and reads 0 in every release up to
-4.0. From release 4.1 on, every build describes itself in ``HWCONFIG``: releases 4.1 and 5.0 read 0x04000012,
+4.0. From release 4.1 on, every build describes itself in ``HWCONFIG``: releases 4.1, 5.0 and 6.0 read 0x04000012,
 and a later stepping of the one-lane derivative would read 1 in bits 1:0. The bits that the table does not name
 read 0. Software must take a 0 at 0x0A to mean that the instance does not describe itself, and run the lane
 probe (section One-lane derivative) if it needs the lane count. ``HWCONFIG`` is read-only like ``ID``: a write
@@ -601,3 +604,14 @@ In functional mode each SRAM macro is clocked only in the cycles in which it is 
 ports or registers shows this. The revision byte comes from tie cells as in release 4.0. The base has hand-off
 views of its own, so the stripe bus, the RGB outputs and the control port must be timed with release 5.0's
 Liberty models.
+
+Compact base (release 6.0)
+--------------------------
+
+Release 6.0 is release 5.0 laid out again in the one-lane derivative's die and pins. Its ports, pin order,
+register map, frame signature, reset behaviour and port budgets at 678 ps are release 5.0's, with two lanes.
+``ID`` reads 0x0D150005 (revision 5) and ``HWCONFIG`` reads 0x04000012. Release 3.0 in the same place reads
+0x0D150002 and 0 at 0x0A, so a driver tells the two lane counts apart without the lane probe, and release
+6.0 from release 5.0 by ``ID`` alone. The pins stand where release
+3.0's stand, so the stripe bus, the RGB stream and the control port leave the die at release 3.0's places and
+not at release 5.0's. The hand-off views are release 6.0's own.

@@ -159,8 +159,10 @@ of the die. B and C gain 3 and 6 ps of setup at global routing, which the routed
 makes up (run d0-1). All three keep every SRAM clock inside the window of 0 to 120 ps before the
 registers' mean after the tree.
 
-A then routed in detail without a violation (``make d0-layout``, 8 threads): 43 violations after the
-first pass, none after the third. Its figures after routing are in run d0-1.
+A then routed in detail without a violation (``make d0-layout``, 8 threads): 3,814 violations after the
+first pass, 37 after the fifth and none after the sixth, in 15 seconds (release 5.0: 3,905 and 34, also
+none after the sixth). Its figures after routing are in run
+d0-1.
 
 Pictures
 --------
