@@ -980,17 +980,183 @@ Known weaknesses
   windows, and release 5.0 is a new layout of every layer, so the other 302 windows were held only to the
   technology LEF's rules by sign-off's routing check.
 
+Release 6.0: the compact base
+-----------------------------
+
+Release 6.0 is release 5.0 built again in the one-lane derivative's die and pins, as a fourth base, D0. It has
+release 5.0's function (``HWCONFIG`` 0x04000012) with ``ID`` 0x0D150005, release 5.0's SRAM clock gates, spare
+groups and revision ties, and release 3.0's die of 124.74 x 249.48 um (31,120 um2, 11.8% less than release
+5.0's) with every pin at release 3.0's position, so that a row of four instances is 499 um wide and a chip's
+floorplan takes either lane count in the same place. The design specification's section Compact base (release
+6.0) gives the outline, the arrangement, the pins, the spare grid and the port timing, and the integration notes
+(section Release 6.0) the chip's side.
+
+The floorplan came first. Run d0-floorplan-1 put the project's congestion map and the router's own count on
+one scale with releases 5.0 and 3.0, laid the netlist out to global routing in three arrangements of the SRAMs
+with release 3.0's pins, and took release 3.0's arrangement A: the least wire, no channel tile over 92% on the
+map and no overflow. The floorplan check holds release 3.0's die, two to one and a utilization ceiling of 73.5%
+fixed from the first floorplan (72.70%), and fails with the ceiling one point under the figure.
+
+The sources are release 5.0's with the patches in ``eco/d0`` for the RTL, the model and cases, the bench and
+the reset check, applied by ``make d0-src``. The bench patch was written from the interface specification; it
+reads ``ID`` after the resets at the start of every run, and it passes on release 6.0's RTL and fails on release
+5.0's in all 12 runs, on ``ID`` alone (``make d0-bench-sim`` and ``make d0-bench-on-c0``, both in CI). The SRAM
+models' clock check now also runs in the four-state gate-level simulation of the routed netlist, where a probe
+requires it armed at every ``clk_pix`` edge, and a copy of the netlist with one gate's enable tied high fails
+there on that macro alone (``make d0-gatesim-models`` and ``make d0-gatesim-models-fault``).
+
+``make signoff SIGNOFF_FLAGS_6.0=--record`` at commit ``913c9b6``, in a fresh clone with an empty build folder
+and an empty home folder (run signoff-all-5), built and signed off all eight releases. Its release 6.0 part (run
+d0-1) built the copy, synthesized and laid it out, built the views, passed every own check, proved the
+synthesized, placed, final and ECO netlists equal to release 6.0's RTL, and ended with SIGNOFF PASS (28 checks passed, 6 not applicable, nothing pending)
+with its figures recorded and sign-off's power at 102.22 mW against the locked goal of 110 mW.
+``signoff run signoff/giraffine_dms_d0.toml --release`` on that layout (run d0-release) passed every release
+bar with the record compared (SIGNOFF PASS, 29 passed, 5 not applicable, 19 of 19 recorded figures). The record
+is ``runs/d0-1.rst``, with the before-and-after table against c0-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release 6.0 (d0-1)
+     - Target
+     - Release 5.0 (c0-1)
+     - Release 6.0
+   * - Die and pins
+     - release 3.0's, 31,117 to 31,123 um2
+     - release 1.0's, 35,293 um2
+     - 124.74 x 249.48 um, 31,120 um2; LEF abstract equal to release 3.0's in size, pins, layers and offsets
+       (``make d0-check-lef``)
+   * - Utilization at the floorplan, spares included
+     - ceiling 73.5%, fixed from the first floorplan
+     - 63.91% (ceiling 66%)
+     - 72.70%, 49 groups of 19 cells; 74% of the core with the tree, repairs and hold cells
+   * - Power at SS on the workload (sign-off)
+     - at most 110 mW
+     - 102.5 mW
+     - 102.2 mW: macros' views 35.25, SRAM estimates 34.0, logic 32.97 (tree and gates 7.87, flops 18.21)
+   * - Setup at SS / hold at FF
+     - 0 ps at 678 ps
+     - +17.3 ps / +14.7 ps
+     - +21.9 ps / +13.1 ps
+   * - Port groups: flow against sign-off
+     - within 5 ps, or explained
+     - RGB outputs 38 ps, east outputs 42 ps below sign-off (old reference)
+     - 15 of 18 within 5 ps; west inputs 5.4, pixel reset 5.1 and control inputs 18.2 ps pessimistic in the
+       flow (run d0-1)
+   * - Gate enables' worst setup at SS
+     - 0 ps
+     - +195.7 ps
+     - +190.0 ps on sign-off's extraction (``make d0-slack-signoff``)
+   * - SRAM clock before the registers' mean
+     - 0 to 120 ps at every corner
+     - 28.6 to 80.4 ps
+     - 31.3 to 88.5 ps
+   * - Insertion / register skew / port registers, at SS
+     - 380 / 60 / 30 ps
+     - 287.9 / 28.7 / 12.5 ps
+     - 303.2 / 21.0 / 5.4 ps (sign-off's port registers 10.9 ps)
+   * - Port registers from their pins
+     - at most 40 um
+     - farthest 27.1 um
+     - farthest 27.9 um routed (28.2 um placed), RGB 15.3 um
+   * - Spare fixes of release 4.1's size at the read multiplexer
+     - at least 3 within 20 um
+     - 4
+     - 4, in groups 48, 47, 25 and 24
+   * - SLVT share
+     - at most 25%
+     - 12.37%
+     - 8.70%
+   * - Revision byte
+     - revision 5, each bit from its own tie
+     - 0x04
+     - 8 of 8 bits in the synthesized, placed and ECO netlists, 0x05
+   * - Scan chains
+     - full scan
+     - 16 chains of 269 to 795 flops
+     - 16 chains of 269 to 794 flops
+   * - Liberty at SS, TT and FF against STA
+     - within 10 ps
+     - 0.5 ps
+     - 0.6 ps
+   * - Abutted pair with 60 ps of skew
+     - 0 ps
+     - setup +60.1 ps, hold +71.0 ps
+     - setup +52.7 ps, hold +63.3 ps
+   * - Netlists against the RTL
+     - proved equal
+     - four netlists ``EQUIVALENT``
+     - synthesized, placed, final and ECO netlists ``EQUIVALENT`` (``make d0-equiv``)
+   * - Mutants, coverage, faults
+     - 85%, 70%; 90%; all caught
+     - 29 of 30, 19 of 20; 548 of 548 lines, 189 of 190 branches; 8 of 8
+     - 29 of 30, 19 of 20; 548 of 548 lines, 189 of 190 branches; 9 of 9
+   * - IR drop, VDD and VSS
+     - at most 2%
+     - 0.46%, 0.65%
+     - 0.44%, 0.67%
+
+.. image:: layout_d0.png
+   :alt: Release 6.0's routed layout with the SRAM clock gates and their enable flops numbered, the spare groups
+         and the revision ties marked
+
+The picture is the routed layout without its wires, drawn by ``make doc/layout_d0.png``. The 14 gates are
+numbered G1 to G14 from west to east and drawn yellow with their BUFx16f drivers, each gate's enable flop is
+cyan and labelled with the gate's number (E1 to E14), the spare groups are magenta and the revision ties green
+in the north band beside the read multiplexer. The legend stands east of the die.
+
+Closed
+~~~~~~
+
+* the congestion map and the router's count on one scale, three arrangements with release 3.0's pins at
+  global routing, and arrangement A taken (d0-floorplan-1);
+* release 3.0's die and pins: every pin placed from a table of its released positions, the floorplan check at
+  release 3.0's die, two to one and a ceiling of 73.5% (seen to fail one point under the figure), and the LEF
+  check against release 3.0's abstract with its three seeded faults;
+* ``ID`` revision 5 in the interface specification, the bench patch written from it with its failure on
+  release 5.0's RTL in CI, and the SRAM models' check in the four-state gate-level run with the stuck-enable
+  fault seen to fail there;
+* release 5.0's power design and base carried over: the gates at their taps with the SRAM window at every
+  corner, the spare grid for the narrower channels, the port registers in their regions, hold repaired to
+  16 ps;
+* the flow's port timing as sign-off defines it, with each port group side by side in the flow and in
+  sign-off (run d0-1);
+* the power estimate on the placed design with its tree before routing (102.2 mW);
+* sign-off's faults: release 5.0's eight in release 6.0's copy and ``ID`` left at revision 4;
+* source copies and their keys from the committed sources only, with a full ``make signoff`` shown to leave
+  every key unchanged;
+* every own check on the layout and views, the four proofs, and the recorded sign-off and release run;
+* ``make signoff`` for all eight releases side by side (signoff-all-5).
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* Release 6.0's pins are release 3.0's, not release 5.0's, so a chip that moves from release 5.0 to 6.0 reroutes
+  its stripe bus, RGB stream and control port.
+* The utilization of 72.70% departs from the first outline's 63%, and the cells fill the rows to about 60%
+  before the tree and the repairs. A functional change of the size of release 4.1's still fits the spare
+  groups, but a larger change of logic would find less room than in release 5.0.
+* Hold at FF is +13.1 ps at sign-off on a west input, where the flow repaired to 16 ps on its own extraction.
+* The worst setup paths are the scan inputs' wires into their chain heads in the ``func`` mode (+21.9 ps); the
+  chains are stitched along a curve, so their heads stand far from the scan input pins.
+* The flow reads the west inputs, the pixel reset and the control inputs 5 to 18 ps more pessimistically than
+  sign-off, from its extraction of the hold cells' short nets and the register it takes as reference.
+* The saving of release 5.0's gates still rests on abstract SRAM views, and the mutants ``c_hold`` and
+  ``read_done`` survive as before.
+* CI lays release 6.0 out through detailed routing with sign-off's early check, but runs no sign-off on the
+  routed layout; ``make signoff`` does. Sign-off's DRC deck ran on 65 of the die's 325 windows of a new layout.
+
 What sign-off leaves out
 ------------------------
 
 Sign-off passes a check with a note where it left part of the check out or rested on an estimate. The table
-lists every such note in the reports of the seven releases, with what in this project covers the gap. Both runs
+lists every such note in the reports of the eight releases, with what in this project covers the gap. Both runs
 of a release gave the same notes, except the record note, which only the recorded run has. Figures are from the
 sign-off reports unless the last column names another source.
 
 .. list-table::
    :header-rows: 1
-   :widths: 11 11 9 9 9 9 9 9 24
+   :widths: 10 10 8 8 8 8 8 8 8 24
 
    * - Check and note
      - Release 1.0 (signoff-5, release-1)
@@ -1000,6 +1166,7 @@ sign-off reports unless the last column names another source.
      - Release 4.0 (b0-1)
      - Release 4.1 (b1-1)
      - Release 5.0 (c0-1)
+     - Release 6.0 (d0-1)
      - Covered by
    * - ``rtl``: not a full proof, some compare points rest on 20,000 random cycles
      - 1,287 of 37,325 points, all registers: 168 in ``dms_green`` (``product_*_s9``, ``weighted_*_s6``,
@@ -1011,6 +1178,7 @@ sign-off reports unless the last column names another source.
      - 1,277 of 37,736: 159 in ``dms_green``, 1,072 in ``dms_rb``, 46 in ``dms_refine``
      - 1,285 of 37,736: the same registers as in release 4.0
      - 1,273 of 37,803: 153 in ``dms_green``, 1,076 in ``dms_rb``, 44 in ``dms_refine``
+     - 1,274 of 37,795, from ``g_green[0].u_green.product_high_s9[10]`` on
      - ``make equiv-layout`` (1.0) and ``make eco1-equiv`` (1.1). Each proves its netlist equal to its RTL
        with nothing left undecided and no random simulation: all 1,577 compare points, among them the 217
        outputs and the 1,306 SRAM input pins. Registers are not paired one to one in it, so these registers
@@ -1035,10 +1203,12 @@ sign-off reports unless the last column names another source.
      - as noted
      - as noted
      - as noted
+     - as noted
      - The scan shift simulation through all 16 chains (4,658 bits at 5 ns in signoff-5, every chain of the
        ECO netlist in eco1-1, 4,628 bits with the spare flops in release 4.0) and the four-state check after a
        shift pattern. The layout proofs hold ``scan_en`` at 0 too.
    * - ``crossings``: the ``shift`` mode only shifts scan chains and was not searched
+     - as noted
      - as noted
      - as noted
      - as noted
@@ -1057,11 +1227,13 @@ sign-off reports unless the last column names another source.
      - the same
      - the same
      - the same
+     - the same
      - Nothing in the block. The interface specification makes each input synchronous to its clock, resets
        included, and the integration notes ask the chip for it.
    * - ``crossings``: structure only, with Gray coding, pulse widths and the data's stability left to the
        bench
      - 162 crossings
+     - 194 crossings
      - 194 crossings
      - 194 crossings
      - 194 crossings
@@ -1079,12 +1251,14 @@ sign-off reports unless the last column names another source.
      - 9
      - 9
      - 9
+     - 9
      - Nothing. Each changes only an idle SRAM pin, an unused read, the order of words, or scan mode.
    * - ``mutants``: survivor 3, ``c_hold`` loaded on edges other than the request's
      - survived
      - survived
      - survived
      - survived (number 4)
+     - survived
      - survived
      - survived
      - survived
@@ -1098,12 +1272,14 @@ sign-off reports unless the last column names another source.
      - survived
      - survived
      - survived
+     - survived
      - Nothing. The word that it loads from an idle SRAM is read again before any pair uses it.
    * - ``mutants``: survivor 26, ``flushing`` stuck at 1 in the flush beat (one lane only)
      - no such survivor
      - no such survivor
      - no such survivor
      - survived
+     - no such survivor
      - no such survivor
      - no such survivor
      - no such survivor
@@ -1117,6 +1293,7 @@ sign-off reports unless the last column names another source.
      - not applicable
      - none: 0 cells added, removed, moved or resized
      - not applicable
+     - not applicable
      - The 114 are the cells that the edit list removes. CI compares the committed ``[frozen]`` table with
        the edit list, and ``make eco1-equiv`` proves the function.
    * - ``routing``: nets with a non-default rule held to the LEF's spacing, not to the rule's
@@ -1127,9 +1304,11 @@ sign-off reports unless the last column names another source.
      - 19 clock nets with the tree's double spacing (final DEF)
      - 19 clock nets, release 4.0's wires
      - 28 clock nets with the tree's double spacing (final DEF), the SRAM gates' nets among them
+     - 46 clock nets with the tree's double spacing (final DEF), the SRAM gates' nets among them
      - Only the router, which kept the rule on all but 29 um of wire near pins (route log). Nothing checks
        it after routing.
    * - ``antenna``: the kit has no antenna rules
+     - not applicable
      - not applicable
      - not applicable
      - not applicable
@@ -1146,6 +1325,7 @@ sign-off reports unless the last column names another source.
      - 125.2 mW
      - 125.2 mW
      - 102.5 mW
+     - 102.2 mW
      - Nothing.
    * - ``power``: SRAM power is only what Liberty and the estimates state, so power and IR drop are
        estimates
@@ -1156,6 +1336,7 @@ sign-off reports unless the last column names another source.
      - 92.0 mW of the 125.2 mW
      - 92.0 mW of the 125.2 mW
      - 69.2 mW of the 102.5 mW
+     - 69.3 mW of the 102.2 mW
      - The specification's estimates of 2.0 mW for each 256x64 and 3.5 mW for each 256x128 SRAM. Nothing
        measures them.
    * - ``ir``: static, with ideal supplies at the M9 straps of each net (12 in releases 1.0 to 2.0 and
@@ -1167,9 +1348,11 @@ sign-off reports unless the last column names another source.
      - VDD 0.58%, VSS 0.92%
      - VDD 0.58%, VSS 0.92%
      - VDD 0.46%, VSS 0.65%
+     - VDD 0.44%, VSS 0.67%
      - Nothing in the block. Dynamic drop and the chip's grid down to the straps are the chip's, and the
        integration notes give it what is left of the 2%.
    * - ``drc``, ``lvs``: the SRAMs are black boxes, taken as their LEF pins
+     - 14 macros
      - 14 macros
      - 14 macros
      - 14 macros
@@ -1186,6 +1369,7 @@ sign-off reports unless the last column names another source.
      - 76 of 378 windows, 302 not checked
      - 76 of 378 windows in b1-1, 4 of them among the 9 with changed wiring; all 9 after four more draws
      - 76 of 378 windows, 302 not checked, in a new layout of every layer
+     - 65 of 325 windows, 260 not checked, in a new layout of every layer
      - In part. Sign-off's ``routing`` check holds every wire of the whole die to the technology LEF's rules,
        but the deck's own rules were not run on the other windows, since no run drew them (``--seed``). For
        release 4.1, ``scripts/drc_windows.py`` lists the nine windows that hold changed wiring, and four more
@@ -1198,9 +1382,11 @@ sign-off reports unless the last column names another source.
      - 72,950 markers in 14 rules
      - 72,950 markers in 14 rules
      - 72,611 markers in 13 rules
+     - 64,851 markers in 13 rules
      - Nothing.
    * - ``lvs``: no LVS deck for ASAP7, so metal and vias are traced to the cells' pins and no device is
        extracted
+     - as noted
      - as noted
      - as noted
      - as noted
@@ -1217,6 +1403,7 @@ sign-off reports unless the last column names another source.
      - 62.28 pF
      - 62.32 pF
      - 59.07 pF
+     - 56.28 pF
      - Nothing. Setup at SS and hold at FF rest on the same extraction.
    * - ``slack``: paths that touch the SRAMs are estimates, since their views are typical only
      - SRAM inputs +125.2 ps setup at SS and +20.4 ps hold at FF, read data +58.2 ps hold at SS
@@ -1228,6 +1415,8 @@ sign-off reports unless the last column names another source.
      - as release 4.0: no path to or from an SRAM changed
      - SRAM inputs +103.6 ps setup at SS and +23.8 ps hold at FF, read data +120.5 ps hold at FF
        (``make c0-slack-signoff``)
+     - SRAM inputs +95.3 ps setup at SS and +29.6 ps hold at FF, read data +112.6 ps hold at FF (``make
+       d0-slack-signoff``)
      - The functional constraints derate the SRAM arcs by 10%, twice the cells' 5%, and the SRAM clock window
        of the design specification bounds both sides. The figures are still estimates.
    * - ``electrical``: neither Liberty nor the SDC limits fanout
@@ -1238,8 +1427,10 @@ sign-off reports unless the last column names another source.
      - as noted
      - as noted
      - as noted
+     - as noted
      - Nothing.
    * - ``rebuilt``: no committed view is listed
+     - not applicable
      - not applicable
      - not applicable
      - not applicable
@@ -1260,6 +1451,7 @@ sign-off reports unless the last column names another source.
      - 419 files left out (b0-1)
      - 456 files left out (b1-1)
      - 368 files left out (c0-1)
+     - 325 files left out (d0-1)
      - Nothing is needed. The faults are patches of the sources or the cases, rebuilt and caught by the bench
        in each copy: the grade's five, and the derivative's five, which are release 1.1's four (the RTL ones
        patched into the derivative's own copy) and a beat taken in the cycle after a row beat, which only one
@@ -1277,6 +1469,7 @@ sign-off reports unless the last column names another source.
      - 17 figures (b0-1)
      - 17 figures (b1-1)
      - 17 figures (c0-1)
+     - 17 figures (d0-1)
      - The release runs compared all 19 recorded figures within their bounds (release-1, release-1.1,
        grade-release, lane1-release, b0-release). Release 4.1's are compared by its release run,
        b1-release, and release 5.0's by c0-release.

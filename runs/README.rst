@@ -330,3 +330,48 @@ and the fix.
      - 0
      - 0 router, 0 DRC deck
      - 8,867
+   * - d0-floorplan-1
+     - ``938285c``, ``b4999ca``
+     - release 6.0's SRAM arrangements A, B and C in release 3.0's die and pins at global routing, on one
+       congestion scale with releases 5.0 and 3.0; A taken (least wire, fullest channel tile 91.5% on the map,
+       router's tightest area 112%), and routed without a violation
+     - +14.0 (A, global route)
+     - 0
+     - +9.1
+     - 0
+     - 
+     - 
+   * - d0-1
+     - ``913c9b6``
+     - release 6.0, the compact base: synthesis, every layout stage in release 3.0's die and pins with the port
+       budgets as sign-off times them, views, own checks (LEF against release 3.0's with seeded faults, ceiling
+       trial, models' check at gate level), four proofs, whole sign-off of ``giraffine_dms_d0`` from a clean
+       checkout (in signoff-all-5), recorded, SIGNOFF PASS; die 31,120 um2, power 102.22 mW; port groups in the
+       flow and in sign-off side by side
+     - +21.9 (gate enables +190.0)
+     - 0
+     - +13.1
+     - 0
+     - 0 router, 0 DRC deck
+     - 8,825
+   * - signoff-all-5
+     - ``913c9b6``
+     - ``make signoff``: releases 1.0 to 6.0 built and signed off from a clean checkout in 129 minutes, three
+       parts side by side, all SIGNOFF PASS, release 6.0 recorded, netlists and final DEFs of 1.0 to 5.0 equal
+       to the released ones, every source key and copy unchanged by the run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - d0-release
+     - ``913c9b6`` (layout of d0-1)
+     - release 6.0 release bars, SIGNOFF PASS, record 19 of 19, die-area and power goals met (31,120 um2,
+       102.22 mW of 110)
+     - +21.9
+     - 0
+     - +13.1
+     - 0
+     - 0 router, 0 DRC deck
+     - 8,825

@@ -101,6 +101,23 @@ giraffine_dms_c0,setup_slack_ns,0.01731
 giraffine_dms_c0,synth_cells,49584
 giraffine_dms_c0,timed_endpoints,50858
 giraffine_dms_c0,wire_length_um,381913
+giraffine_dms_d0,bench_extra_latency_cycles,52
+giraffine_dms_d0,bench_lanes,2
+giraffine_dms_d0,bench_pixels_per_cycle,2
+giraffine_dms_d0,cell_area_um2,8824.79
+giraffine_dms_d0,core_area_um2,29002
+giraffine_dms_d0,die_area_um2,31120.1
+giraffine_dms_d0,excepted_endpoints,776
+giraffine_dms_d0,exceptions,26
+giraffine_dms_d0,hold_slack_ns,0.013124
+giraffine_dms_d0,max_delays_ns,5.678
+giraffine_dms_d0,period_ns,0.678
+giraffine_dms_d0,pixels_per_lane_cycle,1
+giraffine_dms_d0,power_mw,102.217
+giraffine_dms_d0,setup_slack_ns,0.021934
+giraffine_dms_d0,synth_cells,49382
+giraffine_dms_d0,timed_endpoints,50826
+giraffine_dms_d0,wire_length_um,358599
 giraffine_dms_eco1,bench_extra_latency_cycles,52
 giraffine_dms_eco1,bench_lanes,2
 giraffine_dms_eco1,bench_pixels_per_cycle,2
