@@ -44,8 +44,9 @@ Settings common to the three, over release 5.0's:
 Every run used 4 threads from the same netlist, ``make d0-grt`` with ``D0_SETTINGS_FILE`` and
 ``D0_LAYOUT_BUILD`` set for B and C, with the flow of the release (port budgets as sign-off times them, the
 routed setup margin). An earlier round of the three at commit ``938285c`` gave the same placements and the
-same order of the arrangements. Its clock-tree stage padded every input's hold at SS for budgets taken from
-FF, which the flow no longer does (design specification, section Compact base (release 6.0), Port timing).
+same order of the arrangements in wire and congestion. Its clock-tree stage padded every input's hold at SS
+for budgets taken from FF, which the flow no longer does (design specification, section Compact base (release
+6.0), Port timing).
 
 Results at global routing
 -------------------------

@@ -60,10 +60,10 @@ clock arrival, and 1.6 GHz grade, SRAM clock window), which they meet at every c
 
 SRAM timing and power rest on the kit's abstract, typical-only SRAM views and on the specification's power
 estimates, which sign-off adds to the SRAM Liberty's own figures (92 mW of the 124 mW at SS in release 1.0,
-99.5 mW of the 134.6 mW in the grade, where the estimates scale with the clock, 91.8 mW of the
-115.7 mW in release 3.0, 92.0 mW of the 125.2 mW in release 4.0, 69.2 mW of the 102.5 mW in release 5.0 and 69.3 mW of the 102.2 mW in
-release 6.0), so those figures are estimates. The runs are in `runs/README.rst`, with a
-record of each.
+99.5 mW of the 134.6 mW in the grade, where the estimates scale with the clock, 91.8 mW of the 115.7 mW in
+release 3.0, 92.0 mW of the 125.2 mW in release 4.0, 69.2 mW of the 102.5 mW in release 5.0 and 69.3 mW of the
+102.2 mW in release 6.0), so those figures are estimates. The runs are in `runs/README.rst`, with a record of
+each.
 
 ## Status
 
