@@ -156,8 +156,10 @@ builds every release in full: release 4.0's synthesis with its proof and revisio
 the spare groups and sign-off's design, bench and coverage checks in its configuration (release 1.1's sources
 with the revision ties), the 1.6 GHz grade's synthesis and placement with their proofs, and the clock tree, routing and ECO stages of the grade,
 the derivative and the bases, with the stepping's edit, routing, and release 6.0's ECO stage and views.
-`.ci/run` took 59 minutes (3,546 s) from a clean checkout at `913c9b6` with an empty home folder, at the lowest
-priority beside the layouts and sign-off runs of `make signoff` (run signoff-all-5).
+`.ci/run` took 18 minutes (1,050 s) on the 15-core machine from a clean checkout at commit `9972d95`, with an
+empty home folder and nothing else running, and 59 minutes (3,546 s) at `913c9b6` at the lowest priority
+beside the layouts and sign-off runs of `make signoff` (run signoff-all-5). The commits after `9972d95` change
+only documents and run records.
 
 | Command | Does |
 |---|---|
