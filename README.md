@@ -154,8 +154,9 @@ derivative's sign-off bench runs the same sources at one lane, and CI runs indep
 keep CI within 30 minutes, parts that need a layout or repeat the same sources run only in `make signoff`, which
 builds every release in full: release 4.0's synthesis with its proof and revision checks, its placement with
 the spare groups and sign-off's design, bench and coverage checks in its configuration (release 1.1's sources
-with the revision ties), the 1.6 GHz grade's synthesis and placement with their proofs, and the clock tree, routing and ECO stages of the grade,
-the derivative and the bases, with the stepping's edit, routing, and release 6.0's ECO stage and views.
+with the revision ties), the 1.6 GHz grade's synthesis and placement with their proofs, the clock tree,
+routing and ECO stages of the grade, the derivative and the bases with the stepping's edit and routing, and
+release 6.0's ECO stage, views, own checks, gate-level runs and proofs.
 `.ci/run` took 18 minutes (1,050 s) on the 15-core machine from a clean checkout at commit `9972d95`, with an
 empty home folder and nothing else running, and 59 minutes (3,546 s) at `913c9b6` at the lowest priority
 beside the layouts and sign-off runs of `make signoff` (run signoff-all-5). The commits after `9972d95` change
