@@ -336,7 +336,7 @@ behaviour, and section Registers the register map.
      - Effect
      - What the chip does afterwards
    * - ``rst_pix_n``
-     - The lane-0 path empties and the RGB stream stops at once, possibly inside a row. The pass-through keeps
+     - The lane-0 path empties and the RGB stream stops, possibly inside a row. The pass-through keeps
        running and the neighbours see no change. The committed height crosses again within 60 ``clk_cfg``
        cycles.
      - Waits 60 ``clk_cfg`` cycles before the next ``sof``. The RGB receiver takes an ``rgb_sof`` that follows
@@ -486,10 +486,11 @@ The views differ from release 1.0's in these points:
    * - SDC
      - Written from the release 1.1 layout. The constraints themselves are those of release 1.0.
 
-At bring-up, step 3 above reads 0x0D150002 from ``ID`` in release 1.1. A self-test then sends a frame, waits two
-round trips of the status handshake after ``rgb_eof`` (about 60 ns, the age limit of a status read in the
-interface specification), and reads ``SIGNATURE`` (0x09), which the reference model gives for that frame. Before the first frame after a
-pixel reset the register reads 0, and a frame that was restarted or cut by a reset leaves it unchanged.
+At bring-up, step 3 above reads 0x0D150002 from ``ID`` in release 1.1. A self-test then sends a frame, waits at
+least 16 ``clk_cfg`` cycles after ``rgb_eof`` (the age limit of a status read, interface specification,
+section Registers), and reads ``SIGNATURE`` (0x09), which the reference model gives for that frame. Before the
+first frame after a pixel reset the register reads 0, and a frame that was restarted or cut by a reset leaves
+it unchanged.
 
 Release 2.0
 -----------
@@ -593,10 +594,11 @@ of the interface specification. Two steps of the bring-up change:
 
 * In step 3, ``ID`` returns 0x0D150002. The lane probe follows: read ``ERRORS`` (0x08), send a beat with
   ``sof`` and in the next ``clk_pix`` cycle a second beat without it, wait at least 16 ``clk_cfg`` cycles
-  (64 ns, two round trips of the status handshake), and read ``ERRORS`` again. Bits 31:16 rise by one on a
-  derivative and stay as they were on a two-lane instance. Then hold ``rst_pix_n`` low for its minimum
-  length, which ends the frame that the probe's ``sof`` started and clears the counters, and wait 60
-  ``clk_cfg`` cycles before the first ``sof``, as after any pixel reset.
+  (64 ns, the age limit of a status read in the interface specification, section Registers), and read
+  ``ERRORS`` again. Bits 31:16 rise by one on a derivative and stay as they were on a two-lane instance.
+  Then hold ``rst_pix_n`` low for its minimum length, which ends the frame that the probe's ``sof`` started
+  and clears the counters, and wait 60 ``clk_cfg`` cycles before the first ``sof``, as after any pixel
+  reset.
 * In step 6, frames stream at one beat every two cycles at most on each lane, with at least 5,184
   ``clk_pix`` cycles on each lane between the last beat of a frame and the next ``sof``, the flush of 5,120
   cycles plus 64.

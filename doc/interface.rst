@@ -154,8 +154,8 @@ RGB stream
 ``rgb_valid`` marks a beat of two RGB pixels. Pixel ``j`` is ``rgb_pix[36j +: 36]``, with red in bits 35:24,
 green in 23:12 and blue in 11:0. A row is 504 beats (columns 8 to 1,015 of the stripe). ``rgb_sof`` marks the
 first beat of a frame, ``rgb_eol`` the last beat of each row, and ``rgb_eof`` the last beat of the frame
-together with ``rgb_eol``. The stream has no backpressure. The design specification gives the framing and
-what the block sends after each input error.
+together with ``rgb_eol``. Outside beats the markers are 0 and ``rgb_pix`` is free. The stream has no
+backpressure. The design specification gives the framing and what the block sends after each input error.
 
 Control port
 ------------
@@ -172,8 +172,13 @@ The control port is a four-phase request and acknowledge port on ``clk_cfg``:
 4. The master raises the next request only after it has seen ``cfg_ack`` low.
 
 A master that keeps ``cfg_req`` high after ``cfg_ack`` and changes the address gets no second access: one
-request is one access. While the configuration reset is asserted ``cfg_ack`` stays low and no access is
-performed. A request that is held high across the end of the reset is performed in the first cycle after it.
+request is one access.
+
+The configuration reset reaches the register file through two register stages. From the third ``clk_cfg``
+edge that samples ``rst_cfg_n`` low until the internal reset ends, ``cfg_ack`` stays low and no access is
+performed. An access at the first two such edges may still be performed, and the reset then clears it. A
+request that is held high across the end of the reset is performed at the third ``clk_cfg`` edge that samples
+``rst_cfg_n`` high.
 
 Registers
 ---------
@@ -252,13 +257,13 @@ acknowledged like any other.
      - RO
      - 31:0
      - 0
-     - signature of the last frame that reached ``rgb_eof`` (releases 1.1 to 5.0)
+     - signature of the last frame that reached ``rgb_eof`` (releases 1.1 to 6.0)
    * - 0x0A
      - ``HWCONFIG``
      - RO
      - 1:0, 4, 26:16
      - 2, 1, 1,024
-     - processing lanes, frame signature present, stripe width in columns (releases 4.1 and 5.0; reads 0
+     - processing lanes, frame signature present, stripe width in columns (releases 4.1 to 6.0; reads 0
        in every earlier release)
 
 In release 1.0 address 0x09 is unmapped and reads 0. Address 0x0A is unmapped and reads 0 in every release up to
@@ -267,9 +272,13 @@ and a later stepping of the one-lane derivative would read 1 in bits 1:0. The bi
 read 0. Software must take a 0 at 0x0A to mean that the instance does not describe itself, and run the lane
 probe (section One-lane derivative) if it needs the lane count. ``HWCONFIG`` is read-only like ``ID``: a write
 to 0x0A is acknowledged, changes no register, and ``cfg_rdata`` stays 0 through its acknowledge as for any
-write. The counters are 16 bits, saturate at 65,535 and are cleared only by the pixel reset. Registers 0x04 to
-0x08 read a copy that the status handshake refreshes about every 30 ns, so a read returns a value at most two
-round trips old.
+write. The counters are 16 bits, saturate at 65,535 and are cleared only by the pixel reset.
+
+Registers 0x04 to 0x08, and 0x09 from release 1.1 on, read a copy of the pixel side's status that the status
+handshake keeps refreshing. A read of 0x04 to 0x09 returns the status as it stood at most 16 ``clk_cfg``
+cycles before the edge that performs it. This holds while ``clk_pix`` runs, from 16 ``clk_cfg`` cycles after
+the end of the last reset of either domain. During a reset and in those 16 cycles a read can return the reset
+value or the status from before the reset.
 
 Frame signature
 ---------------
@@ -376,6 +385,9 @@ Wherever two requests can meet on one register or resource, the outcome is fixed
    * - Commit while ``rst_pix_n`` is low
      - The first request after the reset is acknowledged without copying. The commit reaches the pending set
        within 60 ``clk_cfg`` cycles of the end of the reset.
+   * - ``rst_cfg_n`` overlapping ``rst_pix_n``
+     - No request crosses until ``rst_cfg_n`` has ended, and the committed height is then 16. The 60
+       ``clk_cfg`` cycles given for a pixel reset count from the end of the later reset.
    * - Status read while a counter changes
      - The read returns the last completed status transfer.
    * - ``SIGNATURE`` read while the frame signature changes (1.1)
@@ -395,21 +407,22 @@ Resets
      - 32 ``clk_pix`` and 6 ``clk_cfg`` cycles
      - The lane-0 path stops and empties: framing returns to idle, counters clear (in 1.1 also the MISR and
        the frame signature), the pending and active heights return to 16, and no beat is accepted until the
-       reset ends. The RGB stream stops at once, possibly inside a row. The stripe-bus pass-through keeps
-       running. The committed height crosses again within 60 ``clk_cfg`` cycles.
+       reset ends. The RGB stream stops at the third ``clk_pix`` edge that samples ``rst_pix_n`` low, possibly
+       inside a row. The stripe-bus pass-through keeps running. The committed height crosses again within 60
+       ``clk_cfg`` cycles.
    * - ``rst_cfg_n``
      - 4 ``clk_cfg`` and 8 ``clk_pix`` cycles
      - The staged, committed and status copy registers return to their reset values, and the control port
-       acknowledges nothing until the reset ends. The pixel side keeps the active height, so the running frame
-       goes on. The crossing then carries the reset committed height (16) to the pending set within one round
-       trip, so the next frame runs at height 16 unless software commits again. The status copy is refreshed
-       within one round trip.
+       performs no access while the internal reset is asserted (section Control port). The pixel side keeps
+       the active height, so the running frame goes on. The crossing then carries the reset committed height
+       (16) to the pending set within one round trip, so the next frame runs at height 16 unless software
+       commits again. Status reads then follow the pixel side again as section Registers gives.
 
 Both resets may be asserted together in any order. Each port reset passes two register stages, so the
 logic behind a port leaves reset two edges after the port reset rises. A beat in the first ``clk_pix`` cycle
 after ``rst_pix_n`` rises is still ignored and counts nothing, and beats are accepted from the second cycle
 on. A request raised in the first ``clk_cfg`` cycle after ``rst_cfg_n`` rises is held by the four-phase rule
-and performed as soon as the internal reset ends.
+and performed at the edge that section Control port gives.
 
 Scan
 ----
@@ -529,9 +542,9 @@ frame sends its next ``sof`` inside the 5,120-cycle flush. That ``sof`` is dropp
 ``DROPS[31:16]``, and the rest of the frame reaches an idle block without ``sof`` and is dropped too
 (``DROPS[15:0]``).
 
-The latency limit counts five line periods plus 64 cycles. A line period at one lane is 1,024 cycles, so a
-pixel's RGB leaves within 5,184 cycles of its arrival (the design specification, section One-lane derivative,
-gives the measured figure).
+The latency limit counts five line periods plus 64 cycles. A line period at one lane is 1,024 cycles, so at
+the full rate a pixel's RGB leaves within 5,184 cycles of its arrival (the design specification, section
+One-lane derivative, gives the measured figure, and section Latency the limit with gaps).
 
 Lane probe
 ~~~~~~~~~~
@@ -546,8 +559,8 @@ bring-up, and never during a flush, where the ``sof`` itself would be dropped:
    ``clk_pix`` cycle a second beat with ``sbi_valid[0]`` high and ``sbi_sof[0]`` and ``sbi_eol[0]`` low. The
    pixel bits are free. After a pixel reset the first beat may come in the second ``clk_pix`` cycle after
    ``rst_pix_n`` rises at the earliest (section Resets).
-3. Wait at least 16 ``clk_cfg`` cycles (64 ns) after the second beat before raising the read request. That is
-   two round trips of the status handshake, after which the status copy holds the new count.
+3. Wait at least 16 ``clk_cfg`` cycles (64 ns) after the second beat before raising the read request, so that
+   the read returns the count after the beat (section Registers gives the age of a status read).
 4. Read ``ERRORS`` again. If bits 31:16 rose by one, the instance has one lane. If they are unchanged, it has
    two.
 5. Assert ``rst_pix_n`` for its minimum length, and send the first ``sof`` at least 60 ``clk_cfg`` cycles after
@@ -584,10 +597,10 @@ gives them, 0 where nothing is mapped.
 
 Software that finds a nonzero ``HWCONFIG`` takes the lane count from bits 1:0 and needs no lane probe. Software
 that reads 0 at 0x0A runs the probe as before, so one driver serves every release. A write to 0x0A is
-acknowledged and ignored like a write to ``ID``, and ``cfg_rdata`` stays 0 through its acknowledge. A request
-held across the end of ``rst_cfg_n`` is performed in the first cycle after it, and a read of 0x0A then returns
-0x04000012 like any other read. ``HWCONFIG`` is a constant of the build, so a read during a frame returns the
-same value as one between frames.
+acknowledged and ignored like a write to ``ID``, and ``cfg_rdata`` stays 0 through its acknowledge. A read of
+0x0A held across the end of ``rst_cfg_n`` is performed at the edge that section Control port gives, and
+returns 0x04000012 like any other read. ``HWCONFIG`` is a constant of the build, so a read during a frame
+returns the same value as one between frames.
 
 The stepping's logic sits on the ``clk_cfg`` read path, so the timing arcs from ``cfg_addr`` change, and the
 control port must be timed with release 4.1's Liberty models.
