@@ -222,8 +222,9 @@ interface specification):
      - the row ends anyway
      - ``eol_missing``
    * - ``sof`` after the first beat of a frame
-     - the beat starts a new frame with a new snapshot, and the old frame's rows still in the pipeline leave
-       as far as they got, without ``rgb_eof``
+     - the beat starts a new frame with a new snapshot, and no ``rgb_eof`` follows for the old frame. Rows
+       ``r`` of the old frame whose slot ``r + 5`` arrived in full leave whole. The next row is not image
+       data: its last beats, up to three, take the new frame's first pairs, and it may end with ``rgb_eol``.
      - ``restarts`` (and ``frames``)
    * - beat while idle without ``sof``
      - dropped
@@ -235,11 +236,15 @@ interface specification):
      - the previous active height is kept
      - ``height_errors``
    * - beat in the cycle after an accepted beat or the last flush beat, one lane only
-     - dropped whole
+     - dropped whole, and counted here alone when it also falls in the flush
      - ``overruns``
 
 A frame that stops early, so that its last row never arrives, ends when the next ``sof`` restarts the block.
-The receiver must treat an ``rgb_sof`` that follows no ``rgb_eof`` as the end of the old frame.
+The receiver must treat an ``rgb_sof`` that follows no ``rgb_eof`` as the end of the old frame, and drop the
+last row before it, even one that ends with ``rgb_eol``, because that row may not be image data. For example,
+at two lanes with ``H = 9``, a ``sof`` that follows beat 507 of row 7 (508 beats of row 7 arrived) leaves
+output row 2 correct up to beat 500. Beats 501 to 503 leave with mixed values, the last with ``rgb_eol``, so
+the row looks complete. The new frame is exact.
 
 Output stream
 ~~~~~~~~~~~~~
@@ -255,6 +260,12 @@ Latency
 A pixel's RGB must leave within five line periods plus 64 cycles of its arrival. Five lines are the combined
 vertical radius. The horizontal part is the sum of the units' fixed latencies at full rate, and the bench
 measures it (``FIGURE extra_latency_cycles``, 52 in every run).
+
+With gaps, the limit counts from the last input that a beat needs. Beat ``b`` of output row ``r`` (``b`` from
+0 to 503) carries pair ``b + 4``, and each of the three windows looks one pair ahead, so the beat needs pair
+``b + 7`` of slot ``r + 5``. The beat leaves within ``64 - 6 / LANES`` cycles of that pair, which at full
+rate is the same limit. The pairs of a flush line count as arriving at full rate after the frame's last
+beat.
 
 .. list-table::
    :header-rows: 1
@@ -331,6 +342,10 @@ Clocks, resets and modes
      - control port and register file
 
 The SDC modes are ``func`` and ``shift``. Setup uncertainty is 20 ps and hold uncertainty 8 ps in both.
+
+Either clock may stop between edges in functional mode. The other domain goes on, and the crossings resume
+when the clock runs again. With ``clk_pix`` stopped the control port still works and status reads return the
+last completed transfer, and with ``clk_cfg`` stopped frames run on the pending set.
 
 Each domain has an active-low reset that is synchronous to its clock at the port (``rst_pix_n``,
 ``rst_cfg_n``). Inside, each passes two register stages before it fans out. Only control registers are reset
