@@ -375,3 +375,14 @@ and the fix.
      - 0
      - 0 router, 0 DRC deck
      - 8,825
+   * - port-statements-1
+     - ``404949c`` (sources read)
+     - eleven statements at the ports in the interface and design specifications and the integration notes
+       read against release 6.0's RTL and release 3.0's one-lane framing, and corrected or settled in the
+       documents alone; nothing simulated or laid out
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -120,12 +120,20 @@ Closed:
   with the bench patch and its failure on release 5.0's RTL, the SRAM models' check in the four-state
   gate-level run with the stuck-enable fault, the flow's port timing as sign-off defines it with every port
   group compared, nine planted faults, the recorded sign-off and the release run; source copies and keys from
-  the committed sources only; `make signoff` for all eight releases.
+  the committed sources only; `make signoff` for all eight releases;
+- documents: the statements at the ports on the reset edges of both domains, a restart's cut row, the
+  one-lane overrun in the flush, latency with gaps, the age of a status read, stopped clocks, overlapping
+  resets, the RGB stream outside beats and the register table, read against the RTL and corrected or settled
+  without a change to the RTL (port-statements-1).
 
 Open: `signoff/pending` listed nothing at the sign-off of any release, release 6.0 included. The nine DRC
 windows that hold release 4.1's changed wiring have all passed sign-off's deck, four in b1-1 and the rest in
 four further draws (seeds 1, 2, 4 and 15, `runs/b1-1.rst`).
-The known weaknesses of each release are in the release notes.
+The known weaknesses of each release are in the release notes. Of the port statements settled in
+port-statements-1, an access at the first two edges of a configuration reset, the cut row after a restart,
+the latency limit with gaps, the age of a status read, stopped clocks, a configuration reset that ends after
+a pixel reset and the markers outside beats rest on reading the RTL, and no test checks them
+(`runs/port-statements-1.rst`).
 
 ## Building and testing
 
