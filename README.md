@@ -165,10 +165,10 @@ the spare groups and sign-off's design, bench and coverage checks in its configu
 with the revision ties), the 1.6 GHz grade's synthesis and placement with their proofs, the clock tree,
 routing and ECO stages of the grade, the derivative and the bases with the stepping's edit and routing, and
 release 6.0's ECO stage, views, own checks, gate-level runs and proofs.
-`.ci/run` took 18 minutes (1,050 s) on the 15-core machine from a clean checkout at commit `9972d95`, with an
-empty home folder and nothing else running, and 59 minutes (3,546 s) at `913c9b6` at the lowest priority
-beside the layouts and sign-off runs of `make signoff` (run signoff-all-5). The commits after `9972d95` change
-only documents and run records.
+`.ci/run` took 10 minutes (607 s) on the 15-core machine from a clean checkout at commit `a3c1adf`, with an
+empty home folder and nothing else running. It took 18 minutes (1,050 s) at `9972d95` under the same
+conditions, and 59 minutes (3,546 s) at `913c9b6` at the lowest priority beside the layouts and sign-off runs
+of `make signoff` (run signoff-all-5). The commits after `a3c1adf` change only documents.
 
 | Command | Does |
 |---|---|
